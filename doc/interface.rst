@@ -9,7 +9,9 @@ since the partition is hardened and its pins are a contract of their own.
 All ports are synchronous to ``clk`` except the TAP pins, which belong to
 ``tck``, and the two resets. Every output comes from a register. A transfer
 takes place on a rising edge of ``clk`` at which both valid and ready (or
-request and acknowledge) are high. While an output valid (or ``csr_ack``) is
+request and acknowledge) are high. ``ld_req_ready``, ``st_req_ready`` and
+``csr_ack`` also pass through a gate that clears them as soon as ``rst_n``
+asserts (see Resets). While an output valid (or ``csr_ack``) is
 low, every field that goes with it is 0.
 
 Addresses and the TCM window
@@ -164,7 +166,8 @@ Completion port
 ~~~~~~~~~~~~~~~
 
 Each instruction gets exactly one completion, in program order over both
-ports. A load completes in the cycle of its last response beat or later. A
+ports. An instruction restarted after a fault (see Faults) completes again
+with the same tag. A load completes in the cycle of its last response beat or later. A
 store completes once all its beats have been dispatched to the banks, after
 which any later load observes its data.
 
@@ -311,8 +314,8 @@ The core answers with a one-cycle ``req_flush``. From the cycle after it the
 unit expects the faulting instruction again, with the same tag, starting at
 the restart beat: the faulting beat for unit and index instructions, and the
 first beat of the faulting group (``F*q``) for seg loads. The tags after it
-follow as usual. A ``req_flush`` while no fault completion has been given is
-ignored.
+follow as usual. A beat taken at the same edge as ``req_flush`` is dropped. A
+``req_flush`` while no fault completion has been given is ignored.
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -334,7 +337,7 @@ address  name                type  contents
 =======  ==================  ====  =============================================
 0x00     ``ID``              RO    ``32'h5653_0001``
 0x04     ``STATUS``          RO    [0] idle, [1] MBIST running, [2] MBIST done,
-                                   [3] MBIST fail, [4] MBIST aborted,
+                                   [3] MBIST fail, [4] reads 0,
                                    [5] fault completion given, awaiting flush
 0x08     ``CONTROL``         RW    [0] parity inject: store words written while
                                    set get both parity bits inverted
@@ -348,7 +351,8 @@ address  name                type  contents
 =======  ==================  ====  =============================================
 
 ``idle`` is 1 when no instruction is in flight anywhere in the unit and every
-bank's write queue is empty.
+bank's write queue is empty. The aborted flag of MBIST is seen only in the
+TAP's ``MBIST_STATUS``, because a clk reset also resets ``STATUS``.
 
 Test access port
 ----------------
@@ -374,7 +378,9 @@ MBIST
 
 An MBIST start request crosses from tck to clk. The unit then records the
 youngest tag accepted so far on either port, keeps accepting beats up to the
-end of that instruction and of every older one, and then lowers both readies.
+end of that instruction and of every older one (or up to a fault in one of
+them), and then lowers both readies. Beats of younger instructions that the
+input buffers already hold stay there and are accepted after MBIST.
 It waits until every queue, slot and buffer is empty and every completion has
 been given, and runs March C- (10 operations a word) on every macro: all eight
 banks in parallel, the four macros of a bank one after another. From the start
@@ -395,7 +401,8 @@ A clk-domain reset (``rst_n`` low) alone:
   until the reset synchronizer releases, two rising edges after ``rst_n``
   rises;
 - discards every beat in flight, the store queue and every bank's write queue
-  (TCM words not yet written keep their old value), and resets the registers;
+  (a TCM word keeps its old value unless its macro write takes place at the
+  first edge of the reset), and resets the registers;
 - aborts a running MBIST. The TAP's ``MBIST_STATUS`` then reads aborted, and a
   new request is needed; a request still pending from before the reset is not
   acted upon;
@@ -403,7 +410,8 @@ A clk-domain reset (``rst_n`` low) alone:
 
 A TAP reset (``trst_n`` low, or five ``tms`` highs) alone returns the TAP to
 Test-Logic-Reset with IDCODE selected and leaves the clk domain running. A
-running MBIST completes, and its status can be read afterwards.
+running MBIST completes, and its status can be read afterwards. A start
+request that the clk domain has not yet taken is withdrawn.
 
 In test mode (``test_mode`` 1) ``rst_n`` reaches the clk-domain flops directly.
 

@@ -1,0 +1,178 @@
+Rockslide-VLSU design review
+============================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, and again after the first round of fixes. Each
+finding below is a failing case worked through the plan. Rows R1 to R13 come
+from the first review, rows S1 to S6 from the second. Every fix is part of the
+*Rockslide-VLSU specification* and, where it shows at the ports, of
+*Rockslide-VLSU interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Stores S1 (0x2000) and S2 (0x3000), then load L3 from 0x3000. The store
+       port is still busy with S1, L3 is taken at once, sees only S1 in the
+       hazard check and reads 0x3000 before S2 arrives. The mirror case lets a
+       store commit before an older load still waiting at its port.
+     - high
+     - Tags are contiguous over both ports. A load is accepted only when every
+       older instruction is fully accepted, the hazard compare includes the
+       store beat of the same stage, and a store commits only when every older
+       instruction is fully accepted and checked.
+     - ``+test=order``; ``make model`` (message model)
+   * - R2
+     - A store leaves its slot for the write queue at the edge at which a load
+       to the same word fills its slot. The fill-time match sees neither, and
+       the load returns the old word. Waiting a cycle breaks the 7-cycle
+       latency.
+     - high
+     - A load may be dispatched in the same cycle as the older overlapping
+       store. Its match covers the write queue, the store entering it and
+       older stores arriving with it. Age order per word inside a bank.
+     - ``+test=order``, ``+test=latency``; ``make model`` (bank pipeline
+       model)
+   * - R3
+     - Credits counted one slot per bank, so a gather with two lanes in one
+       bank overflowed its slots (59% of random gather beats), and a held
+       oldest beat let 28 younger beats arrive for an 8-entry return buffer.
+     - high
+     - Credits count lanes per bank. A load beat reserves its return-buffer
+       entry at dispatch.
+     - ``+test=gather``, ``+test=random`` (both seeds), with overflow
+       assertions
+   * - R4
+     - A byte-masked store stream beside loads needs one macro access a cycle
+       in every bank. A drain without overlap falls behind, the write queue
+       fills after about 400 cycles and stores drop below one beat a cycle.
+     - medium
+     - The drain overlaps one entry's read with the previous entry's write on
+       another macro.
+     - ``+test=masked`` (``masked_stream_cycles`` at most 1,024)
+   * - R5
+     - A seg4 load at 0x7FB0 in a window ending at 0x7FFF first leaves the
+       window at element 20, but the diagonal order finds element 21 first
+       and elements 17 to 19 are never loaded.
+     - high
+     - The first faulting segment is found before any later beat is
+       dispatched. Its group runs with the lanes at and above it masked, and
+       the restart is at that group's first beat.
+     - ``+test=fault``, ``+test=seg``
+   * - R6
+     - Store S1 (beat 3 leaves the window) and a misaligned load L2 start
+       together. L2's fault is found first, S1's last beats are refused and
+       the younger fault is reported.
+     - high
+     - A fault is held until every older instruction has passed its checks,
+       only the oldest is reported, and older beats are still accepted.
+     - ``+test=fault``
+   * - R7
+     - MBIST started in mid-traffic takes a macro under a waiting load and
+       hangs the return buffer. After a clk reset alone, a start request
+       still set in the TAP restarts March C- over the core's first beats.
+     - high
+     - A start drains every queue, slot and buffer and waits for every
+       credit. The start is a request and acknowledge crossing, and a clk
+       reset reports aborted and needs a new request.
+     - ``+test=mbist``, ``+test=reset``
+   * - R8
+     - Synchronous resets keep ready high in the cycle in which ``rst_n``
+       asserts, so a beat is taken by logic already in reset and lost.
+     - medium
+     - Every ready and ack is gated by the reset synchronizer's output, which
+       clears asynchronously. The path is bounded like other asynchronous
+       inputs.
+     - ``+test=reset``
+   * - R9
+     - ``tdo`` misses its 10 ns budget by 185 ps at SS when the budget is
+       taken against the rising edge of ``tck``.
+     - high
+     - ``tdo`` changes on the falling edge, and its budget is taken against
+       that edge, with a written reason.
+     - sign-off timing slack in every mode (``tap``)
+   * - R10
+     - With a five-cycle credit loop the gather with offsets {0, 4, 8, 12},
+       which loads banks 0 to 3 every cycle, gets 0.8 beats a cycle.
+     - medium
+     - No new slots. The credit goes from a bank register straight into the
+       dispatch decision, a four-cycle loop that four slots sustain.
+     - ``+test=gather``, ``+test=workload``
+   * - R11
+     - The macro Liberty charges 2.69 pJ every cycle whether accessed or not,
+       80 mW for 32 macros, so IR drop would be judged at several times the
+       specified power.
+     - medium
+     - ``vlsu_sram`` gates the macro clock with its enable. Sign-off then
+       counts 2.5 mW per macro accessed every cycle, above 0.9 mW, so the IR
+       figure is conservative. No Liberty is edited.
+     - sign-off power and ir at both levels
+   * - R12
+     - A 14 um west region holds about 2,460 flops and 800 um² of logic
+       beside 640 pins, 70% before growth and up to 87% after.
+     - medium
+     - West region widened to about 24 um, block about 440 x 180 um. The store
+       queue may sit at the west ends of the strips.
+     - floorplan check script (region utilization)
+   * - R13
+     - With cells at twice each estimate and the size check allowing 1.5 times
+       that, a bank of 57,000 instances would pass while breaking the outline.
+     - low
+     - None. The ceiling is twice the estimate by the sizing rule, because
+       synthesis settings alone move the count by half. The outline is held
+       by ``WQ_DEPTH`` at first synthesis, the utilization check and the die
+       area goal.
+     - first-synthesis cell count; floorplan check script
+   * - S1
+     - A gather fills bank 0's load slots and load 4's last beat waits for a
+       bank-0 credit. Store 5 to the same word commits and is dispatched
+       first, and load 4 returns store 5's data.
+     - high
+     - A store beat is dispatched only when every older load beat has been
+       dispatched, or goes in the same cycle.
+     - ``+test=order``
+   * - S2
+     - An MBIST start during traffic, with load 4 half accepted and an
+       overlapping store 5 unable to commit, drops the readies. The store
+       queue never empties and both ports block for ever.
+     - high
+     - Record the youngest tag accepted at the start, keep accepting up to
+       the end of that instruction, then drop the readies and drain.
+     - ``+test=mbist``
+   * - S3
+     - The whole-span check faults on masked-off elements. A unit-stride load
+       32 bytes below the window end with only elements 0 to 7 active faults
+       at element 8 on every restart.
+     - high
+     - Each unit-stride beat is checked with its own byte enables, each seg
+       group at its first beat with its lane enables. Inactive elements never
+       fault.
+     - ``+test=fault``
+   * - S4
+     - An eight-beat store queue sustains only about 0.64 store beats a cycle
+       beside seg4 loads.
+     - medium
+     - Store queue of 20 beats (16 plus the commit latency), placed in the
+       west region and the west ends of the strips.
+     - ``+test=order``, ``+test=workload``
+   * - S5
+     - Load ready depended on the offered tag, which leaves
+       1,071.8 - 30 - 480 - 480 = 82 ps from input to output.
+     - high
+     - Readies come from registers, with a two-entry bypassable input buffer
+       on each request port. Tag and fault rules apply as beats leave it.
+     - sign-off timing slack in every mode (port budgets); ``+test=latency``
+   * - S6
+     - The first tag after a flush was undefined, either the faulting tag or
+       the next unused one.
+     - medium
+     - After reset the first tag is 0. After ``req_flush`` the unit expects
+       the faulting instruction's tag at its restart beat and clears the
+       acceptance records from that tag on.
+     - ``+test=fault``, ``+test=reset``
