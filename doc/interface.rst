@@ -337,7 +337,7 @@ address  name                type  contents
 =======  ==================  ====  =============================================
 0x00     ``ID``              RO    ``32'h5653_0001``
 0x04     ``STATUS``          RO    [0] idle, [1] MBIST running, [2] MBIST done,
-                                   [3] MBIST fail, [4] reads 0,
+                                   [3] MBIST fail, [4] MBIST aborted,
                                    [5] fault completion given, awaiting flush
 0x08     ``CONTROL``         RW    [0] parity inject: store words written while
                                    set get both parity bits inverted
@@ -351,8 +351,9 @@ address  name                type  contents
 =======  ==================  ====  =============================================
 
 ``idle`` is 1 when no instruction is in flight anywhere in the unit and every
-bank's write queue is empty. The aborted flag of MBIST is seen only in the
-TAP's ``MBIST_STATUS``, because a clk reset also resets ``STATUS``.
+bank's write queue is empty. The aborted flag is kept in the tck domain and
+copied back, so ``STATUS[4]`` rises a few tck cycles after the clk reset that
+caused it has ended.
 
 Test access port
 ----------------
@@ -365,13 +366,16 @@ instruction  code      length  data register
 ===========  ========  ======  ==============================================
 IDCODE       0001      32      ``32'h0A57_C0DB``
 MBIST_CTRL   1000      1       Update-DR with 1 requests an MBIST start;
-                               Capture-DR loads 1 while a request is pending
+                               Capture-DR loads 1 while a request has been
+                               raised and not yet acknowledged by clk
 MBIST_STATUS 1001      12      [0] done, [1] fail, [2] aborted, [3] running,
                                [11:4] fail flag of banks 0 to 7; read only
 BYPASS       1111      1       others select BYPASS too
 ===========  ========  ======  ==============================================
 
-Shift-DR shifts toward ``tdi`` to ``tdo``, least significant bit first.
+Shift-DR shifts from ``tdi`` toward ``tdo``, least significant bit first. An
+update takes effect at the rising edge of ``tck`` that leaves Update-IR or
+Update-DR.
 
 MBIST
 -----
@@ -405,7 +409,7 @@ A clk-domain reset (``rst_n`` low) alone:
   first edge of the reset), and resets the registers;
 - aborts a running MBIST. The TAP's ``MBIST_STATUS`` then reads aborted, and a
   new request is needed; a request still pending from before the reset is not
-  acted upon;
+  acted upon. Done, fail and the bank flags of ``MBIST_STATUS`` are cleared;
 - expects tag 0 next.
 
 A TAP reset (``trst_n`` low, or five ``tms`` highs) alone returns the TAP to

@@ -1,0 +1,282 @@
+// IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Every flop
+// resets on trst_n and none is scanned. The tck side of both MBIST crossings
+// lives here: the start request is held until the clk side acknowledges it,
+// and each status message is taken when its synchronized request rises.
+module vlsu_tap (
+  input  logic       tck,
+  input  logic       trst_n,
+  input  logic       tms,
+  input  logic       tdi,
+  output logic       tdo,
+
+  // Start handshake with clk
+  output logic       start_request,
+  input  logic       start_ack,
+
+  // Status handshake with clk
+  input  logic       status_request,
+  output logic       status_ack,
+  input  logic       status_done,
+  input  logic       status_running,
+  input  logic [7:0] status_fail_bank,
+  input  logic       status_marker,
+  output logic       aborted
+);
+
+  import vlsu_pkg::*;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_e;
+
+  tap_state_e  state_q;
+  tap_state_e  state_next;
+  logic [3:0]  ir_shift_q;
+  logic [3:0]  ir_q;
+  logic        select_idcode;
+  logic        select_ctrl;
+  logic        select_status;
+  logic [31:0] dr_q;
+  logic [31:0] dr_shifted;
+  logic [31:0] dr_capture;
+  logic        tdo_q;
+  logic        update_start;
+  logic        start_ack_sync;
+  logic        start_request_q;
+  logic        status_request_sync;
+  logic        status_ack_q;
+  logic        status_take;
+  logic        done_q;
+  logic        running_q;
+  logic [7:0]  fail_bank_q;
+  logic        marker_q;
+  logic        was_active_q;
+  logic        message_new_q;
+  logic        aborted_q;
+  logic        expect_q;
+  logic [11:0] mbist_status;
+
+  // Controller
+  always_comb begin
+    case (state_q)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      default:          state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state_q <= TEST_LOGIC_RESET;
+    end else begin
+      state_q <= state_next;
+    end
+  end
+
+  // Instruction register
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_shift_q <= '0;
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= 4'b0101;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
+    end
+  end
+
+  assign select_idcode = ir_q == IR_IDCODE;
+  assign select_ctrl = ir_q == IR_MBIST_CTRL;
+  assign select_status = ir_q == IR_MBIST_STATUS;
+
+  // Data registers
+  // One shift register serves every data register. tdi enters at the top bit
+  // of the selected one.
+  assign mbist_status = {fail_bank_q, running_q, aborted_q, |fail_bank_q, done_q};
+
+  always_comb begin
+    if (select_idcode) begin
+      dr_capture = IDCODE_VALUE;
+    end else if (select_ctrl) begin
+      dr_capture = {31'd0, start_request_q};
+    end else if (select_status) begin
+      dr_capture = {20'd0, mbist_status};
+    end else begin
+      dr_capture = '0;
+    end
+  end
+
+  always_comb begin
+    dr_shifted = {1'b0, dr_q[31:1]};
+    if (select_idcode) begin
+      dr_shifted[31] = tdi;
+    end else if (select_status) begin
+      dr_shifted[11] = tdi;
+    end else begin
+      dr_shifted[0] = tdi;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      dr_q <= '0;
+    end else if (state_q == CAPTURE_DR) begin
+      dr_q <= dr_capture;
+    end else if (state_q == SHIFT_DR) begin
+      dr_q <= dr_shifted;
+    end
+  end
+
+  // Test data out on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_q <= 1'b0;
+    end else if (state_q == SHIFT_IR) begin
+      tdo_q <= ir_shift_q[0];
+    end else if (state_q == SHIFT_DR) begin
+      tdo_q <= dr_q[0];
+    end else begin
+      tdo_q <= 1'b0;
+    end
+  end
+
+  assign tdo = tdo_q;
+
+  // Start request
+  // A request raised while the acknowledge is still high, from a clk reset or
+  // the end of the previous handshake, lasts only one tck cycle. The clk side
+  // is then in reset or already running a test, and ignores it anyway.
+  assign update_start = state_q == UPDATE_DR && select_ctrl && dr_q[0];
+
+  vlsu_sync #(
+    .RESET_VALUE (1'b1),
+    .ASYNC_RESET (1'b1)
+  ) u_start_ack_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (start_ack),
+    .q     (start_ack_sync)
+  );
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_request_q <= 1'b0;
+    end else if (update_start) begin
+      start_request_q <= 1'b1;
+    end else if (start_ack_sync) begin
+      start_request_q <= 1'b0;
+    end
+  end
+
+  assign start_request = start_request_q;
+
+  // Status messages
+  vlsu_sync #(
+    .ASYNC_RESET (1'b1)
+  ) u_status_request_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (status_request),
+    .q     (status_request_sync)
+  );
+
+  assign status_take = status_request_sync && !status_ack_q;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_ack_q <= 1'b0;
+    end else begin
+      status_ack_q <= status_request_sync;
+    end
+  end
+
+  assign status_ack = status_ack_q;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_q <= 1'b0;
+      running_q <= 1'b0;
+      fail_bank_q <= '0;
+      marker_q <= 1'b0;
+      was_active_q <= 1'b0;
+    end else if (status_take) begin
+      done_q <= status_done;
+      running_q <= status_running;
+      fail_bank_q <= status_fail_bank;
+      marker_q <= status_marker;
+      was_active_q <= expect_q || running_q;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      message_new_q <= 1'b0;
+    end else begin
+      message_new_q <= status_take;
+    end
+  end
+
+  // Aborted test
+  // The clk side forgets a test when it is reset, so we decide it here, one
+  // cycle after the message is taken. A message with the reset marker while a
+  // test was running or requested means that the test was aborted.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      expect_q <= 1'b0;
+    end else if (update_start) begin
+      expect_q <= 1'b1;
+    end else if (message_new_q && (running_q || marker_q)) begin
+      expect_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      aborted_q <= 1'b0;
+    end else if (message_new_q && running_q) begin
+      aborted_q <= 1'b0;
+    end else if (message_new_q && marker_q && was_active_q) begin
+      aborted_q <= 1'b1;
+    end
+  end
+
+  assign aborted = aborted_q;
+
+endmodule
