@@ -1,0 +1,249 @@
+// Acceptance records, the held fault and the MBIST hold of both ports.
+//
+// The accept pointer names the oldest instruction not yet fully accepted. It
+// moves over instructions whose ending beat has left an input buffer (their
+// last beat, or the beat or group that faulted) and stops at the held fault,
+// so loads younger than a fault are never accepted and stores younger than it
+// never commit. The held fault is always the oldest one found, because a load
+// checked at acceptance is older than every store still ahead of the pointer
+// and stores younger than the held fault are refused.
+module vlsu_core_order (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        mbist_hold,
+
+  // Port handshakes
+  input  logic        load_push,
+  input  logic [3:0]  load_push_seq,
+  input  logic        load_push_last,
+  input  logic        store_push,
+  input  logic [3:0]  store_push_seq,
+  input  logic        store_push_last,
+  output logic        load_allow_next,
+  output logic        store_allow_next,
+
+  // Ending beats and faults found at acceptance
+  input  logic        load_end,
+  input  logic        load_fault,
+  input  logic [1:0]  load_cause,
+  input  logic [5:0]  load_element,
+  input  logic [31:0] load_address,
+  input  logic        store_end,
+  input  logic [3:0]  store_seq,
+  input  logic        store_fault,
+  input  logic [1:0]  store_cause,
+  input  logic [5:0]  store_element,
+  input  logic [31:0] store_address,
+
+  // Completion side
+  input  logic [3:0]  complete_pointer,
+  input  logic        complete,
+  input  logic [3:0]  complete_seq,
+
+  output logic [3:0]  accept_pointer,
+  output logic        accept_closed,
+  output logic        fault_valid,
+  output logic [3:0]  fault_seq,
+  output logic [1:0]  fault_cause,
+  output logic [5:0]  fault_element,
+  output logic [31:0] fault_address,
+  output logic        in_flight
+);
+
+  // Fully accepted instructions ahead of the pointer
+  logic [15:0] accepted;
+  logic [15:0] accepted_next;
+  logic [15:0] ended;
+  logic        fault_valid_next;
+  logic [3:0]  fault_seq_next;
+  logic [3:0]  pointer_plus;
+  logic        step_one;
+  logic        step_two;
+
+  assign ended = (load_end ? (16'd1 << accept_pointer) : 16'd0) | (store_end ? (16'd1 << store_seq) : 16'd0);
+  assign accepted_next = accepted | ended;
+
+  // A load fault is at the pointer and so older than any store fault
+  always_comb begin
+    fault_valid_next = fault_valid || load_fault || store_fault;
+    fault_seq_next = fault_seq;
+    if (load_fault) begin
+      fault_seq_next = accept_pointer;
+    end else if (store_fault) begin
+      fault_seq_next = store_seq;
+    end
+  end
+
+  // A load ends only at the pointer, so its end is used directly
+  assign pointer_plus = accept_pointer + 4'd1;
+  assign step_one = (accepted[accept_pointer] || load_end || (store_end && store_seq == accept_pointer))
+                    && !(fault_valid_next && fault_seq_next == accept_pointer);
+  assign step_two = step_one && (accepted[pointer_plus] || (store_end && store_seq == pointer_plus))
+                    && !(fault_valid_next && fault_seq_next == pointer_plus);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_pointer <= 4'd0;
+      accepted <= 16'd0;
+    end else if (flush) begin
+      accept_pointer <= fault_seq;
+      accepted <= 16'd0;
+    end else begin
+      accept_pointer <= accept_pointer + {3'd0, step_one} + {3'd0, step_two};
+      accepted <= accepted_next & ~(step_one ? (16'd1 << accept_pointer) : 16'd0) & ~(step_two ? (16'd1 << pointer_plus) : 16'd0);
+    end
+  end
+
+  assign accept_closed = accepted[accept_pointer];
+
+  // Held fault
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_valid <= 1'b0;
+    end else if (flush) begin
+      fault_valid <= 1'b0;
+    end else begin
+      fault_valid <= fault_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_fault) begin
+      fault_seq <= accept_pointer;
+      fault_cause <= load_cause;
+      fault_element <= load_element;
+      fault_address <= load_address;
+    end else if (store_fault) begin
+      fault_seq <= store_seq;
+      fault_cause <= store_cause;
+      fault_element <= store_element;
+      fault_address <= store_address;
+    end
+  end
+
+  // Tags taken at the ports and not yet completed
+  logic [15:0] shown;
+  logic [15:0] shown_load;
+  logic [15:0] load_onehot;
+  logic [15:0] store_onehot;
+  logic        load_open;
+  logic        store_open;
+  logic        load_open_next;
+  logic        store_open_next;
+  logic [3:0]  load_last_seq;
+  logic [3:0]  store_last_seq;
+
+  assign load_onehot = load_push ? (16'd1 << load_push_seq) : 16'd0;
+  assign store_onehot = store_push ? (16'd1 << store_push_seq) : 16'd0;
+  assign load_open_next = load_push ? !load_push_last : load_open;
+  assign store_open_next = store_push ? !store_push_last : store_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      shown <= 16'd0;
+      shown_load <= 16'd0;
+      load_open <= 1'b0;
+      store_open <= 1'b0;
+    end else begin
+      shown <= (shown | load_onehot | store_onehot) & ~(complete ? (16'd1 << complete_seq) : 16'd0);
+      shown_load <= (shown_load | load_onehot) & ~store_onehot & ~(complete ? (16'd1 << complete_seq) : 16'd0);
+      load_open <= load_open_next;
+      store_open <= store_open_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_last_seq <= 4'd0;
+      store_last_seq <= 4'd0;
+    end else begin
+      if (load_push) begin
+        load_last_seq <= load_push_seq;
+      end
+      if (store_push) begin
+        store_last_seq <= store_push_seq;
+      end
+    end
+  end
+
+  assign in_flight = |shown;
+
+  // MBIST hold. Both readies drop for one cycle, then we record the youngest
+  // tag taken on either port and let each port finish its open instruction
+  // and any older one that only it can still bring.
+  typedef enum logic [1:0] {
+    HOLD_OFF,
+    HOLD_CAPTURE,
+    HOLD_LIMIT
+  } hold_state_t;
+
+  hold_state_t hold_state;
+  logic [15:0] needed;
+  logic [15:0] needed_capture;
+  logic [15:0] needed_next;
+  logic        youngest_on_load;
+  logic        youngest_on_load_capture;
+  logic        load_live;
+  logic        store_live;
+  logic [3:0]  load_distance;
+  logic [3:0]  store_distance;
+  logic [3:0]  youngest_distance;
+
+  // A port's last tag may be stale and reused by the other port
+  assign load_live = shown_load[load_last_seq];
+  assign store_live = shown[store_last_seq] && !shown_load[store_last_seq];
+  assign load_distance = load_last_seq - complete_pointer;
+  assign store_distance = store_last_seq - complete_pointer;
+
+  always_comb begin
+    youngest_on_load_capture = load_live && (!store_live || load_distance > store_distance);
+    youngest_distance = youngest_on_load_capture ? load_distance : store_distance;
+    for (int tag = 0; tag < 16; tag++) begin
+      needed_capture[tag] = (load_live || store_live) && !shown[tag] && (4'(tag) - complete_pointer) <= youngest_distance;
+    end
+  end
+
+  assign needed_next = needed & ~load_onehot & ~store_onehot;
+
+  always_comb begin
+    load_allow_next = 1'b1;
+    store_allow_next = 1'b1;
+    case (hold_state)
+      HOLD_OFF: begin
+        load_allow_next = !mbist_hold;
+        store_allow_next = !mbist_hold;
+      end
+      HOLD_CAPTURE: begin
+        load_allow_next = !mbist_hold || load_open || (|needed_capture && !youngest_on_load_capture);
+        store_allow_next = !mbist_hold || store_open || (|needed_capture && youngest_on_load_capture);
+      end
+      default: begin
+        load_allow_next = !mbist_hold || load_open_next || (|needed_next && !youngest_on_load);
+        store_allow_next = !mbist_hold || store_open_next || (|needed_next && youngest_on_load);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_state <= HOLD_OFF;
+    end else if (!mbist_hold) begin
+      hold_state <= HOLD_OFF;
+    end else if (hold_state == HOLD_OFF) begin
+      hold_state <= HOLD_CAPTURE;
+    end else begin
+      hold_state <= HOLD_LIMIT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_state == HOLD_CAPTURE) begin
+      needed <= needed_capture;
+      youngest_on_load <= youngest_on_load_capture;
+    end else begin
+      needed <= needed_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,240 @@
+// Store acceptance, store queue and store dispatch.
+//
+// A store beat leaves the input buffer into the queue once it is checked,
+// with the lanes at and above a faulting element masked off, unless it
+// belongs to the held fault or a younger instruction. The queue is a shifting
+// FIFO in tag order, so its head and the entries that the load hazard check
+// reads sit at fixed places. The head is dispatched when its instruction is
+// committed (every older instruction fully accepted and checked, which also
+// means every older load beat dispatched) and every bank it needs has a free
+// store slot.
+module vlsu_core_store_queue (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          flush,
+
+  // Input buffer head
+  input  logic          head_valid,
+  input  logic [3:0]    head_seq,
+  input  logic [3:0]    head_beat,
+  input  logic          head_last,
+  input  logic [1:0]    head_mode,
+  input  logic [1:0]    head_eew,
+  input  logic [15:0]   head_be,
+  input  logic [127:0]  head_data,
+  input  logic [127:0]  head_address,
+  input  logic [7:0]    head_cause,
+  output logic          pop,
+
+  // Ordering
+  input  logic [3:0]    accept_pointer,
+  input  logic          fault_valid,
+  input  logic [3:0]    fault_seq,
+  output logic          accept_end,
+  output logic          accept_fault,
+  output logic [1:0]    accept_cause,
+  output logic [5:0]    accept_element,
+  output logic [31:0]   accept_address,
+
+  // Bank request bus
+  input  logic [7:0]    bank_st_credit,
+  output logic [31:0]   bank_st_valid,
+  output logic [39:0]   bank_st_index,
+  output logic [127:0]  bank_st_data,
+  output logic [15:0]   bank_st_be,
+  output logic          dispatch,
+  output logic          dispatch_end,
+  output logic [3:0]    dispatch_seq,
+  output logic          waiting,
+
+  // Hazard window for the load dispatch
+  output logic [3:0]    window_valid,
+  output logic [207:0]  window_word,
+  output logic [63:0]   window_be,
+  output logic          window_beyond,
+
+  output logic          empty,
+  output logic          credits_full
+);
+
+  localparam int unsigned DEPTH = vlsu_pkg::STORE_QUEUE_DEPTH;
+  localparam int unsigned ENTRY = 4 + 1 + 16 + 128 + 52;
+
+  function automatic logic older_or_same(input logic [3:0] tag, input logic [3:0] reference);
+    return 4'(reference - tag) < 4'd8;
+  endfunction
+
+  // Acceptance check
+  logic [3:0]  active;
+  logic [3:0]  allowed;
+  logic        fault;
+  logic [15:0] masked_be;
+  logic        blocked;
+  logic        has_room;
+  logic [4:0]  count;
+
+  vlsu_core_check u_check (
+    .mode         (head_mode),
+    .segment      (1'b0),
+    .beat         (head_beat),
+    .eew          (head_eew),
+    .be           (head_be),
+    .address      (head_address),
+    .lane_cause   (head_cause),
+    .active       (active),
+    .allowed      (allowed),
+    .fault        (fault),
+    .cause        (accept_cause),
+    .element      (accept_element),
+    .fault_address(accept_address)
+  );
+
+  for (genvar l = 0; l < 4; l++) begin : g_mask
+    assign masked_be[4*l +: 4] = (active[l] && allowed[l]) ? head_be[4*l +: 4] : 4'd0;
+  end
+
+  assign blocked = fault_valid && older_or_same(fault_seq, head_seq);
+  assign has_room = count != 5'(DEPTH);
+  assign pop = head_valid && has_room && !blocked;
+  assign accept_end = pop && (head_last || fault);
+  assign accept_fault = pop && fault;
+
+  // Queue entries
+  logic [ENTRY-1:0] incoming;
+  logic [ENTRY-1:0] entry [DEPTH];
+  logic [51:0]      incoming_word;
+
+  for (genvar l = 0; l < 4; l++) begin : g_word
+    assign incoming_word[13*l +: 13] = head_address[32*l+2 +: 13];
+  end
+
+  assign incoming = {head_seq, head_last || fault, masked_be, head_data, incoming_word};
+
+  logic [3:0]   head_tag;
+  logic         head_end;
+  logic [15:0]  queue_be;
+  logic [127:0] queue_data;
+  logic [51:0]  queue_word;
+  logic         committed;
+
+  assign {head_tag, head_end, queue_be, queue_data, queue_word} = entry[0];
+  assign committed = count != 5'd0 && older_or_same(head_tag, accept_pointer);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic take_incoming;
+
+    assign take_incoming = pop && (dispatch ? (5'(i + 1) == count) : (5'(i) == count));
+    if (i < DEPTH - 1) begin : g_shift
+      logic take_next;
+      assign take_next = dispatch && !take_incoming;
+      always_ff @(posedge clk) begin
+        if (take_incoming) begin
+          entry[i] <= incoming;
+        end else if (take_next) begin
+          entry[i] <= entry[i+1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        if (take_incoming) begin
+          entry[i] <= incoming;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      count <= 5'd0;
+    end else begin
+      count <= count + {4'd0, pop} - {4'd0, dispatch};
+    end
+  end
+
+  assign empty = count == 5'd0;
+
+  // Store slots per bank
+  logic [3:0]  lane_valid;
+  logic [31:0] bank_lanes;
+  logic [2:0]  slots [8];
+  logic [7:0]  bank_ready;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    assign lane_valid[l] = |queue_be[4*l +: 4];
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign bank_lanes[4*b + l] = lane_valid[l] && queue_word[13*l +: 3] == 3'(b);
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_credit
+    logic [2:0] need;
+    logic       fits;
+    logic       fits_with_credit;
+    logic [2:0] slots_kept;
+    logic [2:0] slots_taken;
+
+    assign need = {2'd0, bank_lanes[4*b]} + {2'd0, bank_lanes[4*b+1]} + {2'd0, bank_lanes[4*b+2]} + {2'd0, bank_lanes[4*b+3]};
+    assign fits = need <= slots[b];
+    assign fits_with_credit = need == slots[b] + 3'd1;
+
+    // The returned credit arrives late from the bank, so it only widens the test
+    assign bank_ready[b] = fits || (fits_with_credit && bank_st_credit[b]);
+
+    // Both counts are formed ahead of the dispatch decision, which selects last
+    assign slots_kept = slots[b] + {2'd0, bank_st_credit[b]};
+    assign slots_taken = slots_kept - need;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slots[b] <= 3'(vlsu_pkg::STORE_SLOTS);
+      end else begin
+        slots[b] <= dispatch ? slots_taken : slots_kept;
+      end
+    end
+  end
+
+  assign dispatch = committed && (&bank_ready);
+  assign dispatch_end = dispatch && head_end;
+  assign dispatch_seq = head_tag;
+  assign waiting = committed && !dispatch;
+
+  always_comb begin
+    credits_full = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      if (slots[b] != 3'(vlsu_pkg::STORE_SLOTS)) begin
+        credits_full = 1'b0;
+      end
+    end
+  end
+
+  // Dispatch register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_st_valid <= 32'd0;
+    end else begin
+      bank_st_valid <= dispatch ? bank_lanes : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      bank_st_data <= queue_data;
+      bank_st_be <= queue_be;
+      for (int l = 0; l < 4; l++) begin
+        bank_st_index[10*l +: 10] <= queue_word[13*l+3 +: 10];
+      end
+    end
+  end
+
+  // Hazard window
+  for (genvar i = 0; i < 4; i++) begin : g_window
+    logic [3:0] tag;
+    assign tag = entry[i][ENTRY-1 -: 4];
+    assign window_valid[i] = 5'(i) < count && older_or_same(tag, accept_pointer);
+    assign window_word[52*i +: 52] = entry[i][51:0];
+    assign window_be[16*i +: 16] = entry[i][180 +: 16];
+  end
+
+  assign window_beyond = count > 5'd4 && older_or_same(entry[4][ENTRY-1 -: 4], accept_pointer);
+
+endmodule
