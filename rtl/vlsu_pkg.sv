@@ -13,7 +13,7 @@ package vlsu_pkg;
   localparam int unsigned STORE_SLOTS = 4;
   localparam int unsigned STORE_QUEUE_DEPTH = 20;
   localparam int unsigned RETURN_DEPTH = 8;
-  localparam int unsigned WQ_DEPTH_DEFAULT = 32;
+  localparam int unsigned WQ_DEPTH_DEFAULT = 48;
 
   // Request modes
   localparam logic [1:0] MODE_UNIT = 2'd0;
