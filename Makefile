@@ -1,0 +1,31 @@
+# Rockslide-VLSU build
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+SHELL := /bin/bash
+
+.PHONY: all
+all: synth
+
+include tools/tools.mk
+include mk/content.mk
+include mk/design.mk
+include mk/kit.mk
+include mk/synth.mk
+include mk/flow.mk
+include mk/sim.mk
+include mk/signoff.mk
+include mk/check.mk
+
+# Murphi models of the ordering rules, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+.PHONY: versions
+versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: clean
+clean:
+	rm -rf build/vlsu build/vlsu_bank build/sim build/signoff

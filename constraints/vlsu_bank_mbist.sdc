@@ -1,0 +1,3 @@
+# Bank partition, MBIST mode
+set mode mbist
+source constraints/vlsu_bank_common.sdc

@@ -1,0 +1,3 @@
+# Bank partition, scan shift
+set mode shift
+source constraints/vlsu_bank_common.sdc

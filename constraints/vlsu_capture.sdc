@@ -1,0 +1,3 @@
+# Top level, scan capture
+set mode capture
+source constraints/vlsu_common.sdc

@@ -1,0 +1,3 @@
+# Top level, functional mode
+set mode func
+source constraints/vlsu_common.sdc

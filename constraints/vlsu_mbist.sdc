@@ -1,0 +1,3 @@
+# Top level, MBIST mode
+set mode mbist
+source constraints/vlsu_common.sdc

@@ -1,0 +1,3 @@
+# Top level, scan shift
+set mode shift
+source constraints/vlsu_common.sdc

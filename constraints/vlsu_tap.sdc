@@ -1,0 +1,3 @@
+# Top level, TAP mode
+set mode tap
+source constraints/vlsu_common.sdc

@@ -1,0 +1,50 @@
+# Physical flow: one script a stage, each reading the previous stage's database
+
+flow_inputs = flow/$(2).tcl flow/setup.tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_SDC_$(1)) constraints/$(1)_common.sdc
+
+# $(call flow_stage,level,stage,outputs,previous results)
+define flow_stage
+$$(eval $$(call content_stamp,build/$(1)/$(firstword $(3)),$$(call flow_inputs,$(1),$(2)) $(4)))
+$(addprefix build/$(1)/,$(3)) &: build/$(1)/$(firstword $(3)).sum
+	@mkdir -p build/$(1)/logs
+	@echo "$(2) of $(1), log in build/$(1)/logs/$(2).log"
+	@LEVEL=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v SDC=$(FLOW_SDC_$(1)) \
+	  VIEW_SDC=$(VIEW_SDC_$(1)) FLOW_HOOK=$(PNR_HOOK) THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# Bank partition
+BANK := build/vlsu_bank
+BANK_VIEWS := abstract/vlsu_bank.lef abstract/vlsu_bank_slow.lib abstract/vlsu_bank_typical.lib abstract/vlsu_bank_fast.lib
+$(eval $(call flow_stage,vlsu_bank,floorplan,1_floorplan.odb,$(BANK_NETLIST)))
+$(eval $(call flow_stage,vlsu_bank,pdn,2_pdn.odb,$(BANK)/1_floorplan.odb))
+$(eval $(call flow_stage,vlsu_bank,place,3_place.odb 3_place.def,$(BANK)/2_pdn.odb))
+$(eval $(call flow_stage,vlsu_bank,cts,4_cts.odb,$(BANK)/3_place.odb))
+$(eval $(call flow_stage,vlsu_bank,route,5_route.odb,$(BANK)/4_cts.odb))
+$(eval $(call flow_stage,vlsu_bank,finish,6_final.odb 6_final.def 6_final.gds,$(BANK)/5_route.odb))
+$(eval $(call flow_stage,vlsu_bank,abstract,$(BANK_VIEWS),$(BANK)/6_final.odb $(VIEW_SDC_vlsu_bank)))
+
+# Top, which places the banks by their views and merges their GDS
+TOP := build/vlsu
+$(eval $(call flow_stage,vlsu,floorplan,1_floorplan.odb,$(TOP_NETLIST) $(addprefix $(BANK)/,$(BANK_VIEWS))))
+$(eval $(call flow_stage,vlsu,pdn,2_pdn.odb,$(TOP)/1_floorplan.odb))
+$(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def,$(TOP)/2_pdn.odb))
+$(eval $(call flow_stage,vlsu,cts,4_cts.odb,$(TOP)/3_place.odb))
+$(eval $(call flow_stage,vlsu,route,5_route.odb,$(TOP)/4_cts.odb))
+$(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds,$(TOP)/5_route.odb $(BANK)/6_final.gds))
+
+STAGES := floorplan pdn place cts route finish
+.PHONY: $(addsuffix -bank,$(STAGES) abstract) $(addsuffix -top,$(STAGES))
+floorplan-bank: $(BANK)/1_floorplan.odb
+pdn-bank: $(BANK)/2_pdn.odb
+place-bank: $(BANK)/3_place.def
+cts-bank: $(BANK)/4_cts.odb
+route-bank: $(BANK)/5_route.odb
+finish-bank: $(BANK)/6_final.gds
+abstract-bank: $(addprefix $(BANK)/,$(BANK_VIEWS))
+floorplan-top: $(TOP)/1_floorplan.odb
+pdn-top: $(TOP)/2_pdn.odb
+place-top: $(TOP)/3_place.def
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+finish-top: $(TOP)/6_final.gds

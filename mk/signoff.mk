@@ -1,0 +1,31 @@
+# Sign-off, one level at a time, the bank first
+
+SIGNOFF := signoff
+SIGNOFF_BANK := signoff/vlsu_bank.toml
+SIGNOFF_TOP := signoff/vlsu.toml
+
+.PHONY: signoff signoff-bank signoff-top signoff-validate signoff-design
+signoff-validate:
+	$(SIGNOFF) validate $(SIGNOFF_BANK)
+	$(SIGNOFF) validate $(SIGNOFF_TOP)
+
+# Sources only: the lock, both design descriptions and the testbench
+signoff-design: signoff-validate
+	$(SIGNOFF) run $(SIGNOFF_BANK) --only lock,design --out build/signoff/vlsu_bank.design
+	$(SIGNOFF) run $(SIGNOFF_TOP) --only lock,design,bench --out build/signoff/vlsu.design
+
+# Constraints and taps before routing: the bank on its placed DEF, the top on
+# its netlist
+.PHONY: signoff-early signoff-early-bank signoff-early-top
+signoff-early-bank: $(BANK)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_BANK) --early $(BANK)/3_place.def
+signoff-early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_TOP) --early $(TOP_NETLIST)
+signoff-early: signoff-early-bank signoff-early-top
+
+# Whole runs on the final layouts
+signoff-bank: $(BANK)/6_final.def $(BANK)/6_final.gds $(addprefix $(BANK)/,$(BANK_VIEWS))
+	$(SIGNOFF) run $(SIGNOFF_BANK)
+signoff-top: signoff-bank $(TOP)/6_final.def $(TOP)/6_final.gds
+	$(SIGNOFF) run $(SIGNOFF_TOP)
+signoff: signoff-top
