@@ -425,7 +425,9 @@ Partition interface (vlsu_bank)
 Each bank takes up to four load lanes and four store lanes in a cycle,
 captures them in its input registers, and returns one load word a cycle. The
 index buses are shared by all banks; each bank sees only its own lane valids.
-All outputs are registered and all inputs go straight to registers.
+All outputs are registered. Every input reaches a register within the cycle in
+which it arrives, the lane valids through the choice of free slots, so the top
+gets the larger part of that cycle for the wire along the row.
 
 ==================  ===  =====  =================================================
 port                dir  width  function
