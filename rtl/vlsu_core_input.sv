@@ -163,9 +163,12 @@ module vlsu_core_input #(
     end
   end
 
+  // Ready resets high, because the buffer is empty then and the top's reset
+  // gate holds the port closed until the synchronizer releases. A reset value
+  // of 0 would open the port one cycle after the release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_ready <= 1'b0;
+      req_ready <= 1'b1;
     end else begin
       req_ready <= allow_next && !full_next && !flush;
     end
