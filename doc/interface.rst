@@ -201,7 +201,8 @@ port              dir  width  function
 ``csr_rdata``     out  32     read data, valid with ``csr_ack``, else 0
 ================  ===  =====  ============================================
 
-The unit acknowledges a request two or three cycles after ``csr_req`` rises.
+With ``csr_req`` first sampled high at edge ``N``, ``csr_ack`` is sampled high
+at edge ``N + 2`` or ``N + 3``.
 The core drops ``csr_req`` in the cycle after the acknowledge and may raise it
 again one cycle later.
 
@@ -282,8 +283,11 @@ word for ``mode`` index or to ``4`` bytes for unit and seg base addresses
 (cause 2), or when ``mode`` and ``eew`` are not a supported pair: seg2, seg4 or
 index with ``eew`` other than 2, ``eew`` 3, or seg2 or seg4 on the store port
 (cause 3). For cause 3 the faulting element is the first active element of the
-beat, for cause 2 on a unit-stride beat it is the first active element of the
-first beat with any active byte.
+beat, and its address is computed as for a unit-stride beat
+(``base + 16*j + 4*l`` for lane ``l``). For cause 2 on a unit-stride beat it
+is the first active element of the first beat with any active byte. An element
+that is both misaligned and outside the window reports cause 2. With ``eew`` 3
+the element index is that of a 32-bit element.
 
 Unit-stride and indexed beats are checked one by one with their own byte
 enables. A seg load is checked per diagonal group at the group's first beat,
