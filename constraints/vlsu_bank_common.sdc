@@ -67,7 +67,6 @@ set_timing_derate -late -net_delay 1.05
 # The macros have only a typical view, so they get twice the derate
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x34]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_256x34]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

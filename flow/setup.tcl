@@ -1,0 +1,112 @@
+# Technology, libraries and parasitics shared by every stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set level_dir [file join $flow_dir $level]
+set build_dir $::env(BUILD_DIR)
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+}
+set lib_dir [file join $platform_dir lib NLDM]
+
+source [file join $level_dir config.tcl]
+
+# Cells of all three threshold flavours, and macros
+read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} {
+  read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+}
+
+# A kit memory has one typical view, used at every corner. A hardened level brings its own
+# abstract, with a view for each corner.
+set macro_views [dict create]
+foreach macro $macro_masters {
+  set kit_lef [file join $platform_dir lef $macro.lef]
+  if {[file exists $kit_lef]} {
+    read_lef $kit_lef
+    dict set macro_views $macro [file join $lib_dir $macro.lib]
+  } else {
+    set abstract_dir [file join [file dirname $build_dir] $macro abstract]
+    read_lef [file join $abstract_dir $macro.lef]
+    dict set macro_views $macro [file join $abstract_dir ${macro}_CORNER.lib]
+  }
+}
+
+# A picture needs the layout alone.
+if {[info exists layout_only]} {
+  return
+}
+
+# Corners
+# A stage that needs one corner alone (the timing views) sets corners before it sources this file.
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+set corner_code [dict create slow SS typical TT fast FF]
+define_corners {*}$corners
+
+foreach corner $corners {
+  set code [dict get $corner_code $corner]
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group release} {SIMPLE 211120.lib.gz INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib} {
+      read_liberty -corner $corner [file join $lib_dir asap7sc7p5t_${group}_${flavour}_${code}_nldm_$release]
+    }
+  }
+  dict for {macro view} $macro_views {
+    read_liberty -corner $corner [string map [list CORNER $corner] $view]
+  }
+}
+
+# Cells kept out of repairs, as in the platform
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Parasitics
+# The platform prices clock wires at 51 ohm/um, while the trunks run on M5 at 19, so clock
+# nets are estimated on M5.
+source [file join $platform_dir setRC.tcl]
+set_wire_rc -clock -layer M5
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
+
+set tap_master TAPCELL_ASAP7_75t_R
+set site_name asap7sc7p5t
+
+# Timing context
+# A database keeps no constraints, so every stage reads the SDC again. The SDC carries
+# the clocks, port budgets and derates.
+proc read_constraints {{sdc_file ""}} {
+  if {$sdc_file eq ""} {
+    set sdc_file $::env(SDC)
+  }
+  read_sdc $sdc_file
+}
+
+# From the clock tree on, the SDC's port budgets count from the tree's mean arrival, which
+# it finds only when clock_tree_built is set before it is read.
+proc load_stage {odb} {
+  read_db [file join $::build_dir $odb]
+  if {[regexp {^[4-6]_} $odb]} {
+    set ::clock_tree_built 1
+  }
+  read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc write_stage {name} {
+  write_db [file join $::build_dir $name.odb]
+}
+
+# Tool settings that the flow leaves to the build
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+  source $::env(FLOW_HOOK)
+}
