@@ -114,6 +114,14 @@ if {$mode eq "flow"} {
   set_input_delay {*}$at_clk -min 0 [get_ports scan_en]
   set_input_delay {*}$at_clk -max 0 [get_ports test_mode]
   set_input_delay {*}$at_clk -min 0 [get_ports test_mode]
+  # The layout runs at the functional period, but scan_en and the chain pins
+  # only switch in shift, at 100 MHz. Nine functional cycles (9.6 ns) stand for
+  # the shift period, so that repair builds their trees without chasing a
+  # 933 MHz budget that no mode has. Hold stays at the same edge.
+  set_multicycle_path -setup 9 -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path -hold 8 -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path -setup 9 -to [get_ports scan_out*]
+  set_multicycle_path -hold 8 -to [get_ports scan_out*]
 }
 
 # In test mode rst_n bypasses the reset synchronizer and is an ordinary input

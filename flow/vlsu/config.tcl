@@ -1,0 +1,59 @@
+# Top level settings
+
+set macro_masters {vlsu_bank}
+
+# Outline, measured from the die edge
+# The banks' size comes from their abstract. Each length below is rounded in the floorplan
+# to the placement step of its direction. The east region holds the return crossbar and
+# buffer, about 2,200 registers with their muxes, which leave a 10 um column beside the
+# banks without enough tracks, so it is 20 um wide.
+set west_region 24.0
+set east_region 20.0
+set strip_width 18.0
+set channel_x 6.0
+set channel_y 4.0
+set channel_max 10.0
+set core_margin 1.08
+set utilization_band {0.70 0.85}
+set aspect_band {2.3 2.6}
+
+# Region fill after placement, cells and taps over free row area
+set region_utilization_max 0.70
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set pin_layers {M4 M6}
+set power_pin_layer M9
+set bank_power_layer M6
+
+# Ports by edge
+set west_ports {clk rst_n test_mode scan_en scan_in* scan_out* tck trst_n tms tdi tdo
+  ld_req_* st_req_* req_flush csr_*}
+set east_ports {ld_rsp_* cpl_*}
+
+# Banks
+set bank_rows {{u_bank0 u_bank1 u_bank2 u_bank3} {u_bank4 u_bank5 u_bank6 u_bank7}}
+set bank_orientations {R0 MX}
+set macro_halo 1.08
+set macro_front_min 10.0
+
+# Taps
+set tap_distance 25
+set row_min_width 5.0
+
+# Power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Scan
+# The TAP's flops reset on trst_n and are tested through its instructions, and the reset
+# synchronizer's flops clear asynchronously, so neither joins a chain.
+set scan_chains 16
+set scan_length_tolerance 0.02
+set scan_exclude {u_tap.* u_reset_sync.*}
+set bank_scan_segments 2
+
+# Placement
+set place_density 0.55
