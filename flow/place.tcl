@@ -13,6 +13,9 @@ source [file join $flow_dir scan_stitch.tcl]
 # Placement with the chains in
 global_placement -incremental -timing_driven -density $place_density
 
+# Port buffers, so that every switching port sees one cell
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Repairs
 estimate_parasitics -placement
 repair_design

@@ -5,11 +5,13 @@ set macro_masters {vlsu_bank}
 # Outline, measured from the die edge
 # The banks' size comes from their abstract. Each length below is rounded in the floorplan
 # to the placement step of its direction. The east region holds the return crossbar and
-# buffer, about 2,200 registers with their muxes, which leave a 10 um column beside the
-# banks without enough tracks, so it is 20 um wide.
+# buffer, about 2,200 registers with their muxes. At 10 um it did not place, and at 20 um
+# global routing overflowed there by up to 268%, mostly in the vertical direction, so it is
+# 30 um wide. The strips carry every horizontal signal of the top, since the banks block
+# M1 to M6 and M7 runs vertically over them; at 18 um they overflowed, so they are 24 um.
 set west_region 24.0
-set east_region 20.0
-set strip_width 18.0
+set east_region 30.0
+set strip_width 24.0
 set channel_x 6.0
 set channel_y 4.0
 set channel_max 10.0

@@ -1,0 +1,76 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+load_stage 5_route.odb
+set hold_margin 10
+
+# Extracted wires
+# One set of extraction rules serves both corners, and each corner reads it by name.
+extract_parasitics -ext_model_file $rcx_rules
+set spef [file join $build_dir 5_route_eco_before.spef]
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+# Repairs
+# Only new and resized cells may move, so every other cell is locked around the
+# legalisation and released after it.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# Wires of the changed nets
+regexp {^(M\d+)-(M\d+)$} $signal_layers -> bottom_layer top_layer
+set drc_report [file join $report_dir 5_route_eco_drc.rpt]
+detailed_route \
+  -output_drc $drc_report \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+if {$violations > 0} {
+  write_stage 5_route_eco_failed
+  error "the ECO route left $violations violations, see $drc_report"
+}
+write_stage 5_route_eco
+
+# Timing after the ECO
+extract_parasitics -ext_model_file $rcx_rules
+set spef [file join $build_dir 5_route_eco.spef]
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set summary {}
+foreach corner $corners {
+  lappend summary [format "%-5s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f ps" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+set handle [open [file join $report_dir 5_route_eco_summary.rpt] w]
+puts $handle [join $summary \n]
+close $handle
+puts [join $summary \n]
