@@ -18,8 +18,5 @@ SIM_RUN = poppy sim --threads $(THREADS) --top $(1) -f $(2) --seed $(3)
 # Place and route: settings of the tool itself, sourced by the flow's setup
 PNR_HOOK :=
 
-# Equivalence of a netlist with the RTL; settings come from the environment
-EQUIV_TOOL := eqcheck
-EQUIV_RUN = tools/equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
