@@ -16,6 +16,7 @@ include mk/flow.mk
 include mk/sim.mk
 include mk/signoff.mk
 include mk/check.mk
+include mk/ci.mk
 
 # Murphi models of the ordering rules, outside CI
 .PHONY: model

@@ -16,6 +16,11 @@ global_placement -incremental -timing_driven -density $place_density
 # Port buffers, so that every switching port sees one cell
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Supplies of the cells added since the grid (scan buffers, port buffers)
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 # Repairs
 estimate_parasitics -placement
 repair_design
@@ -23,6 +28,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # Reports at the slow corner

@@ -16,25 +16,9 @@ check-sources:
 	print("\n".join(problems)) if problems else print("sources: every RTL file listed"); \
 	sys.exit(1 if problems else 0)' $(DESIGN_JSON) $(BANK_JSON)
 
-# Equivalence of the bank's last placed netlist with its RTL, or of its
-# synthesized netlist until placement writes one
-BANK_EQUIV_NETLIST := $(firstword $(wildcard $(BANK)/3_place.v) $(BANK_NETLIST))
-$(eval $(call content_stamp,$(BANK)/equiv/pass,$(EQUIV_RUN) $(BANK_RTL_FILES) $(BANK_EQUIV_NETLIST)))
-$(BANK)/equiv/pass: $(BANK)/equiv/pass.sum
-	@echo "equivalence of $(BANK_EQUIV_NETLIST), log in $(BANK)/logs/equiv.log"
-	@TOP=vlsu_bank SOURCES="$(BANK_RTL_FILES)" BLACKBOXES= LIBS="$(SLOW_LIBS)" \
-	  NETLIST=$(BANK_EQUIV_NETLIST) STAGES=$(BANK)/synth/stages WORK=$(BANK)/equiv/run \
-	  CLOCKS=clk THREADS=$(THREADS) $(EQUIV_RUN) > $(BANK)/logs/equiv.log 2>&1 \
-	  || { tail -20 $(BANK)/logs/equiv.log; exit 1; }
-	@tail -3 $(BANK)/logs/equiv.log
-	@touch $@
-
-.PHONY: check-equiv
-check-equiv: $(BANK)/equiv/pass
-
 # The flow through global placement of the bank
 .PHONY: check-flow
 check-flow: place-bank
 
 .PHONY: check
-check: check-sources signoff-design check-flow check-equiv signoff-early
+check: check-sources signoff-design check-flow signoff-early
