@@ -12,4 +12,6 @@ microcontroller core, on ASAP7 at 933 MHz.
   and what they found.
 - `Rockslide-VLSU design review <design_review.html>`_: failing cases found in
   review, their fixes and the tests that cover them.
+- `Rockslide-VLSU scan and TAP <scan.html>`_: the chains, their order and
+  lengths, the lockup latches and the TAP, as handed over for test.
 - Integration notes, to come.

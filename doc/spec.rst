@@ -893,11 +893,13 @@ bank's tree absorbs. tck has its own small tree in the west region.
 There are 16 scan chains, from ``scan_in`` to ``scan_out`` on the west edge,
 ordered by placement. Each bank has two internal segments of equal length, so
 each chain holds one bank segment and a sixteenth of the top's scanned flops.
-A chain leaves the west region along its strip, runs through its bank segment
-and returns, so it crosses between a bank's tree and the top's twice. Each
-crossing gets a lockup latch (DLLx1, open while the launching clock is low),
-32 in all. A latch holds the data for half a period, which covers the
-difference in insertion delay between the trees at FF in shift.
+A chain runs through its share of the top's flops first, then through a
+lockup latch into its bank segment, and the bank's ``scan_out`` goes straight
+to the port. It therefore crosses from the top's tree into a bank's tree once,
+and that crossing gets a lockup latch (DLLx1, open while the top's clock is
+low), 16 in all. The latch holds the data for half a period, which covers the
+difference in insertion delay between the trees at FF in shift. The chains as
+built are described in *Rockslide-VLSU scan and TAP*.
 
 The chain length is the total scanned flop count over 16. At the first
 estimate (about 23,000 flops) that is about 1,450 flops a chain. By the

@@ -4,7 +4,8 @@
 # flops have QN only, like the plain ones synthesis maps to, so D and QN keep their nets
 # and the function stays the same. The scan data and enable pins stay open until the
 # chains are stitched after the first placement. The database swaps masters only when
-# their pins match, so each flop is rebuilt under its own name.
+# their pins match, so each flop is rebuilt under its own name. The new flop takes over
+# the old one's place, placement group and dont_touch, which the rebuild would drop.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -49,13 +50,29 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set dont_touch [$inst isDoNotTouch]
   set scan_inst [odb::dbInst_create $block $twin "${name}_scan_swap"]
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net
     }
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
+
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
+  if {$status ne "NONE"} {
+    $scan_inst setOrient $orient
+    $scan_inst setLocation {*}$location
+    $scan_inst setPlacementStatus $status
+  }
+  $scan_inst setDoNotTouch $dont_touch
   $scan_inst rename $name
   dict incr swapped "$master_name [$twin getName]"
 }

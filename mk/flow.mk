@@ -1,6 +1,12 @@
 # Physical flow: one script a stage, each reading the previous stage's database
 
-flow_inputs = flow/$(2).tcl flow/setup.tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_SDC_$(1)) constraints/$(1)_common.sdc
+# Files that a stage's script sources or runs, beyond its own and the level's settings
+FLOW_SOURCES_floorplan := flow/scan_swap.tcl
+FLOW_SOURCES_place := flow/scan_stitch.tcl flow/picture.tcl
+FLOW_SOURCES_finish := flow/gds_merge.py
+
+flow_inputs = flow/$(2).tcl flow/setup.tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_SOURCES_$(2)) \
+  $(FLOW_SDC_$(1)) constraints/$(1)_common.sdc
 
 # $(call flow_stage,level,stage,outputs,previous results)
 define flow_stage
@@ -18,17 +24,18 @@ BANK := build/vlsu_bank
 BANK_VIEWS := abstract/vlsu_bank.lef abstract/vlsu_bank_slow.lib abstract/vlsu_bank_typical.lib abstract/vlsu_bank_fast.lib
 $(eval $(call flow_stage,vlsu_bank,floorplan,1_floorplan.odb,$(BANK_NETLIST)))
 $(eval $(call flow_stage,vlsu_bank,pdn,2_pdn.odb,$(BANK)/1_floorplan.odb))
-$(eval $(call flow_stage,vlsu_bank,place,3_place.odb 3_place.def,$(BANK)/2_pdn.odb))
+$(eval $(call flow_stage,vlsu_bank,place,3_place.odb 3_place.def reports/scan_chains.rpt,$(BANK)/2_pdn.odb))
 $(eval $(call flow_stage,vlsu_bank,cts,4_cts.odb,$(BANK)/3_place.odb))
 $(eval $(call flow_stage,vlsu_bank,route,5_route.odb,$(BANK)/4_cts.odb))
 $(eval $(call flow_stage,vlsu_bank,finish,6_final.odb 6_final.def 6_final.gds,$(BANK)/5_route.odb))
 $(eval $(call flow_stage,vlsu_bank,abstract,$(BANK_VIEWS),$(BANK)/6_final.odb $(VIEW_SDC_vlsu_bank)))
 
-# Top, which places the banks by their views and merges their GDS
+# Top, which places the banks by their views, threads its chains through the banks'
+# segments and merges their GDS
 TOP := build/vlsu
 $(eval $(call flow_stage,vlsu,floorplan,1_floorplan.odb,$(TOP_NETLIST) $(addprefix $(BANK)/,$(BANK_VIEWS))))
-$(eval $(call flow_stage,vlsu,pdn,2_pdn.odb,$(TOP)/1_floorplan.odb))
-$(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def,$(TOP)/2_pdn.odb))
+$(eval $(call flow_stage,vlsu,pdn,2_pdn.odb power_sources.toml,$(TOP)/1_floorplan.odb))
+$(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def,$(TOP)/2_pdn.odb $(BANK)/reports/scan_chains.rpt))
 $(eval $(call flow_stage,vlsu,cts,4_cts.odb,$(TOP)/3_place.odb))
 $(eval $(call flow_stage,vlsu,route,5_route.odb,$(TOP)/4_cts.odb))
 $(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds,$(TOP)/5_route.odb $(BANK)/6_final.gds))
@@ -48,3 +55,15 @@ place-top: $(TOP)/3_place.def
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 finish-top: $(TOP)/6_final.gds
+
+# Floorplan and scan targets of the placed levels. The bank's cases show that each
+# rule can miss.
+.PHONY: check-floorplan-bank check-floorplan-top
+check-floorplan-bank: $(BANK)/3_place.def
+	python3 scripts/check_floorplan.py --settings flow/vlsu_bank/config.tcl $(BANK)/3_place.def
+	python3 scripts/check_floorplan.py --cases tests/cases/floorplan
+
+check-floorplan-top: $(TOP)/3_place.def $(TOP)/power_sources.toml $(BANK)/reports/scan_chains.rpt
+	python3 scripts/check_top_floorplan.py --settings flow/vlsu/config.tcl \
+	  --lef $(BANK)/abstract/vlsu_bank.lef --sources $(TOP)/power_sources.toml \
+	  --bank-chains $(BANK)/reports/scan_chains.rpt $(TOP)/3_place.def

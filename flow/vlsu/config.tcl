@@ -56,6 +56,7 @@ set scan_chains 16
 set scan_length_tolerance 0.02
 set scan_exclude {u_tap.* u_reset_sync.*}
 set bank_scan_segments 2
+set scan_enable_fanout 16
 
 # Placement
 set place_density 0.55

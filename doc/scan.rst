@@ -1,0 +1,221 @@
+Rockslide-VLSU scan and TAP
+===========================
+
+Rockslide-VLSU has 16 full-scan chains for the tester and an IEEE 1149.1 TAP
+that starts and reads MBIST. Every clk-domain flop, in the banks and at the
+top, is an ASAP7 SDFH scan flop with a synchronous reset, except the TAP's
+flops and the reset synchronizer's. Each chain holds one of the sixteen bank
+segments and a sixteenth of the top's scan flops. Scan shift and capture run
+at 100 MHz with ``test_mode`` at 1.
+
+Ports
+-----
+
+=============  ===  =====  ================================================
+port           dir  width  use in test
+=============  ===  =====  ================================================
+``clk``        in   1      shift and capture clock, 100 MHz
+``rst_n``      in   1      reaches the flops directly while ``test_mode`` is 1
+``test_mode``  in   1      1 through a whole test; bypasses the reset
+                           synchronizer
+``scan_en``    in   1      1 to shift, 0 to capture
+``scan_in``    in   16     chain inputs, bit c starts chain c
+``scan_out``   out  16     chain outputs, bit c ends chain c
+``tck``        in   1      TAP clock, 50 MHz, asynchronous to ``clk``
+``trst_n``     in   1      TAP reset, active low, asynchronous
+``tms``        in   1      TAP mode select
+``tdi``        in   1      TAP data in
+``tdo``        out  1      TAP data out, changes on the falling edge of ``tck``
+=============  ===  =====  ================================================
+
+All scan and TAP ports are on the west edge. In shift and capture each
+non-TAP port has a budget of 5 ns against the 100 MHz clock, and the TAP pins
+have half of the 20 ns ``tck`` period.
+
+Chains
+------
+
+Chain c goes with segment k of bank b, where c = 2b + k. From ``scan_in[c]``
+it runs through its share of the top's flops, then through the lockup latch
+``scan_lockup_c`` into the bank's pin ``scan_in[k]``, through the bank's
+segment and from the bank's ``scan_out[k]`` straight to ``scan_out[c]``. The
+return from the bank to the port holds no flop and no latch, only the
+repeaters of a long wire.
+
+Synthesis wires each ``scan_in`` and ``scan_out`` port directly to its bank
+pin. The stitcher, which runs after the first global placement, breaks the
+connection between ``scan_in[c]`` and the bank and puts the top's flops and
+the latch in between. The lengths below are those of the current placed
+layout, with 8,752 scan flops at the top.
+
+=====  ============  =========  ================  ======
+chain  bank segment  top flops  lockup latch      length
+=====  ============  =========  ================  ======
+0      u_bank0, 0    547        scan_lockup_0     1,964
+1      u_bank0, 1    547        scan_lockup_1     1,964
+2      u_bank1, 0    547        scan_lockup_2     1,964
+3      u_bank1, 1    547        scan_lockup_3     1,964
+4      u_bank2, 0    547        scan_lockup_4     1,964
+5      u_bank2, 1    547        scan_lockup_5     1,964
+6      u_bank3, 0    547        scan_lockup_6     1,964
+7      u_bank3, 1    547        scan_lockup_7     1,964
+8      u_bank4, 0    547        scan_lockup_8     1,964
+9      u_bank4, 1    547        scan_lockup_9     1,964
+10     u_bank5, 0    547        scan_lockup_10    1,964
+11     u_bank5, 1    547        scan_lockup_11    1,964
+12     u_bank6, 0    547        scan_lockup_12    1,964
+13     u_bank6, 1    547        scan_lockup_13    1,964
+14     u_bank7, 0    547        scan_lockup_14    1,964
+15     u_bank7, 1    547        scan_lockup_15    1,964
+=====  ============  =========  ================  ======
+
+Every bank segment has 1,417 flops, and the top's flops divide evenly, so all
+chains have the same length, against the 2% spread allowed. When the top's
+count does not divide by 16, the chains differ by one flop. The length counts
+scan flops only. The latch adds no shift cycle, since it is open during the
+low half of each cycle.
+
+Why the top's flops come first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top a latch can only take the top's clock. Placed where the top's
+flops launch into a bank, the latch is clocked with the flops that launch
+into it, so its own hold check stays within the top's tree, and the bank
+captures the data half a cycle later. A chain run the other way would cross
+from a bank's tree into the top's, and a latch there would be clocked by the
+capturing side, where it does nothing for hold. With the top's flops first no
+path crosses in that direction, and each chain has one crossing.
+
+Order
+~~~~~
+
+The order follows the placement. The top's scan flops are sorted by height,
+and the lower half goes to the chains of the south row of banks (chains 0 to
+7), the upper half to those of the north row (8 to 15). Within a half they
+are sorted west to east and cut into eight equal shares, which go to the
+segments in the order of their bank pins, west to east. The south chains
+therefore take the west region, the south strip and the east region, and the
+north chains the north strip and the corners of the regions beside it.
+
+Within a share the flops are threaded in bands 5 um wide, alternately up and
+down. The first band is the one farthest from the bank's ``scan_in`` pin, and
+the last ends nearest it, so the share finishes beside its lockup latch.
+
+Inside a bank the 2,834 scan flops are cut into a west and an east half of
+1,417, each threaded in 5 um bands from west to east. Segment k runs from pin
+``scan_in[k]`` to ``scan_out[k]``, and a buffer drives ``scan_out[k]`` from
+its last flop.
+
+The stitcher writes each chain flop by flop, with the place of each flop, to
+``reports/scan_chains.rpt`` in the level's build folder. Each placement makes
+a new order, so pattern files must be made from the report of the layout that
+is handed over. The top's report names the lockup latch and the bank segment
+at the end of each chain, and the bank's report gives the order inside the
+segments.
+
+Inversions
+~~~~~~~~~~
+
+SDFH has only an inverted output, so every flop inverts the chain, while the
+latch and the repeaters do not. Counting positions from 0 at ``scan_in``,
+through the top's share and on into the bank segment, the flop at position p
+holds the bit presented p shifts before the last one, inverted p times. A bit
+appears at ``scan_out`` after as many shifts as the chain has flops, inverted
+once per flop. With 1,964 flops every chain returns it as it went in. Each
+chain's count stands as ``inversions`` in the report, and an odd count returns
+the complement.
+
+Lockup latches
+--------------
+
+There are 16 lockup latches, one in front of each bank segment, each a
+DLLx1_ASAP7_75t_R placed outside the bank beside its ``scan_in`` pin.
+
+==========  ======================================================
+pin         connection
+==========  ======================================================
+``D``       inverted output of the chain's last top flop
+``CLK``     ``clk`` from the top's tree, like that flop
+``Q``       ``scan_in[k]`` of the chain's bank
+==========  ======================================================
+
+DLLx1 is open while its clock is low. It closes at the rising edge at which
+the top's last flop launches, holds the old bit through the high phase and
+passes the new one at the falling edge. The bank's first flop of the segment
+takes it at the next rising edge. The bank pin therefore sees new data half a
+period after the launch, 5 ns in shift, which covers any difference between
+the top's tree and the bank's insertion delay at the fast corner. Setup has
+the other half period. Sign-off's netlist check allows these latches by
+name.
+
+Scan enable
+-----------
+
+``scan_en`` reaches every SE pin through a buffer tree that the stitcher
+builds at the top. It splits the pins in two along the longer side of their
+spread until a group has at most 16, gives each group a BUFx4, and groups
+those buffers the same way up to the port. In the current layout that is 586
+buffers in three levels. Placement repair then sizes them and adds repeaters
+on the long upper branches, so that each SE pin is at most 20 buffers from the
+port and the enable reaches the farthest one about 1.6 ns after the port at
+the slow corner. The eight bank ``scan_en`` pins are leaves of the same tree.
+Inside a bank the enable drives the bank's own tree and the test enable of the
+four SRAM clock gates, so the macro clocks run during shift.
+
+Not scanned
+-----------
+
+==========================  =====  ============================================
+logic                       flops  reason
+==========================  =====  ============================================
+``u_tap``                   66     reset asynchronously on ``trst_n`` and
+                                   tested through the TAP's instructions
+``u_reset_sync``            2      clear asynchronously, and ``test_mode``
+                                   bypasses them, so ``rst_n`` reaches the
+                                   flops directly in test
+SRAM macros                 none   tested by MBIST (March C-)
+==========================  =====  ============================================
+
+These 68 flops keep their plain, asynchronously reset cells. No other flop is
+left out, so a netlist change that adds a flop without a scan twin stops the
+floorplan stage.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 on ``tck`` with a four-bit instruction register.
+Capture-IR loads ``4'b0101``, and a TAP reset, by ``trst_n`` or five ``tms``
+highs, selects IDCODE. The TAP has no boundary scan and does not reach the
+scan chains, which are driven only from their own ports.
+
+============  ====  ======  ===================================================
+instruction   code  length  data register
+============  ====  ======  ===================================================
+IDCODE        0001  32      ``32'h0A57_C0DB``
+MBIST_CTRL    1000  1       Update-DR with 1 requests an MBIST start.
+                            Capture-DR loads 1 while the request waits for
+                            the clk side's acknowledge.
+MBIST_STATUS  1001  12      bit 0 done, 1 fail, 2 aborted, 3 running, 11 to 4
+                            fail flags of banks 0 to 7, read only
+BYPASS        1111  1       any other code selects it too
+============  ====  ======  ===================================================
+
+Shift-DR shifts from ``tdi`` toward ``tdo``, least significant bit first, and
+``tdo`` changes on the falling edge of ``tck``. An update takes effect at the
+rising edge that leaves Update-IR or Update-DR. The MBIST start request and
+the status cross between ``tck`` and ``clk`` through synchronizers, as
+*Rockslide-VLSU interface* (Test access port and MBIST) describes.
+
+Checks
+------
+
+The floorplan check reads the placed top and follows each chain from
+``scan_in`` through buffers, latches and bank segments to ``scan_out``. It
+passes all 16 chains, each of 1,964 flops, and a latch at each of the 16
+crossings. At placement, with ideal clocks and the layout's
+constraints at the 1,071.8 ps functional period, the bank ``scan_in`` pins
+hold by at least 601 ps at the fast corner, the latches' own inputs by at
+least 31 ps, and setup into the bank pins has 181 ps to spare at the slow
+corner. These are estimates before the clock tree. Shift timing after the
+tree, flat timing across the hierarchy in shift and the shift simulation
+through every chain have not been run yet.
