@@ -198,11 +198,13 @@ module vlsu_core #(
   logic [1:0]  load_cause;
   logic [5:0]  load_element;
   logic [31:0] load_address;
+  logic [5:0]  load_delta;
   logic        store_end;
   logic        store_fault;
   logic [1:0]  store_cause;
   logic [5:0]  store_element;
   logic [31:0] store_address;
+  logic [5:0]  store_delta;
   logic [3:0]  complete_pointer;
   logic        complete;
 
@@ -224,12 +226,14 @@ module vlsu_core #(
     .load_cause      (load_cause),
     .load_element    (load_element),
     .load_address    (load_address),
+    .load_delta      (load_delta),
     .store_end       (store_end),
     .store_seq       (store_head_seq),
     .store_fault     (store_fault),
     .store_cause     (store_cause),
     .store_element   (store_element),
     .store_address   (store_address),
+    .store_delta     (store_delta),
     .complete_pointer(complete_pointer),
     .complete        (complete),
     .complete_seq    (complete_pointer),
@@ -278,6 +282,7 @@ module vlsu_core #(
     .accept_cause  (store_cause),
     .accept_element(store_element),
     .accept_address(store_address),
+    .accept_delta  (store_delta),
     .bank_st_credit(bank_st_credit),
     .bank_st_valid (bank_st_valid),
     .bank_st_index (bank_st_index),
@@ -296,7 +301,8 @@ module vlsu_core #(
   );
 
   // Load dispatch
-  logic        return_room;
+  logic        return_release;
+  logic        return_allocate;
   logic [2:0]  return_tag;
   logic [3:0]  return_seq;
   logic [1:0]  return_beat;
@@ -305,50 +311,54 @@ module vlsu_core #(
   logic [3:0]  return_expect;
   logic        return_end;
   logic [51:0] return_word;
+  logic        return_empty;
   logic        load_waiting;
   logic        load_credits_full;
 
   vlsu_core_load_dispatch u_load_dispatch (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .head_valid    (load_head_valid),
-    .head_seq      (load_head_seq),
-    .head_beat     (load_head_beat),
-    .head_last     (load_head_last),
-    .head_mode     (load_head_mode),
-    .head_eew      (load_head_eew),
-    .head_be       (load_head_be),
-    .head_vd       (load_head_vd),
-    .head_address  (load_head_address),
-    .head_cause    (load_head_cause),
-    .pop           (load_pop),
-    .accept_pointer(accept_pointer),
-    .accept_closed (accept_closed),
-    .accept_end    (load_end),
-    .accept_fault  (load_fault),
-    .accept_cause  (load_cause),
-    .accept_element(load_element),
-    .accept_address(load_address),
-    .window_valid  (window_valid),
-    .window_word   (window_word),
-    .window_be     (window_be),
-    .window_beyond (window_beyond),
-    .store_dispatch(store_dispatch),
-    .return_room   (return_room),
-    .return_tag    (return_tag),
-    .return_seq    (return_seq),
-    .return_beat   (return_beat),
-    .return_vd     (return_vd),
-    .return_be     (return_be),
-    .return_expect (return_expect),
-    .return_end    (return_end),
-    .return_word   (return_word),
-    .bank_ld_credit(bank_ld_credit),
-    .bank_ld_valid (bank_ld_valid),
-    .bank_ld_index (bank_ld_index),
-    .bank_ld_tag   (bank_ld_tag),
-    .waiting       (load_waiting),
-    .credits_full  (load_credits_full)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .head_valid     (load_head_valid),
+    .head_seq       (load_head_seq),
+    .head_beat      (load_head_beat),
+    .head_last      (load_head_last),
+    .head_mode      (load_head_mode),
+    .head_eew       (load_head_eew),
+    .head_be        (load_head_be),
+    .head_vd        (load_head_vd),
+    .head_address   (load_head_address),
+    .head_cause     (load_head_cause),
+    .pop            (load_pop),
+    .accept_pointer (accept_pointer),
+    .accept_closed  (accept_closed),
+    .accept_end     (load_end),
+    .accept_fault   (load_fault),
+    .accept_cause   (load_cause),
+    .accept_element (load_element),
+    .accept_address (load_address),
+    .accept_delta   (load_delta),
+    .window_valid   (window_valid),
+    .window_word    (window_word),
+    .window_be      (window_be),
+    .window_beyond  (window_beyond),
+    .store_dispatch (store_dispatch),
+    .return_release (return_release),
+    .return_allocate(return_allocate),
+    .return_tag     (return_tag),
+    .return_seq     (return_seq),
+    .return_beat    (return_beat),
+    .return_vd      (return_vd),
+    .return_be      (return_be),
+    .return_expect  (return_expect),
+    .return_end     (return_end),
+    .return_word    (return_word),
+    .return_empty   (return_empty),
+    .bank_ld_credit (bank_ld_credit),
+    .bank_ld_valid  (bank_ld_valid),
+    .bank_ld_index  (bank_ld_index),
+    .bank_ld_tag    (bank_ld_tag),
+    .waiting        (load_waiting),
+    .credits_full   (load_credits_full)
   );
 
   // Both beats of one cycle: a committed store is always the older one
@@ -364,14 +374,14 @@ module vlsu_core #(
   logic       load_done;
   logic [3:0] load_done_seq;
   logic       load_done_error;
-  logic       return_empty;
 
   vlsu_core_return #(
     .TCM_BASE(TCM_BASE)
   ) u_return (
     .clk            (clk),
     .rst_n          (rst_n),
-    .allocate       (load_pop),
+    .allocate       (return_allocate),
+    .allocate_tag   (return_tag),
     .allocate_seq   (return_seq),
     .allocate_beat  (return_beat),
     .allocate_vd    (return_vd),
@@ -379,8 +389,7 @@ module vlsu_core #(
     .allocate_expect(return_expect),
     .allocate_end   (return_end),
     .allocate_word  (return_word),
-    .room           (return_room),
-    .tag            (return_tag),
+    .released       (return_release),
     .bank_rsp_valid (bank_rsp_valid),
     .bank_rsp_tag   (bank_rsp_tag),
     .bank_rsp_lane  (bank_rsp_lane),
@@ -396,8 +405,7 @@ module vlsu_core #(
     .done_seq       (load_done_seq),
     .done_error     (load_done_error),
     .event_parity   (event_parity),
-    .parity_address (parity_address),
-    .empty          (return_empty)
+    .parity_address (parity_address)
   );
 
   // Completion

@@ -1,4 +1,5 @@
-// Beat address check: first faulting element, its cause and its address.
+// Beat address check: first faulting element, its cause and the address of
+// its lane with the small correction that gives the element's address.
 module vlsu_core_check (
   input  logic [1:0]   mode,
   input  logic         segment,
@@ -12,7 +13,8 @@ module vlsu_core_check (
   output logic         fault,
   output logic [1:0]   cause,
   output logic [5:0]   element,
-  output logic [31:0]  fault_address
+  output logic [31:0]  lane_address,
+  output logic [5:0]   address_delta
 );
 
   logic [3:0]  faulting;
@@ -24,7 +26,7 @@ module vlsu_core_check (
   logic [3:0]  element_mask;
   logic [1:0]  group;
   logic [4:0]  field_offset;
-  logic [31:0] lane_address;
+  logic [5:0]  unit_delta;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     assign active[l] = |be[4*l +: 4];
@@ -73,19 +75,22 @@ module vlsu_core_check (
   assign group = (mode == vlsu_pkg::MODE_SEG2) ? beat[2:1] : beat[3:2];
   assign field_offset = (mode == vlsu_pkg::MODE_SEG2) ? {2'd0, lane[0], 2'd0} : {1'b0, lane, 2'd0};
 
+  // A unit-stride element starts at or beside its lane's word
+  assign unit_delta = {2'd0, beat_byte & ~element_mask} - {2'd0, lane, 2'd0};
+
   always_comb begin
     if (!fault) begin
       element = 6'd0;
-      fault_address = 32'd0;
+      address_delta = 6'd0;
     end else if (segment) begin
       element = {2'd0, group, lane};
-      fault_address = lane_address - {27'd0, field_offset};
+      address_delta = 6'd0 - {1'b0, field_offset};
     end else if (mode == vlsu_pkg::MODE_INDEX) begin
       element = {2'd0, beat[1:0], lane};
-      fault_address = lane_address;
+      address_delta = 6'd0;
     end else begin
       element = byte_index >> eew;
-      fault_address = address[31:0] + {28'd0, beat_byte & ~element_mask};
+      address_delta = unit_delta;
     end
   end
 

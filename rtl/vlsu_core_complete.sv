@@ -4,6 +4,8 @@
 // stores when their ending beat is dispatched. The completion pointer walks
 // the tags in order and gives one completion a cycle. It stops after the held
 // fault until req_flush, which then restarts acceptance at the faulting tag.
+// Each completion is recorded here and carried to the east edge in a cycle of
+// its own, so the port registers sit beside the ports.
 module vlsu_core_complete (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,10 +45,11 @@ module vlsu_core_complete (
   logic [15:0] store_set;
   logic [15:0] clear;
   logic        faulting;
+  logic        waiting_flush;
 
-  assign flush = req_flush && fault_pending;
+  assign flush = req_flush && waiting_flush;
   assign faulting = fault_valid && fault_seq == pointer;
-  assign complete = done[pointer] && !fault_pending;
+  assign complete = done[pointer] && !waiting_flush;
 
   assign load_set = load_done ? (16'd1 << load_seq) : 16'd0;
   assign store_set = store_done ? (16'd1 << store_seq) : 16'd0;
@@ -56,15 +59,15 @@ module vlsu_core_complete (
     if (!rst_n) begin
       done <= 16'd0;
       pointer <= 4'd0;
-      fault_pending <= 1'b0;
+      waiting_flush <= 1'b0;
     end else if (flush) begin
       done <= 16'd0;
       pointer <= fault_seq;
-      fault_pending <= 1'b0;
+      waiting_flush <= 1'b0;
     end else begin
       done <= (done | load_set | store_set) & ~clear;
       pointer <= pointer + {3'd0, complete && !faulting};
-      fault_pending <= fault_pending || (complete && faulting);
+      waiting_flush <= waiting_flush || (complete && faulting);
     end
   end
 
@@ -73,9 +76,41 @@ module vlsu_core_complete (
     error <= (error & ~store_set & ~load_set) | (load_error ? load_set : 16'd0);
   end
 
-  // Completion register
+  // Completion record
+  logic        record_valid;
+  logic [3:0]  record_seq;
+  logic        record_store;
+  logic        record_fault;
+  logic [1:0]  record_cause;
+  logic [5:0]  record_element;
+  logic [31:0] record_address;
+  logic        record_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !complete) begin
+      record_valid <= 1'b0;
+      record_seq <= 4'd0;
+      record_store <= 1'b0;
+      record_fault <= 1'b0;
+      record_cause <= 2'd0;
+      record_element <= 6'd0;
+      record_address <= 32'd0;
+      record_error <= 1'b0;
+    end else begin
+      record_valid <= 1'b1;
+      record_seq <= pointer;
+      record_store <= store[pointer];
+      record_fault <= faulting;
+      record_cause <= faulting ? fault_cause : 2'd0;
+      record_element <= faulting ? fault_element : 6'd0;
+      record_address <= faulting ? fault_address : 32'd0;
+      record_error <= error[pointer];
+    end
+  end
+
+  // Completion register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       cpl_valid <= 1'b0;
       cpl_seq <= 4'd0;
       cpl_store <= 1'b0;
@@ -84,15 +119,17 @@ module vlsu_core_complete (
       cpl_element <= 6'd0;
       cpl_address <= 32'd0;
       cpl_error <= 1'b0;
+      fault_pending <= 1'b0;
     end else begin
-      cpl_valid <= 1'b1;
-      cpl_seq <= pointer;
-      cpl_store <= store[pointer];
-      cpl_fault <= faulting;
-      cpl_cause <= faulting ? fault_cause : 2'd0;
-      cpl_element <= faulting ? fault_element : 6'd0;
-      cpl_address <= faulting ? fault_address : 32'd0;
-      cpl_error <= error[pointer];
+      cpl_valid <= record_valid;
+      cpl_seq <= record_seq;
+      cpl_store <= record_store;
+      cpl_fault <= record_fault;
+      cpl_cause <= record_cause;
+      cpl_element <= record_element;
+      cpl_address <= record_address;
+      cpl_error <= record_error;
+      fault_pending <= waiting_flush && !flush;
     end
   end
 

@@ -6,6 +6,8 @@
 // slots and a return-buffer entry is free. The beat is checked on the way: a
 // unit or index beat with its own enables, a seg load at the first beat of
 // each diagonal group, whose lane mask then holds for the rest of the group.
+// The return-buffer entries are counted here, and a dispatched beat's entry
+// fields reach the return buffer from a register one cycle later.
 module vlsu_core_load_dispatch (
   input  logic          clk,
   input  logic          rst_n,
@@ -31,6 +33,7 @@ module vlsu_core_load_dispatch (
   output logic [1:0]    accept_cause,
   output logic [5:0]    accept_element,
   output logic [31:0]   accept_address,
+  output logic [5:0]    accept_delta,
 
   // Older store beats not yet dispatched
   input  logic [3:0]    window_valid,
@@ -40,8 +43,9 @@ module vlsu_core_load_dispatch (
   input  logic          store_dispatch,
 
   // Return buffer entry
-  input  logic          return_room,
-  input  logic [2:0]    return_tag,
+  input  logic          return_release,
+  output logic          return_allocate,
+  output logic [2:0]    return_tag,
   output logic [3:0]    return_seq,
   output logic [1:0]    return_beat,
   output logic [19:0]   return_vd,
@@ -49,6 +53,7 @@ module vlsu_core_load_dispatch (
   output logic [3:0]    return_expect,
   output logic          return_end,
   output logic [51:0]   return_word,
+  output logic          return_empty,
 
   // Bank request bus
   input  logic [7:0]    bank_ld_credit,
@@ -93,7 +98,8 @@ module vlsu_core_load_dispatch (
     .fault        (fault),
     .cause        (accept_cause),
     .element      (accept_element),
-    .fault_address(accept_address)
+    .lane_address (accept_address),
+    .address_delta(accept_delta)
   );
 
   assign lane_go = active & (group_first ? allowed : group_allowed);
@@ -171,6 +177,27 @@ module vlsu_core_load_dispatch (
     end
   end
 
+  // Return-buffer entries
+  // We count the entries on this side, and the return buffer reports each
+  // release from a register, so an entry is free here one cycle after it
+  // leaves. Eight entries cover that cycle at one beat a cycle.
+  logic [2:0] return_next;
+  logic [3:0] return_used;
+  logic       return_room;
+
+  assign return_room = !return_used[3];
+  assign return_empty = return_used == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_next <= 3'd0;
+      return_used <= 4'd0;
+    end else begin
+      return_next <= return_next + {2'd0, pop};
+      return_used <= return_used + {3'd0, pop} - {3'd0, return_release};
+    end
+  end
+
   // Dispatch decision
   logic eligible;
 
@@ -180,21 +207,37 @@ module vlsu_core_load_dispatch (
   assign accept_end = pop && (head_last || (ending_fault && (!segment || group_last)));
   assign accept_fault = pop && group_first && fault;
 
-  // Return-buffer entry fields
-  assign return_seq = head_seq;
-  assign return_beat = !segment ? head_beat[1:0] : (head_mode == vlsu_pkg::MODE_SEG2) ? head_beat[2:1] : head_beat[3:2];
-  assign return_expect = lane_go;
-  assign return_end = accept_end;
+  // Return-buffer entry register
+  logic [1:0] field [4];
 
-  for (genvar l = 0; l < 4; l++) begin : g_return
-    logic [1:0] field;
-    assign field = (head_mode == vlsu_pkg::MODE_SEG2) ? {1'b0, offset[0] ^ 1'(l % 2)} : (offset + 2'(l));
-    assign return_vd[5*l +: 5] = segment ? head_vd + {3'd0, field} : head_vd;
-    assign return_be[4*l +: 4] = lane_go[l] ? head_be[4*l +: 4] : 4'd0;
-    assign return_word[13*l +: 13] = head_address[32*l+2 +: 13];
+  for (genvar l = 0; l < 4; l++) begin : g_field
+    assign field[l] = (head_mode == vlsu_pkg::MODE_SEG2) ? {1'b0, offset[0] ^ 1'(l % 2)} : (offset + 2'(l));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_allocate <= 1'b0;
+    end else begin
+      return_allocate <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_tag <= return_next;
+    return_seq <= head_seq;
+    return_beat <= !segment ? head_beat[1:0] : (head_mode == vlsu_pkg::MODE_SEG2) ? head_beat[2:1] : head_beat[3:2];
+    return_expect <= lane_go;
+    return_end <= head_last || (ending_fault && (!segment || group_last));
+    for (int l = 0; l < 4; l++) begin
+      return_vd[5*l +: 5] <= segment ? head_vd + {3'd0, field[l]} : head_vd;
+      return_be[4*l +: 4] <= lane_go[l] ? head_be[4*l +: 4] : 4'd0;
+      return_word[13*l +: 13] <= head_address[32*l+2 +: 13];
+    end
   end
 
   // Dispatch register
+  // The banks read index and tag only with a valid lane, so these follow the
+  // head beat on every cycle and the decision drives the valids alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_ld_valid <= 32'd0;
@@ -204,11 +247,9 @@ module vlsu_core_load_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      bank_ld_tag <= return_tag;
-      for (int l = 0; l < 4; l++) begin
-        bank_ld_index[10*l +: 10] <= head_address[32*l+5 +: 10];
-      end
+    bank_ld_tag <= return_next;
+    for (int l = 0; l < 4; l++) begin
+      bank_ld_index[10*l +: 10] <= head_address[32*l+5 +: 10];
     end
   end
 

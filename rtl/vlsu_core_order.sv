@@ -29,12 +29,14 @@ module vlsu_core_order (
   input  logic [1:0]  load_cause,
   input  logic [5:0]  load_element,
   input  logic [31:0] load_address,
+  input  logic [5:0]  load_delta,
   input  logic        store_end,
   input  logic [3:0]  store_seq,
   input  logic        store_fault,
   input  logic [1:0]  store_cause,
   input  logic [5:0]  store_element,
   input  logic [31:0] store_address,
+  input  logic [5:0]  store_delta,
 
   // Completion side
   input  logic [3:0]  complete_pointer,
@@ -111,14 +113,58 @@ module vlsu_core_order (
   always_ff @(posedge clk) begin
     if (load_fault) begin
       fault_seq <= accept_pointer;
-      fault_cause <= load_cause;
-      fault_element <= load_element;
-      fault_address <= load_address;
     end else if (store_fault) begin
       fault_seq <= store_seq;
-      fault_cause <= store_cause;
-      fault_element <= store_element;
-      fault_address <= store_address;
+    end
+  end
+
+  // Fault details
+  // Each side's check result is recorded on every cycle until it can no
+  // longer be the held fault, so the record never waits on the acceptance
+  // decision. The cause, element and address are then formed in the cycle
+  // after the fault, which is early enough because the faulting instruction
+  // completes two edges after it at the soonest.
+  localparam int unsigned RECORD = 2 + 6 + 32 + 6;
+
+  logic [RECORD-1:0] load_record;
+  logic [RECORD-1:0] store_record;
+  logic [RECORD-1:0] held_record;
+  logic              fault_taken;
+  logic              fault_from_load;
+  logic [1:0]        held_cause;
+  logic [5:0]        held_element;
+  logic [31:0]       held_address;
+  logic [5:0]        held_delta;
+
+  always_ff @(posedge clk) begin
+    if (!(fault_valid && fault_from_load)) begin
+      load_record <= {load_cause, load_element, load_address, load_delta};
+    end
+    if (!fault_valid) begin
+      store_record <= {store_cause, store_element, store_address, store_delta};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_taken <= 1'b0;
+      fault_from_load <= 1'b0;
+    end else begin
+      fault_taken <= load_fault || store_fault;
+      if (load_fault || store_fault) begin
+        fault_from_load <= load_fault;
+      end
+    end
+  end
+
+  assign held_record = fault_from_load ? load_record : store_record;
+  assign {held_cause, held_element, held_address, held_delta} = held_record;
+
+  always_ff @(posedge clk) begin
+    if (fault_taken) begin
+      fault_cause <= held_cause;
+      fault_element <= held_element;
+      fault_address <= held_address + {{26{held_delta[5]}}, held_delta};
     end
   end
 
@@ -169,11 +215,14 @@ module vlsu_core_order (
 
   assign in_flight = |shown;
 
-  // MBIST hold. Both readies drop for one cycle, then we record the youngest
+  // MBIST hold. Both readies drop for two cycles, then we record the youngest
   // tag taken on either port and let each port finish its open instruction
-  // and any older one that only it can still bring.
+  // and any older one that only it can still bring. The record is formed from
+  // registers a cycle ahead, in which no beat can be taken, so it is
+  // registered before use.
   typedef enum logic [1:0] {
     HOLD_OFF,
+    HOLD_WAIT,
     HOLD_CAPTURE,
     HOLD_LIMIT
   } hold_state_t;
@@ -181,9 +230,11 @@ module vlsu_core_order (
   hold_state_t hold_state;
   logic [15:0] needed;
   logic [15:0] needed_capture;
+  logic [15:0] needed_recorded;
   logic [15:0] needed_next;
   logic        youngest_on_load;
   logic        youngest_on_load_capture;
+  logic        youngest_on_load_recorded;
   logic        load_live;
   logic        store_live;
   logic [3:0]  load_distance;
@@ -204,19 +255,24 @@ module vlsu_core_order (
     end
   end
 
+  always_ff @(posedge clk) begin
+    needed_recorded <= needed_capture;
+    youngest_on_load_recorded <= youngest_on_load_capture;
+  end
+
   assign needed_next = needed & ~load_onehot & ~store_onehot;
 
   always_comb begin
     load_allow_next = 1'b1;
     store_allow_next = 1'b1;
     case (hold_state)
-      HOLD_OFF: begin
+      HOLD_OFF, HOLD_WAIT: begin
         load_allow_next = !mbist_hold;
         store_allow_next = !mbist_hold;
       end
       HOLD_CAPTURE: begin
-        load_allow_next = !mbist_hold || load_open || (|needed_capture && !youngest_on_load_capture);
-        store_allow_next = !mbist_hold || store_open || (|needed_capture && youngest_on_load_capture);
+        load_allow_next = !mbist_hold || load_open || (|needed_recorded && !youngest_on_load_recorded);
+        store_allow_next = !mbist_hold || store_open || (|needed_recorded && youngest_on_load_recorded);
       end
       default: begin
         load_allow_next = !mbist_hold || load_open_next || (|needed_next && !youngest_on_load);
@@ -231,6 +287,8 @@ module vlsu_core_order (
     end else if (!mbist_hold) begin
       hold_state <= HOLD_OFF;
     end else if (hold_state == HOLD_OFF) begin
+      hold_state <= HOLD_WAIT;
+    end else if (hold_state == HOLD_WAIT) begin
       hold_state <= HOLD_CAPTURE;
     end else begin
       hold_state <= HOLD_LIMIT;
@@ -239,8 +297,8 @@ module vlsu_core_order (
 
   always_ff @(posedge clk) begin
     if (hold_state == HOLD_CAPTURE) begin
-      needed <= needed_capture;
-      youngest_on_load <= youngest_on_load_capture;
+      needed <= needed_recorded;
+      youngest_on_load <= youngest_on_load_recorded;
     end else begin
       needed <= needed_next;
     end

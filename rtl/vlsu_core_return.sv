@@ -1,19 +1,21 @@
 // Return buffer, response crossbar and load response register.
 //
-// Each load beat takes the next of eight entries at dispatch, and the bank
-// words come back tagged with their entry and lane, so every bank response is
-// written straight into its slot. Entries leave in order once all expected
-// lanes are in. A parity error is reported one word a cycle: an entry with
-// more than one bad word waits at the head until all but the last are
-// reported.
+// Each load beat takes the next of eight entries at dispatch, and its fields
+// arrive here from the dispatch stage's register one cycle later, well before
+// its first bank word. The bank words come back tagged with their entry and
+// lane, so every bank response is written straight into its slot. Entries
+// leave in order once all expected lanes are in. A parity error is reported
+// one word a cycle: an entry with more than one bad word waits at the head
+// until all but the last are reported.
 module vlsu_core_return #(
   parameter logic [31:0] TCM_BASE = 32'h2000_0000
 ) (
   input  logic          clk,
   input  logic          rst_n,
 
-  // Allocation at dispatch
+  // Allocation, one cycle after dispatch
   input  logic          allocate,
+  input  logic [2:0]    allocate_tag,
   input  logic [3:0]    allocate_seq,
   input  logic [1:0]    allocate_beat,
   input  logic [19:0]   allocate_vd,
@@ -21,8 +23,7 @@ module vlsu_core_return #(
   input  logic [3:0]    allocate_expect,
   input  logic          allocate_end,
   input  logic [51:0]   allocate_word,
-  output logic          room,
-  output logic [2:0]    tag,
+  output logic          released,
 
   // Bank responses
   input  logic [7:0]    bank_rsp_valid,
@@ -44,24 +45,19 @@ module vlsu_core_return #(
   output logic [3:0]    done_seq,
   output logic          done_error,
   output logic          event_parity,
-  output logic [31:0]   parity_address,
-  output logic          empty
+  output logic [31:0]   parity_address
 );
 
-  localparam int unsigned META = 4 + 2 + 20 + 16 + 4 + 1 + 52;
+  localparam int unsigned META = 4 + 2 + 20 + 16 + 1 + 52;
 
   logic [META-1:0] meta [8];
   logic [7:0]      occupied;
+  logic [3:0]      expected [8];
   logic [3:0]      got [8];
   logic [3:0]      error [8];
   logic [3:0]      reported [8];
   logic [31:0]     data [8][4];
   logic [2:0]      head;
-  logic [3:0]      count;
-
-  assign tag = head + count[2:0];
-  assign room = !count[3];
-  assign empty = count == 4'd0;
 
   // Crossbar
   logic [3:0]  write [8];
@@ -90,7 +86,6 @@ module vlsu_core_return #(
   logic [1:0]  head_beat;
   logic [19:0] head_vd;
   logic [15:0] head_be;
-  logic [3:0]  head_expect;
   logic        head_end;
   logic [51:0] head_word;
   logic [3:0]  pending;
@@ -101,10 +96,23 @@ module vlsu_core_return #(
   logic [1:0]  report_lane;
   logic [3:0]  report_mask;
 
-  assign {head_seq, head_beat, head_vd, head_be, head_expect, head_end, head_word} = meta[head];
-  assign complete = occupied[head] && got[head] == head_expect;
+  // Release terms are formed beside each entry, and the head picks one bit of
+  // each, so the release decision does not wait for a wide head select.
+  logic [7:0] entry_complete;
+  logic [7:0] entry_several;
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic [3:0] entry_pending;
+    assign entry_pending = error[e] & ~reported[e];
+    assign entry_complete[e] = occupied[e] && got[e] == expected[e];
+    assign entry_several[e] = (entry_pending[0] && (|entry_pending[3:1])) || (entry_pending[1] && (|entry_pending[3:2]))
+                              || (entry_pending[2] && entry_pending[3]);
+  end
+
+  assign {head_seq, head_beat, head_vd, head_be, head_end, head_word} = meta[head];
+  assign complete = entry_complete[head];
   assign pending = error[head] & ~reported[head];
-  assign several = (pending[0] && (|pending[3:1])) || (pending[1] && (|pending[3:2])) || (pending[2] && pending[3]);
+  assign several = entry_several[head];
   assign release_head = complete && !several;
   assign report = complete && |pending;
 
@@ -127,24 +135,25 @@ module vlsu_core_return #(
     if (!rst_n) begin
       occupied <= 8'd0;
       head <= 3'd0;
-      count <= 4'd0;
+      released <= 1'b0;
     end else begin
       for (int e = 0; e < 8; e++) begin
-        if (allocate && tag == 3'(e)) begin
+        if (allocate && allocate_tag == 3'(e)) begin
           occupied[e] <= 1'b1;
         end else if (release_head && head == 3'(e)) begin
           occupied[e] <= 1'b0;
         end
       end
       head <= head + {2'd0, release_head};
-      count <= count + {3'd0, allocate} - {3'd0, release_head};
+      released <= release_head;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      if (allocate && tag == 3'(e)) begin
-        meta[e] <= {allocate_seq, allocate_beat, allocate_vd, allocate_be, allocate_expect, allocate_end, allocate_word};
+      if (allocate && allocate_tag == 3'(e)) begin
+        meta[e] <= {allocate_seq, allocate_beat, allocate_vd, allocate_be, allocate_end, allocate_word};
+        expected[e] <= allocate_expect;
         got[e] <= 4'd0;
         error[e] <= 4'd0;
         reported[e] <= 4'd0;
@@ -208,14 +217,35 @@ module vlsu_core_return #(
   assign done_seq = head_seq;
   assign done_error = error_run || |error[head];
 
+  // The word is picked beside the return buffer and carried west to the
+  // register file in a cycle of its own.
+  logic        report_taken;
+  logic [12:0] report_word;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !report) begin
-      event_parity <= 1'b0;
-      parity_address <= 32'd0;
+    if (!rst_n) begin
+      report_taken <= 1'b0;
     end else begin
-      event_parity <= 1'b1;
-      parity_address <= {TCM_BASE[31:15], head_word[13*report_lane +: 13], 2'd0};
+      report_taken <= report;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    report_word <= head_word[13*report_lane +: 13];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_parity <= 1'b0;
+    end else begin
+      event_parity <= report_taken;
+    end
+  end
+
+  // The address needs no reset of its own, because report_taken is cleared
+  // by the reset and the register file takes the address only with the event.
+  always_ff @(posedge clk) begin
+    parity_address <= report_taken ? {TCM_BASE[31:15], report_word, 2'd0} : 32'd0;
   end
 
 endmodule

@@ -2,12 +2,12 @@
 //
 // A store beat leaves the input buffer into the queue once it is checked,
 // with the lanes at and above a faulting element masked off, unless it
-// belongs to the held fault or a younger instruction. The queue is a shifting
-// FIFO in tag order, so its head and the entries that the load hazard check
-// reads sit at fixed places. The head is dispatched when its instruction is
-// committed (every older instruction fully accepted and checked, which also
-// means every older load beat dispatched) and every bank it needs has a free
-// store slot.
+// belongs to the held fault or a younger instruction. The queue is a ring in
+// tag order, and its five oldest entries are copied into window registers
+// for the dispatch decision and the load hazard check. The head is dispatched
+// when its instruction is committed (every older instruction fully accepted
+// and checked, which also means every older load beat dispatched) and every
+// bank it needs has a free store slot.
 module vlsu_core_store_queue (
   input  logic          clk,
   input  logic          rst_n,
@@ -35,6 +35,7 @@ module vlsu_core_store_queue (
   output logic [1:0]    accept_cause,
   output logic [5:0]    accept_element,
   output logic [31:0]   accept_address,
+  output logic [5:0]    accept_delta,
 
   // Bank request bus
   input  logic [7:0]    bank_st_credit,
@@ -58,7 +59,6 @@ module vlsu_core_store_queue (
 );
 
   localparam int unsigned DEPTH = vlsu_pkg::STORE_QUEUE_DEPTH;
-  localparam int unsigned ENTRY = 4 + 1 + 16 + 128 + 52;
 
   function automatic logic older_or_same(input logic [3:0] tag, input logic [3:0] reference);
     return 4'(reference - tag) < 4'd8;
@@ -86,7 +86,8 @@ module vlsu_core_store_queue (
     .fault        (fault),
     .cause        (accept_cause),
     .element      (accept_element),
-    .fault_address(accept_address)
+    .lane_address (accept_address),
+    .address_delta(accept_delta)
   );
 
   for (genvar l = 0; l < 4; l++) begin : g_mask
@@ -99,59 +100,124 @@ module vlsu_core_store_queue (
   assign accept_end = pop && (head_last || fault);
   assign accept_fault = pop && fault;
 
-  // Queue entries
-  logic [ENTRY-1:0] incoming;
-  logic [ENTRY-1:0] entry [DEPTH];
+  // Ring entries
+  // An entry is written once at the tail and read in place, so a dispatch
+  // only rotates the head position. The tail entry is free whenever the queue
+  // has room, so it is written on every such cycle and kept by the pop.
+  logic [3:0]       entry_tag  [DEPTH];
+  logic             entry_end  [DEPTH];
+  logic [15:0]      entry_be   [DEPTH];
+  logic [127:0]     entry_data [DEPTH];
+  logic [51:0]      entry_word [DEPTH];
+  logic [DEPTH-1:0] tail;
   logic [51:0]      incoming_word;
 
   for (genvar l = 0; l < 4; l++) begin : g_word
     assign incoming_word[13*l +: 13] = head_address[32*l+2 +: 13];
   end
 
-  assign incoming = {head_seq, head_last || fault, masked_be, head_data, incoming_word};
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (has_room && tail[i]) begin
+        entry_tag[i] <= head_seq;
+        entry_end[i] <= head_last || fault;
+        entry_be[i] <= masked_be;
+        entry_data[i] <= head_data;
+        entry_word[i] <= incoming_word;
+      end
+    end
+  end
 
-  logic [3:0]   head_tag;
-  logic         head_end;
-  logic [15:0]  queue_be;
-  logic [127:0] queue_data;
-  logic [51:0]  queue_word;
-  logic         committed;
+  // The count is formed for both outcomes, and the dispatch decision selects
+  // last.
+  logic [4:0] count_kept;
+  logic [4:0] count_taken;
 
-  assign {head_tag, head_end, queue_be, queue_data, queue_word} = entry[0];
-  assign committed = count != 5'd0 && older_or_same(head_tag, accept_pointer);
+  assign count_kept = pop ? count + 5'd1 : count;
+  assign count_taken = pop ? count : count - 5'd1;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic take_incoming;
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      tail <= DEPTH'(1);
+      count <= 5'd0;
+    end else begin
+      if (pop) begin
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      end
+      count <= dispatch ? count_taken : count_kept;
+    end
+  end
 
-    assign take_incoming = pop && (dispatch ? (5'(i + 1) == count) : (5'(i) == count));
-    if (i < DEPTH - 1) begin : g_shift
-      logic take_next;
-      assign take_next = dispatch && !take_incoming;
-      always_ff @(posedge clk) begin
-        if (take_incoming) begin
-          entry[i] <= incoming;
-        end else if (take_next) begin
-          entry[i] <= entry[i+1];
+  assign empty = count == 5'd0;
+
+  // Window registers
+  // The four oldest entries and the one after them are also kept in
+  // registers, so the dispatch decision and the load hazard check start from
+  // flops. Each cycle they take the entries that will sit at the head
+  // positions after the edge, with the entry written at this edge taken from
+  // the input beat. The positions are one-hot vectors that rotate with the
+  // head, so the reads are flat and-or selects.
+  localparam int unsigned WINDOW_ENTRY = 4 + 1 + 16 + 52;
+
+  logic [DEPTH-1:0]        position [6];
+  logic [WINDOW_ENTRY-1:0] incoming_window;
+  logic [WINDOW_ENTRY-1:0] upcoming [6];
+  logic [WINDOW_ENTRY-1:0] window [5];
+  logic [3:0]              window_tag [5];
+  logic [15:0]             window_entry_be [4];
+  logic [51:0]             window_entry_word [4];
+  logic [3:0]              head_tag;
+  logic                    head_end;
+  logic [15:0]             queue_be;
+  logic [51:0]             queue_word;
+  logic                    committed;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      if (!rst_n || flush) begin
+        position[i] <= DEPTH'(1) << i;
+      end else if (dispatch) begin
+        position[i] <= {position[i][DEPTH-2:0], position[i][DEPTH-1]};
+      end
+    end
+  end
+
+  assign incoming_window = {head_seq, head_last || fault, masked_be, incoming_word};
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      upcoming[i] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (position[i][e]) begin
+          upcoming[i] |= {entry_tag[e], entry_end[e], entry_be[e], entry_word[e]};
         end
       end
-    end else begin : g_last
-      always_ff @(posedge clk) begin
-        if (take_incoming) begin
-          entry[i] <= incoming;
-        end
+      if (has_room && |(position[i] & tail)) begin
+        upcoming[i] = incoming_window;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      count <= 5'd0;
-    end else begin
-      count <= count + {4'd0, pop} - {4'd0, dispatch};
+    for (int i = 0; i < 5; i++) begin
+      window[i] <= dispatch ? upcoming[i+1] : upcoming[i];
     end
   end
 
-  assign empty = count == 5'd0;
+  for (genvar i = 0; i < 5; i++) begin : g_window_tag
+    assign window_tag[i] = window[i][WINDOW_ENTRY-1 -: 4];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_window_fields
+    assign window_entry_be[i] = window[i][67:52];
+    assign window_entry_word[i] = window[i][51:0];
+  end
+
+  assign head_tag = window_tag[0];
+  assign head_end = window[0][68];
+  assign queue_be = window_entry_be[0];
+  assign queue_word = window_entry_word[0];
+  assign committed = count != 5'd0 && older_or_same(head_tag, accept_pointer);
 
   // Store slots per bank
   logic [3:0]  lane_valid;
@@ -216,25 +282,33 @@ module vlsu_core_store_queue (
     end
   end
 
+  // The banks read data, index and enables only with a valid lane, so these
+  // follow the head entry on every cycle and the dispatch decision drives the
+  // valids alone.
+  logic [127:0] head_data_word;
+
+  always_comb begin
+    head_data_word = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data_word |= position[0][e] ? entry_data[e] : 128'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (dispatch) begin
-      bank_st_data <= queue_data;
-      bank_st_be <= queue_be;
-      for (int l = 0; l < 4; l++) begin
-        bank_st_index[10*l +: 10] <= queue_word[13*l+3 +: 10];
-      end
+    bank_st_data <= head_data_word;
+    bank_st_be <= queue_be;
+    for (int l = 0; l < 4; l++) begin
+      bank_st_index[10*l +: 10] <= queue_word[13*l+3 +: 10];
     end
   end
 
   // Hazard window
   for (genvar i = 0; i < 4; i++) begin : g_window
-    logic [3:0] tag;
-    assign tag = entry[i][ENTRY-1 -: 4];
-    assign window_valid[i] = 5'(i) < count && older_or_same(tag, accept_pointer);
-    assign window_word[52*i +: 52] = entry[i][51:0];
-    assign window_be[16*i +: 16] = entry[i][180 +: 16];
+    assign window_valid[i] = 5'(i) < count && older_or_same(window_tag[i], accept_pointer);
+    assign window_word[52*i +: 52] = window_entry_word[i];
+    assign window_be[16*i +: 16] = window_entry_be[i];
   end
 
-  assign window_beyond = count > 5'd4 && older_or_same(entry[4][ENTRY-1 -: 4], accept_pointer);
+  assign window_beyond = count > 5'd4 && older_or_same(window_tag[4], accept_pointer);
 
 endmodule
