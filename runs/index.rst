@@ -109,4 +109,24 @@ follow the table.
      -
      -
      - chains stitched, 16 x 1,964 flops
-     - (in progress)
+     - `top-place <top-place.rst>`__
+   * - top-place-3
+     - vlsu
+     - placement
+     - +16.4
+     - 0
+     -
+     -
+     -
+     - 39,199 cells synthesized, 73% of the core
+     - `top-place <top-place.rst>`__
+   * - top-route-2
+     - vlsu
+     - GDS
+     - -585.2
+     - -318
+     - -8.7
+     - 0
+     - 0
+     - 753,916 components with fill
+     - `top-route <top-route.rst>`__

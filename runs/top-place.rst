@@ -29,6 +29,25 @@ global routing estimated free of overflow.
 
 Fences for the store queue and the return path moved unfenced logic up to
 419 um and made timing worse (-1,388 ps), and a placement density of 0.70
-was worse than 0.55, so neither was kept. The store queue is being made a
-circular buffer, the fault address is pipelined, and the port stage is
-shortened in the RTL.
+was worse than 0.55, so neither was kept.
+
+The fixes went into the RTL. The store queue became a ring written once at
+its tail, with its five oldest entries copied into window registers for
+dispatch and the hazard check. The fault's element and address are formed a
+cycle after the fault from each port's recorded check. The input buffers
+became write-once rings with the store data in a plain port register, and the
+return buffer releases per entry. Completions are copied to the port a cycle
+after they are recorded, which the interface allows.
+
+========================  ===========  ===========
+run                       WNS          TNS
+========================  ===========  ===========
+top-place-1               -523.2 ps    -1,545 ns
+top-place-2 (part done)   -334.5 ps    -112 ns
+top-place-3               +16.4 ps     0
+========================  ===========  ===========
+
+Run top-place-2 already had the chains stitched through the banks and the
+scan pins timed over the shift period. The remaining worst paths at
+top-place-3 are the load ring's read pointer into the bank load valids
+(+16.4 ps) and the ports into the input rings (+28 ps).
