@@ -1,5 +1,8 @@
 # ASAP7 views and cell choices
 
+# The flow scripts' platform, where the machine does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACRO := fakeram7_256x34
