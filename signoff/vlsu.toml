@@ -538,9 +538,14 @@ lib = { slow = "build/vlsu_bank/abstract/vlsu_bank_slow.lib", typical = "build/v
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
 reason = "the sixteen chains are stitched after placement: the RTL wires each scan_in and scan_out straight to a bank segment, and the stitcher puts a share of the top's flops and a lockup latch in front of each segment"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "registers sit on word addresses, so the two low address bits are ignored; the only writable data bit is CONTROL[0], and a write to a counter or to PARITY_COUNT clears it whatever the data"
 
 [[allow]]
 what = "latch"
