@@ -61,7 +61,14 @@ switch $mode {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the drivers out, since a view would count the clock
+# port's driver into every arc.
+if {![info exists views]} {
+  set views 0
+}
+if {!$views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation; the banks' views carry every corner, so 5% holds for them

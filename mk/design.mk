@@ -16,3 +16,4 @@ BENCH_TOP := vlsu_tb
 FLOW_SDC_vlsu_bank := constraints/vlsu_bank.sdc
 FLOW_SDC_vlsu := constraints/vlsu.sdc
 VIEW_SDC_vlsu_bank := constraints/vlsu_bank_views.sdc
+VIEW_SDC_vlsu := constraints/vlsu_views.sdc

@@ -39,6 +39,33 @@ $(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def,$(TOP)/2_pdn.odb $(B
 $(eval $(call flow_stage,vlsu,cts,4_cts.odb,$(TOP)/3_place.odb))
 $(eval $(call flow_stage,vlsu,route,5_route.odb,$(TOP)/4_cts.odb))
 $(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds,$(TOP)/5_route.odb $(BANK)/6_final.gds))
+TOP_VIEWS := abstract/vlsu.lef abstract/vlsu_slow.lib abstract/vlsu_typical.lib abstract/vlsu_fast.lib
+$(eval $(call flow_stage,vlsu,abstract,$(TOP_VIEWS),$(TOP)/6_final.odb $(VIEW_SDC_vlsu)))
+
+# Final netlists
+$(eval $(call flow_stage,vlsu_bank,netlist,6_final.v,$(BANK)/6_final.odb))
+$(eval $(call flow_stage,vlsu,netlist,6_final.v,$(TOP)/6_final.odb))
+
+# Hand-off views for core integration: GDS, LEF, Liberty for each corner,
+# netlist, parasitics and the constraints of every mode, for both levels
+HANDOFF := build/handoff
+HANDOFF_FILES := $(BANK)/6_final.gds $(BANK)/6_final.v $(BANK)/6_final.spef $(addprefix $(BANK)/,$(BANK_VIEWS)) \
+  $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(addprefix $(TOP)/,$(TOP_VIEWS))
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF)/vlsu_bank $(HANDOFF)/vlsu
+	cp $(BANK)/6_final.gds $(HANDOFF)/vlsu_bank/vlsu_bank.gds
+	cp $(BANK)/6_final.v $(HANDOFF)/vlsu_bank/vlsu_bank.v
+	cp $(BANK)/6_final.spef $(HANDOFF)/vlsu_bank/vlsu_bank.spef
+	cp $(addprefix $(BANK)/,$(BANK_VIEWS)) constraints/vlsu_bank_*.sdc $(HANDOFF)/vlsu_bank/
+	cp $(TOP)/6_final.gds $(HANDOFF)/vlsu/vlsu.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/vlsu/vlsu.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/vlsu/vlsu.spef
+	cp $(addprefix $(TOP)/,$(TOP_VIEWS)) constraints/vlsu_common.sdc constraints/vlsu_func.sdc \
+	  constraints/vlsu_mbist.sdc constraints/vlsu_tap.sdc constraints/vlsu_shift.sdc \
+	  constraints/vlsu_capture.sdc $(HANDOFF)/vlsu/
+	cp doc/scan.rst doc/interface.rst $(HANDOFF)/vlsu/
+	@echo "hand-off views in $(HANDOFF)"
 
 STAGES := floorplan pdn place cts route finish
 .PHONY: $(addsuffix -bank,$(STAGES) abstract) $(addsuffix -top,$(STAGES))
