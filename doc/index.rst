@@ -14,4 +14,5 @@ microcontroller core, on ASAP7 at 933 MHz.
   review, their fixes and the tests that cover them.
 - `Rockslide-VLSU scan and TAP <scan.html>`_: the chains, their order and
   lengths, the lockup latches and the TAP, as handed over for test.
-- Integration notes, to come.
+- `Rockslide-VLSU integration notes <integration.html>`_: views, parameters,
+  clocks, placement and power, and test, for chip integration.
