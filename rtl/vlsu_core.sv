@@ -252,10 +252,10 @@ module vlsu_core #(
   logic         store_dispatch_end;
   logic [3:0]   store_dispatch_seq;
   logic         store_waiting;
-  logic [3:0]   window_valid;
-  logic [207:0] window_word;
-  logic [63:0]  window_be;
-  logic         window_beyond;
+  logic [52*vlsu_pkg::STORE_QUEUE_DEPTH-1:0] pending_word;
+  logic [16*vlsu_pkg::STORE_QUEUE_DEPTH-1:0] pending_be;
+  logic [vlsu_pkg::STORE_QUEUE_DEPTH-1:0]    pending_older;
+  logic [vlsu_pkg::STORE_QUEUE_DEPTH-1:0]    pending_head;
   logic         store_empty;
   logic         store_credits_full;
 
@@ -292,10 +292,10 @@ module vlsu_core #(
     .dispatch_end  (store_dispatch_end),
     .dispatch_seq  (store_dispatch_seq),
     .waiting       (store_waiting),
-    .window_valid  (window_valid),
-    .window_word   (window_word),
-    .window_be     (window_be),
-    .window_beyond (window_beyond),
+    .pending_word  (pending_word),
+    .pending_be    (pending_be),
+    .pending_older (pending_older),
+    .pending_head  (pending_head),
     .empty         (store_empty),
     .credits_full  (store_credits_full)
   );
@@ -337,10 +337,10 @@ module vlsu_core #(
     .accept_element (load_element),
     .accept_address (load_address),
     .accept_delta   (load_delta),
-    .window_valid   (window_valid),
-    .window_word    (window_word),
-    .window_be      (window_be),
-    .window_beyond  (window_beyond),
+    .pending_word   (pending_word),
+    .pending_be     (pending_be),
+    .pending_older  (pending_older),
+    .pending_head   (pending_head),
     .store_dispatch (store_dispatch),
     .return_release (return_release),
     .return_allocate(return_allocate),

@@ -35,11 +35,11 @@ module vlsu_core_load_dispatch (
   output logic [31:0]   accept_address,
   output logic [5:0]    accept_delta,
 
-  // Older store beats not yet dispatched
-  input  logic [3:0]    window_valid,
-  input  logic [207:0]  window_word,
-  input  logic [63:0]   window_be,
-  input  logic          window_beyond,
+  // Store queue entries
+  input  logic [52*vlsu_pkg::STORE_QUEUE_DEPTH-1:0] pending_word,
+  input  logic [16*vlsu_pkg::STORE_QUEUE_DEPTH-1:0] pending_be,
+  input  logic [vlsu_pkg::STORE_QUEUE_DEPTH-1:0]    pending_older,
+  input  logic [vlsu_pkg::STORE_QUEUE_DEPTH-1:0]    pending_head,
   input  logic          store_dispatch,
 
   // Return buffer entry
@@ -113,24 +113,29 @@ module vlsu_core_load_dispatch (
   end
 
   // Hazard against older store beats
-  logic [3:0] overlap;
-  logic       hazard;
+  // A load beat usually meets the dispatch decision in its first cycle in the
+  // input buffer, and its lane addresses are formed in the port cycle, which
+  // has no room for compares. Every queue entry is therefore compared in the
+  // dispatch cycle itself, from the buffer head and the entry registers.
+  localparam int unsigned DEPTH = vlsu_pkg::STORE_QUEUE_DEPTH;
 
-  for (genvar i = 0; i < 4; i++) begin : g_window
+  logic [DEPTH-1:0] overlap;
+  logic             hazard;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [15:0] pair;
     for (genvar l = 0; l < 4; l++) begin : g_load
       for (genvar s = 0; s < 4; s++) begin : g_store
-        assign pair[4*l + s] = head_address[32*l+2 +: 13] == window_word[52*i + 13*s +: 13]
-                               && |(head_be[4*l +: 4] & window_be[16*i + 4*s +: 4]);
+        assign pair[4*l + s] = head_address[32*l+2 +: 13] == pending_word[52*e + 13*s +: 13]
+                               && |(head_be[4*l +: 4] & pending_be[16*e + 4*s +: 4]);
       end
     end
-    assign overlap[i] = window_valid[i] && |pair;
+    assign overlap[e] = pending_older[e] && |pair;
   end
 
-  // Only the first four queue entries are compared. A load waits for any
-  // committed store beyond them, and may leave with the head store, which the
-  // bank then orders by st_older.
-  assign hazard = window_beyond || (|overlap[3:1]) || (overlap[0] && !store_dispatch);
+  // The load may leave with the head store, which the bank then orders by
+  // st_older
+  assign hazard = |(overlap & ~pending_head) || (|(overlap & pending_head) && !store_dispatch);
 
   // Load slots per bank
   logic [31:0] bank_lanes;

@@ -3,11 +3,11 @@
 // A store beat leaves the input buffer into the queue once it is checked,
 // with the lanes at and above a faulting element masked off, unless it
 // belongs to the held fault or a younger instruction. The queue is a ring in
-// tag order, and its five oldest entries are copied into window registers
-// for the dispatch decision and the load hazard check. The head is dispatched
-// when its instruction is committed (every older instruction fully accepted
-// and checked, which also means every older load beat dispatched) and every
-// bank it needs has a free store slot.
+// tag order, and its oldest entry is copied into a head register for the
+// dispatch decision. The head is dispatched when its instruction is committed
+// (every older instruction fully accepted and checked, which also means every
+// older load beat dispatched) and every bank it needs has a free store slot.
+// Every entry's words, enables and age are offered to the load hazard check.
 module vlsu_core_store_queue (
   input  logic          clk,
   input  logic          rst_n,
@@ -48,11 +48,11 @@ module vlsu_core_store_queue (
   output logic [3:0]    dispatch_seq,
   output logic          waiting,
 
-  // Hazard window for the load dispatch
-  output logic [3:0]    window_valid,
-  output logic [207:0]  window_word,
-  output logic [63:0]   window_be,
-  output logic          window_beyond,
+  // Entries for the load hazard check
+  output logic [52*vlsu_pkg::STORE_QUEUE_DEPTH-1:0] pending_word,
+  output logic [16*vlsu_pkg::STORE_QUEUE_DEPTH-1:0] pending_be,
+  output logic [vlsu_pkg::STORE_QUEUE_DEPTH-1:0]    pending_older,
+  output logic [vlsu_pkg::STORE_QUEUE_DEPTH-1:0]    pending_head,
 
   output logic          empty,
   output logic          credits_full
@@ -62,6 +62,14 @@ module vlsu_core_store_queue (
 
   function automatic logic older_or_same(input logic [3:0] tag, input logic [3:0] reference);
     return 4'(reference - tag) < 4'd8;
+  endfunction
+
+  // A queued store is committed when its tag is at most eight behind the
+  // accept pointer. Eight is reached when loads have passed it and the seven
+  // instructions after it are fully accepted, which puts the pointer on a tag
+  // not yet in flight. A younger queued store is always nine or more behind.
+  function automatic logic committed_tag(input logic [3:0] tag, input logic [3:0] pointer);
+    return 4'(pointer - tag) <= 4'd8;
   endfunction
 
   // Acceptance check
@@ -150,30 +158,26 @@ module vlsu_core_store_queue (
 
   assign empty = count == 5'd0;
 
-  // Window registers
-  // The four oldest entries and the one after them are also kept in
-  // registers, so the dispatch decision and the load hazard check start from
-  // flops. Each cycle they take the entries that will sit at the head
-  // positions after the edge, with the entry written at this edge taken from
-  // the input beat. The positions are one-hot vectors that rotate with the
-  // head, so the reads are flat and-or selects.
-  localparam int unsigned WINDOW_ENTRY = 4 + 1 + 16 + 52;
+  // Head register
+  // The oldest entry is also kept in a register, so the dispatch decision
+  // starts from flops. Each cycle it takes the entry that will sit at the
+  // head after the edge, with the entry written at this edge taken from the
+  // input beat. The head position and the one after it are one-hot vectors
+  // that rotate with the head, so the reads are flat and-or selects.
+  localparam int unsigned HEAD_ENTRY = 4 + 1 + 16 + 52;
 
-  logic [DEPTH-1:0]        position [6];
-  logic [WINDOW_ENTRY-1:0] incoming_window;
-  logic [WINDOW_ENTRY-1:0] upcoming [6];
-  logic [WINDOW_ENTRY-1:0] window [5];
-  logic [3:0]              window_tag [5];
-  logic [15:0]             window_entry_be [4];
-  logic [51:0]             window_entry_word [4];
-  logic [3:0]              head_tag;
-  logic                    head_end;
-  logic [15:0]             queue_be;
-  logic [51:0]             queue_word;
-  logic                    committed;
+  logic [DEPTH-1:0]      position [2];
+  logic [HEAD_ENTRY-1:0] incoming_head;
+  logic [HEAD_ENTRY-1:0] upcoming [2];
+  logic [HEAD_ENTRY-1:0] head_entry;
+  logic [3:0]            head_tag;
+  logic                  head_end;
+  logic [15:0]           queue_be;
+  logic [51:0]           queue_word;
+  logic                  committed;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 2; i++) begin
       if (!rst_n || flush) begin
         position[i] <= DEPTH'(1) << i;
       end else if (dispatch) begin
@@ -182,10 +186,10 @@ module vlsu_core_store_queue (
     end
   end
 
-  assign incoming_window = {head_seq, head_last || fault, masked_be, incoming_word};
+  assign incoming_head = {head_seq, head_last || fault, masked_be, incoming_word};
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 2; i++) begin
       upcoming[i] = '0;
       for (int e = 0; e < DEPTH; e++) begin
         if (position[i][e]) begin
@@ -193,31 +197,17 @@ module vlsu_core_store_queue (
         end
       end
       if (has_room && |(position[i] & tail)) begin
-        upcoming[i] = incoming_window;
+        upcoming[i] = incoming_head;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++) begin
-      window[i] <= dispatch ? upcoming[i+1] : upcoming[i];
-    end
+    head_entry <= dispatch ? upcoming[1] : upcoming[0];
   end
 
-  for (genvar i = 0; i < 5; i++) begin : g_window_tag
-    assign window_tag[i] = window[i][WINDOW_ENTRY-1 -: 4];
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_window_fields
-    assign window_entry_be[i] = window[i][67:52];
-    assign window_entry_word[i] = window[i][51:0];
-  end
-
-  assign head_tag = window_tag[0];
-  assign head_end = window[0][68];
-  assign queue_be = window_entry_be[0];
-  assign queue_word = window_entry_word[0];
-  assign committed = count != 5'd0 && older_or_same(head_tag, accept_pointer);
+  assign {head_tag, head_end, queue_be, queue_word} = head_entry;
+  assign committed = count != 5'd0 && committed_tag(head_tag, accept_pointer);
 
   // Store slots per bank
   logic [3:0]  lane_valid;
@@ -302,13 +292,26 @@ module vlsu_core_store_queue (
     end
   end
 
-  // Hazard window
-  for (genvar i = 0; i < 4; i++) begin : g_window
-    assign window_valid[i] = 5'(i) < count && older_or_same(window_tag[i], accept_pointer);
-    assign window_word[52*i +: 52] = window_entry_word[i];
-    assign window_be[16*i +: 16] = window_entry_be[i];
+  // Entries for the load hazard check
+  // An entry is live from its write until its dispatch. A live entry older
+  // than the accept pointer is older than any load beat that can be
+  // dispatched, because that beat carries the pointer's tag.
+  logic [DEPTH-1:0] live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      live <= '0;
+    end else begin
+      live <= (live & ~(dispatch ? position[0] : '0)) | (pop ? tail : '0);
+    end
   end
 
-  assign window_beyond = count > 5'd4 && older_or_same(window_tag[4], accept_pointer);
+  for (genvar e = 0; e < DEPTH; e++) begin : g_pending
+    assign pending_word[52*e +: 52] = entry_word[e];
+    assign pending_be[16*e +: 16] = entry_be[e];
+    assign pending_older[e] = live[e] && committed_tag(entry_tag[e], accept_pointer);
+  end
+
+  assign pending_head = position[0];
 
 endmodule
