@@ -290,7 +290,8 @@ so the beat taken in that cycle still finds room. The reset gate of
 
 Cycle 2 is the busiest cycle at the top. An indexed beat needs a 32-bit
 addition before the bank decode and the window check, and the hazard tracker
-then compares four load lanes with four lanes of up to 21 store beats. The
+then compares four load lanes with four lanes of each of the 20 store beats
+in the queue. The
 late input is the credit from the farthest bank, about 410 um away, which
 takes about 250 ps of repeated wire (estimate from the kit's M6 resistance of
 11.9 ohm/um and 0.18 fF/um). The dispatch decision therefore computes both
@@ -379,8 +380,11 @@ design meets them with the following rules.
    accepted on its own port. Its latency counts from its handshake.
 #. A store beat is accepted into the store queue. It is committed when every
    older instruction has been fully accepted and has passed its address
-   checks. A committed store beat is dispatched only when every older load
-   beat has been dispatched, or is dispatched in the same cycle.
+   checks, which the top sees as the accept pointer standing zero to eight
+   tags past the store's tag (a store still waiting for commit is always nine
+   or more tags ahead of it, since at most eight instructions are in flight).
+   A committed store beat is dispatched only when every older load beat has
+   been dispatched, or is dispatched in the same cycle.
 #. The hazard tracker compares each load beat's bytes with every older store
    beat that is not yet dispatched, including the store beat in cycle 2 with
    it. A load that overlaps one is dispatched no earlier than that store, and
@@ -833,7 +837,7 @@ and the two-entry input buffers.
      - 2,560
      - 3,800
      - 1,220
-   * - hazard tracker (21 x 16 word compares)
+   * - hazard tracker (20 x 16 word compares)
      -
      - 6,700
      - 700
