@@ -380,9 +380,10 @@ design meets them with the following rules.
    accepted on its own port. Its latency counts from its handshake.
 #. A store beat is accepted into the store queue. It is committed when every
    older instruction has been fully accepted and has passed its address
-   checks, which the top sees as the accept pointer standing zero to eight
-   tags past the store's tag (a store still waiting for commit is always nine
-   or more tags ahead of it, since at most eight instructions are in flight).
+   checks. The top sees this as ``(pointer - tag) mod 16`` lying in 0 to 8,
+   where the pointer is the oldest instruction not yet fully accepted. A
+   store that still waits lies ahead of the pointer and gives 9 to 15, since
+   at most eight instructions are in flight.
    A committed store beat is dispatched only when every older load beat has
    been dispatched, or is dispatched in the same cycle.
 #. The hazard tracker compares each load beat's bytes with every older store
