@@ -113,6 +113,14 @@ set_input_delay {*}$at_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$at_clk -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 
+# Outside the scan modes scan_en is held at 0, so every scan mux selects its
+# functional input and the chain ports carry no data: their setup paths at the
+# functional period are false. Hold stays checked.
+if {$mode in {func mbist tap}} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # Test controls, free in the layout's mode only. scan_en switches every scan
 # mux at half the period, while test_mode is held through a whole test and is
 # timed from the clock edge.
