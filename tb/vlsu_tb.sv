@@ -38,6 +38,7 @@ module vlsu_tb;
   localparam int MAX_CPL = 4096;
   localparam int MAX_ERRORS = 10;
   localparam int CASE_WORDS = 65536;
+  localparam int SEG_STORE_MIX_SLACK = 8;
 
   // Ports
   logic clk;
@@ -1368,12 +1369,35 @@ module vlsu_tb;
         pair_at(variant, delay, TCM_BASE + 32'h800 + 32'(64 * (variant * 16 + delay + 4)) + 32'(4 * (variant % 4)));
   endtask
 
+  // seg4 loads, each followed by four unit-stride stores, all free of conflicts
+  task automatic test_seg_store_mix();
+    int beats = 320;
+    int figure = 0;
+    wait_idle("before the seg4 and store mix");
+    for (int n = 0; n < beats / 16; n++) begin
+      void'(model.new_item(1'b0, MODE_SEG4, EEW_32, 5'(4 * (n % 8)), TCM_BASE + 32'h3000 + 32'(256 * (n % 4))));
+      model.push_item();
+      for (int k = 0; k < 4; k++) model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h4000 + 32'(64 * (4 * n + k)), 16'hFFFF, 0);
+    end
+    reset_stream_figures();
+    run_items("seg4 loads beside stores");
+    for (int port = 0; port < 2; port++)
+      if (last_handshake[port] - first_handshake[port] + 1 > figure)
+        figure = last_handshake[port] - first_handshake[port] + 1;
+    $display("FIGURE seg_store_mix_cycles %0d", figure);
+    if (handshakes[0] != beats || handshakes[1] != beats)
+      fail($sformatf("seg4 and store mix took %0d load and %0d store beats", handshakes[0], handshakes[1]));
+    if (figure > beats + SEG_STORE_MIX_SLACK)
+      fail($sformatf("seg4 and store mix of %0d beats a port took %0d cycles", beats, figure));
+  endtask
+
   // Ordering of loads and stores to one address
   task automatic test_order();
     int i;
     bit [31:0] x;
     model.fill_region(TCM_BASE + 32'h3000, 32'h400);
     run_items("initial stores");
+    test_seg_store_mix();
 
     // Store, store, load with either port stalled
     for (int stall = 0; stall <= 12; stall++)
@@ -1459,6 +1483,10 @@ module vlsu_tb;
       model.push_item();
     end
     run_items("mixed stalls");
+
+    // A gather whose every word carries a parity error counts each word
+    wait_idle("before the gather of injected words");
+    inject_bank_words(5, 1'b1);
   endtask
 
   // Gather and scatter with bank conflicts
@@ -1531,16 +1559,157 @@ module vlsu_tb;
         if (pass == 1) model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h1000 + 32'(64 * n), 16'hFFFF, 0);
       end
       wait_idle("before the gather stream");
+      csr_write(CSR_STALL_CYCLES, 32'd0);
       reset_stream_figures();
       run_items("gather stream");
       figure = last_handshake[0] - first_handshake[0] + 1;
       if (pass == 0) begin
         $display("FIGURE gather_stream_cycles %0d", figure);
         if (figure > 256) fail($sformatf("conflict-free gather stream of 256 beats took %0d cycles", figure));
+        csr_expect(CSR_STALL_CYCLES, 32'hFFFF_FFFF, 32'd0, "STALL_CYCLES after the conflict-free gather stream");
       end else begin
         $display("FIGURE gather_beside_stores_cycles %0d", figure);
       end
     end
+
+    // Stalls are counted on either port alone
+    for (int store = 0; store < 2; store++) begin
+      wait_idle("before the one-bank beats");
+      csr_write(CSR_STALL_CYCLES, 32'd0);
+      for (int n = 0; n < 4; n++) begin
+        i = model.new_item(bit'(store), MODE_INDEX, EEW_32, 5'd2, TCM_BASE);
+        for (int j = 0; j < 4; j++) model.it_offset[i][j] = {32'h60, 32'h40, 32'h20, 32'h0};
+        model.push_item();
+      end
+      run_items("one-bank beats");
+      wait_idle("after the one-bank beats");
+      csr_read(CSR_STALL_CYCLES, stalls);
+      if (stalls == 0) fail($sformatf("STALL_CYCLES stayed 0 over %s beats that all wait for bank 0", store ? "store" : "load"));
+    end
+
+    for (int group = 0; group < 2; group++) test_bank_contention(group, 160);
+    for (int bank = 0; bank < 8; bank++) test_slot_order(bank, 96);
+  endtask
+
+  // Write queue under load. Lane l of every beat goes to bank 4*group + l, mostly to macro 0,
+  // so each of four banks takes a store a cycle while partial words drain at half that rate.
+  // The queues fill past the drain-first mark to full, and stores wait in their slots beside
+  // older and younger loads of the same words.
+  function automatic bit [31:0] bank_word(int bank, int macro, int row);
+    return TCM_BASE + 32'(128 * row + 32 * macro + 4 * bank);
+  endfunction
+
+  function automatic bit [31:0] contention_word(int bank, int w);
+    return w < 120 ? bank_word(bank, 0, 2 * w + bank % 2) : bank_word(bank, 1 + w % 3, 100 + w);
+  endfunction
+
+  task automatic test_bank_contention(int group, int count);
+    int i;
+    int words = 128;
+    int hot = 0;
+    int first;
+    bit [31:0] status;
+
+    // Known contents first
+    for (int n = 0; n < words / 4; n++) begin
+      i = model.new_item(1'b1, MODE_INDEX, EEW_32, 5'd0, TCM_BASE);
+      for (int j = 0; j < 4; j++)
+        for (int l = 0; l < 4; l++)
+          model.it_offset[i][j][32*l +: 32] = contention_word(4 * group + l, (4 * n + j) % words) - TCM_BASE;
+      model.push_item();
+    end
+    run_items($sformatf("bank group %0d contents", group));
+
+    // Stores to fresh words first, then loads and stores that meet on a few hot words while
+    // fresh words keep the queues deep. Later lanes may also share a bank.
+    for (int n = 0; n < count; n++) begin
+      bit store = n < count / 4 || model.rand_range(0, 99) < 55;
+      bit late = n >= count / 2;
+      if (n % 16 == 0) hot = model.rand_range(0, words - 16);
+      i = model.new_item(store, MODE_INDEX, EEW_32, 5'(model.rand_range(0, 31)), TCM_BASE);
+      for (int j = 0; j < 4; j++) begin
+        for (int l = 0; l < 4; l++) begin
+          int bank = late && model.rand_range(0, 1) ? model.rand_range(0, 3) : l;
+          int w = late && (!store || model.rand_range(0, 1)) ? hot + model.rand_range(0, 15) : model.rand_range(0, words - 1);
+          model.it_offset[i][j][32*l +: 32] = contention_word(4 * group + bank, w) - TCM_BASE;
+        end
+        if (store) begin
+          model.it_be[i][j] = 16'(model.rand32());
+          if (model.rand_range(0, 5) == 0) model.it_be[i][j] = 16'hFFFF;
+        end else if (model.rand_range(0, 3) == 0) begin
+          model.it_be[i][j] = random_lanes();
+        end
+      end
+      model.push_item();
+    end
+    run_items($sformatf("bank group %0d under contention", group), 20000);
+    wait_idle($sformatf("bank group %0d drained", group));
+
+    // Every word read back
+    for (int n = 0; n < words / 4; n++) begin
+      i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd1, TCM_BASE);
+      for (int j = 0; j < 4; j++)
+        for (int l = 0; l < 4; l++)
+          model.it_offset[i][j][32*l +: 32] = contention_word(4 * group + l, (4 * n + j) % words) - TCM_BASE;
+      model.push_item();
+    end
+    run_items($sformatf("bank group %0d read back", group));
+
+    // Thirty-two partial words on one macro need a read and a write each, so the unit cannot
+    // be idle sooner than 64 cycles after the first of them was taken.
+    wait_idle($sformatf("bank group %0d before the idle check", group));
+    first = model.n_items;
+    for (int n = 0; n < 2; n++) begin
+      i = model.new_item(1'b1, MODE_INDEX, EEW_32, 5'd0, TCM_BASE);
+      for (int j = 0; j < 4; j++) begin
+        for (int l = 0; l < 4; l++)
+          model.it_offset[i][j][32*l +: 32] = contention_word(4 * group, 16 * n + 4 * j + l) - TCM_BASE;
+        model.it_be[i][j] = 16'h7B7E;
+      end
+      model.push_item();
+    end
+    run_items($sformatf("bank %0d partial words", 4 * group));
+    do csr_read(CSR_STATUS, status);
+    while (!status[0] && cycle - model.it_handshake[first][0] < 400);
+    if (cycle - 1 < model.it_handshake[first][0] + 64)
+      fail($sformatf("STATUS reads idle %0d cycles after 32 partial stores to one macro were first taken",
+                     cycle - 1 - model.it_handshake[first][0]));
+  endtask
+
+  // Age order inside the slots. Every active beat puts all four lanes into one bank on six
+  // hot words, so loads queue in the load slots while younger stores to their words wait
+  // behind them, and still younger loads must wait for those stores. Partial stores to fresh
+  // words of macro 0 come in between and keep the write queue near full, so that stores also
+  // wait in their slots for room.
+  task automatic test_slot_order(int bank, int count);
+    int i;
+    int fresh = 0;
+    bit [31:0] hot [6];
+    for (int w = 0; w < 6; w++) hot[w] = bank_word(bank, w % 2, 60 + 3 * w);
+
+    i = model.new_item(1'b1, MODE_INDEX, EEW_32, 5'd0, TCM_BASE);
+    for (int j = 0; j < 4; j++)
+      for (int l = 0; l < 4; l++) model.it_offset[i][j][32*l +: 32] = hot[(4 * j + l) % 6] - TCM_BASE;
+    model.push_item();
+
+    for (int n = 0; n < count; n++) begin
+      bit filler = n < 8 || n % 3 == 0;
+      bit store = filler || model.rand_range(0, 99) < 45;
+      int active = model.rand_range(0, 3);
+      i = model.new_item(store, MODE_INDEX, EEW_32, 5'(model.rand_range(0, 31)), TCM_BASE);
+      for (int j = 0; j < 4; j++) begin
+        for (int l = 0; l < 4; l++) begin
+          model.it_offset[i][j][32*l +: 32] =
+            (filler ? contention_word(bank, fresh % 120) : hot[model.rand_range(0, 5)]) - TCM_BASE;
+          if (filler) fresh++;
+        end
+        if (filler) model.it_be[i][j] = 16'h7BDE;
+        else if (j != active) model.it_be[i][j] = 16'h0;
+        else if (store && model.rand_range(0, 1)) model.it_be[i][j] = 16'(model.rand32());
+      end
+      model.push_item();
+    end
+    run_items($sformatf("slot order in bank %0d", bank), 20000);
   endtask
 
   // Precise faults
@@ -1833,6 +2002,42 @@ module vlsu_tb;
     csr_expect(CSR_PARITY_COUNT, 32'hFFFF_FFFF, 32'd4, "PARITY_COUNT after the wide load");
     csr_write(CSR_PARITY_COUNT, 32'h0);
     csr_expect(CSR_PARITY_COUNT, 32'hFFFF_FFFF, 32'd0, "PARITY_COUNT cleared");
+
+    // Injected words arriving four to a bank fill every store slot; each is loaded alone.
+    for (int bank = 0; bank < 8; bank += 3) inject_bank_words(bank, 1'b0);
+  endtask
+
+  task automatic inject_bank_words(int bank, bit one_gather);
+    int i;
+    int first;
+    csr_write(CSR_CONTROL, 32'h1);
+    model.mem_inject = 1'b1;
+    i = model.new_item(1'b1, MODE_INDEX, EEW_32, 5'd0, TCM_BASE);
+    for (int j = 0; j < 4; j++)
+      for (int l = 0; l < 4; l++) model.it_offset[i][j][32*l +: 32] = bank_word(bank, l, 40 + 4 * j + l) - TCM_BASE;
+    model.push_item();
+    run_items("injected scatter");
+    wait_idle("after the injected scatter");
+    csr_write(CSR_CONTROL, 32'h0);
+    model.mem_inject = 1'b0;
+    csr_write(CSR_PARITY_COUNT, 32'h0);
+    first = i;
+    if (one_gather) begin
+      i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd6, TCM_BASE);
+      for (int j = 0; j < 4; j++) model.it_offset[i][j] = model.it_offset[first][j];
+      model.push_item();
+    end else begin
+      for (int k = 0; k < 16; k++) begin
+        i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd6, TCM_BASE);
+        for (int j = 1; j < 4; j++) model.it_be[i][j] = 16'h0;
+        model.it_be[i][0] = 16'h000F;
+        model.it_offset[i][0] = {96'h0, model.it_offset[first][k / 4][32*(k % 4) +: 32]};
+        model.push_item();
+      end
+    end
+    run_items("loads of injected words");
+    wait_idle("after the loads of injected words");
+    csr_expect(CSR_PARITY_COUNT, 32'hFFFF_FFFF, 32'd16, "PARITY_COUNT after sixteen injected words");
   endtask
 
   // Long mixed traffic used around resets
@@ -1939,7 +2144,8 @@ module vlsu_tb;
     int done_at;
     int figure;
     int i;
-    int from;
+    int younger;
+    int older_completions;
 
     tap_read_idcode("IDCODE after TAP reset");
     tap_instruction(IR_BYPASS);
@@ -1971,6 +2177,7 @@ module vlsu_tb;
         figure = done_at - requested;
         $display("FIGURE mbist_cycles %0d", figure);
         if (figure >= 11000) fail($sformatf("MBIST took %0d cycles", figure));
+        if (figure < 10240) fail($sformatf("MBIST done after %0d cycles, short of 10 operations on each word of four macros", figure));
       end
     end
     model.mem_forget();
@@ -1992,18 +2199,28 @@ module vlsu_tb;
     release_items();
     while (model.it_handshake[i][1] < 0) @(negedge clk);
     tap_mbist_start();
-    wait_done(2000, "instruction finished after an MBIST start");
-    model.mem_forget();
-    from = model.n_items;
-    model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h100, 16'hFFFF, 0);
-    model.push_unit(1'b0, EEW_32, TCM_BASE + 32'h100, 16'hFFFF, 0);
-    wait_status(32'h2, 32'h2, 2000, "MBIST running after the drain", done_at);
+
+    // Younger beats offered during the hold wait for MBIST, apart from what the input buffers take.
+    wait_status(32'h2, 32'h2, 2000, "MBIST hold after the half-sent load", done_at);
+    older_completions = model.n_cpl;
+    younger = model.n_items;
+    model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h180, 16'hFFFF, 0);
+    model.push_unit(1'b0, EEW_32, TCM_BASE + 32'h180, 16'hFFFF, 0);
     release_items();
+    while (cpl_ptr < older_completions) @(negedge clk);
+    cycles(20);
     readies_must_be_low = 1'b1;
     cycles(800);
     readies_must_be_low = 1'b0;
-    if (model.it_handshake[from][0] >= 0 || model.it_handshake[from + 1][0] >= 0) fail("beat taken while MBIST runs");
+    for (int port = 0; port < 2; port++) begin
+      int taken = 0;
+      for (int j = 0; j < 4; j++)
+        if (model.it_handshake[younger + 1 - port][j] >= 0) taken++;
+      if (taken > 2)
+        fail($sformatf("%0d beats of a younger instruction taken on port %0d before MBIST ended", taken, port));
+    end
     wait_status(32'h4, 32'h4, 12000, "MBIST done after mid-traffic start", done_at);
+    model.mem_forget();
     wait_done(1000, "traffic after the mid-traffic MBIST");
 
     // clk reset during MBIST aborts it, and the old request does not restart it
