@@ -160,7 +160,7 @@ module vlsu_core_return #(
       end else begin
         got[e] <= got[e] | write[e];
         error[e] <= error[e] | (write[e] & write_error[e]);
-        if (head == 3'(e) && several) begin
+        if (head == 3'(e) && complete && several) begin
           reported[e] <= reported[e] | report_mask;
         end
       end
