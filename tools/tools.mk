@@ -16,7 +16,7 @@ SIM_TOOL := poppy
 SIM_RUN = poppy sim --threads $(THREADS) --top $(1) -f $(2) --seed $(3)
 
 # Place and route: settings of the tool itself, sourced by the flow's setup
-PNR_HOOK :=
+PNR_HOOK := tools/pnr_hook.tcl
 
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
