@@ -4,10 +4,19 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 load_stage 2_pdn.odb
 
+# Level settings
+set level_place [file join $level_dir place.tcl]
+if {[file exists $level_place]} {
+  source $level_place
+}
+
 # First placement, for the scan order
 global_placement -timing_driven -density $place_density
 
 # Scan chains
+if {[info exists held_scan_nets]} {
+  unset_dont_touch [get_nets $held_scan_nets]
+}
 source [file join $flow_dir scan_stitch.tcl]
 
 # Placement with the chains in

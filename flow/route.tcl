@@ -42,15 +42,32 @@ estimate_parasitics -global_routing
 route_summary "global route" $summary_report
 
 # Repairs on global routes
+# Sign-off's slow corner reads slews up to 0.5 % above the flow's extraction, so the
+# repair keeps 5 % of each slew limit in hand.
 set hold_margin 10
+set slew_margin 5
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 route_summary "repaired" $summary_report
+
+# Second round on the new routes
+# Legalizing the round's cells and routing around them can take back much of its gain, so
+# a setup miss that remains gets one more round.
+set worst_setup [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -scene $corner -max}]]
+if {$worst_setup < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  route_summary "repaired again" $summary_report
+}
 
 set timing_report [file join $report_dir 5_route_global_timing.rpt]
 file delete $timing_report

@@ -90,7 +90,8 @@ proc read_constraints {{sdc_file ""}} {
 }
 
 # From the clock tree on, the SDC's port budgets count from the tree's mean arrival, which
-# it finds only when clock_tree_built is set before it is read.
+# it finds only when clock_tree_built is set before it is read. Tool settings that the flow
+# leaves to the build come last, since some of them are kept with the design.
 proc load_stage {odb} {
   read_db [file join $::build_dir $odb]
   if {[regexp {^[4-6]_} $odb]} {
@@ -100,13 +101,11 @@ proc load_stage {odb} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+  if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+    source $::env(FLOW_HOOK)
+  }
 }
 
 proc write_stage {name} {
   write_db [file join $::build_dir $name.odb]
-}
-
-# Tool settings that the flow leaves to the build
-if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
-  source $::env(FLOW_HOOK)
 }

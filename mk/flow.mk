@@ -5,7 +5,7 @@ FLOW_SOURCES_floorplan := flow/scan_swap.tcl
 FLOW_SOURCES_place := flow/scan_stitch.tcl flow/picture.tcl
 FLOW_SOURCES_finish := flow/gds_merge.py
 
-flow_inputs = flow/$(2).tcl flow/setup.tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_SOURCES_$(2)) \
+flow_inputs = flow/$(2).tcl flow/setup.tcl $(PNR_HOOK) $(wildcard flow/$(1)/*.tcl) $(FLOW_SOURCES_$(2)) \
   $(FLOW_SDC_$(1)) constraints/$(1)_common.sdc
 
 # $(call flow_stage,level,stage,outputs,previous results)
