@@ -130,3 +130,23 @@ follow the table.
      - 0
      - 753,916 components with fill
      - `top-route <top-route.rst>`__
+   * - top-signoff-1
+     - vlsu
+     - sign-off (stopped after 22 checks)
+     - -620 (func, SS)
+     - -280
+     - -7.7
+     -
+     - 0
+     -
+     - `top-signoff <top-signoff.rst>`__
+   * - top-route-3
+     - vlsu
+     - GDS (scratch)
+     - +15.4
+     - 0
+     - +13.4
+     - 119 (first route)
+     - 0
+     - 5,252 buffers and 9,424 inverters of repair
+     - `top-route <top-route.rst>`__

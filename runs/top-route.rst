@@ -41,3 +41,36 @@ the west region beside their sources, and the 490 um to the east edge went
 through some 25 small slew buffers, about 1,000 ps. Placement repair worked
 on estimated wires far shorter and faster than the routed ones, and repair on
 global routes made the slack worse. Both are flow problems, taken up next.
+
+Run top-route-3 repeated top-route-2's netlist through the flow with three
+fixes, in a scratch build folder, to find the cause before the next real run.
+
+The placement estimate was far too optimistic. On the worst ``cpl_address``
+path the wire load summed to 90 fF at placement, 182 fF at global route and
+144 fF extracted (one net, 49 um between its pins, routed 83 um on M6 and M7
+with 31 vias: 8.5, 19.0 and 16.4 fF). The completion port registers sat in
+the west region, so the 490 um to the east edge went through 25 small
+buffers inside the 535 ps output budget. Repair on global routes buffered
+18,133 nets over and into the banks against crosstalk, which no limit asks
+for, and took WNS to -1,546 ps before timing repair removed 8,338 of them.
+
+The fixes: estimates from the extraction rules, no crosstalk buffering, a
+region that holds the completion port registers at the east edge, and a 5%
+slew margin in repair on global routes.
+
+======================  ==========  =========  ========  ===========  ==========
+run                     place       tree       global    extracted    FF hold
+======================  ==========  =========  ========  ===========  ==========
+top-route-2             +16.4 ps    +0.7 ps    -238 ps   -530 ps      -8.7 ps
+top-route-3             -83.9 ps    +6.5 ps    -58.1 ps  +15.4 ps     +13.4 ps
+======================  ==========  =========  ========  ===========  ==========
+
+Global routing overflow fell from 9,655 tracks at the first route to 119,
+and timing repair cells from 38,432 buffers (3,366 um2) to 5,252 buffers and
+9,424 inverters (1,050 um2). Long nets now get repeaters every 80 to 110 um
+on M4 and M6, about 0.65 ps/um. Sign-off's slack and electrical checks on
+this layout left one miss, a hold of -1.4 ps at FF from ``scan_in[2]`` to a
+store-queue flop's scan input; the flow reads that path about 15 ps better
+than sign-off. The bank through the same flow went from +19.9 to +27.4 ps
+setup with +11.6 ps hold at FF. The placement figure is after legalization,
+which the tree stage repairs.
