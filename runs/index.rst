@@ -150,3 +150,23 @@ follow the table.
      - 0
      - 5,252 buffers and 9,424 inverters of repair
      - `top-route <top-route.rst>`__
+   * - bank-route-3
+     - vlsu_bank
+     - GDS
+     - +27.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 17,361 cells synthesized
+     - `top-route <top-route.rst>`__
+   * - top-route-4
+     - vlsu
+     - GDS
+     - -8.7
+     - -0.14
+     - +10.1
+     - 0
+     - 0
+     - 41,327 cells synthesized, 500.7 x 205.7 um
+     - `top-route <top-route.rst>`__

@@ -74,3 +74,21 @@ store-queue flop's scan input; the flow reads that path about 15 ps better
 than sign-off. The bank through the same flow went from +19.9 to +27.4 ps
 setup with +11.6 ps hold at FF. The placement figure is after legalization,
 which the tree stage repairs.
+
+Run top-route-4 is the first real run with those fixes, on the RTL with the
+full-depth hazard compare and the parity count fix (41,327 cells
+synthesized, 2,100 more than top-route-2), and the bank rebuilt through the
+same flow (run bank-route-3: +27.4 ps setup at SS, +11.6 ps hold at FF).
+
+======================  ==========  =========  ========  ===========  ==========
+run                     place       tree       global    extracted    FF hold
+======================  ==========  =========  ========  ===========  ==========
+top-route-4             -69.8 ps    +0.4 ps    -72.3 ps  -8.7 ps      +10.1 ps
+======================  ==========  =========  ========  ===========  ==========
+
+The second timing repair on global routes ran, since the first left -33.1 ps,
+and brought it to +5.7 ps. Detailed routing finished with no violations. The
+top misses setup by 8.7 ps at SS (TNS -0.14 ns), inside the 5% of the period
+that the trial netlist aims at but not closed; the worst register clock slew
+read by the flow is 78.5 ps at one of its corners, which sign-off holds to
+60 ps at the typical corner.
