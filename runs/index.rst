@@ -170,3 +170,13 @@ follow the table.
      - 0
      - 41,327 cells synthesized, 500.7 x 205.7 um
      - `top-route <top-route.rst>`__
+   * - top-slack-2
+     - vlsu
+     - sign-off slack, electrical on top-route-4
+     - slack passes in every mode
+     -
+     - passes
+     -
+     -
+     - 1 port without a buffer
+     - `top-route <top-route.rst>`__

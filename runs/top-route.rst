@@ -92,3 +92,19 @@ top misses setup by 8.7 ps at SS (TNS -0.14 ns), inside the 5% of the period
 that the trial netlist aims at but not closed; the worst register clock slew
 read by the flow is 78.5 ps at one of its corners, which sign-off holds to
 60 ps at the typical corner.
+
+Sign-off's slack and electrical checks on top-route-4
+(``signoff run signoff/vlsu.toml --only slack,electrical,clocks``, run
+top-slack-2) read it better than the flow did:
+
+::
+
+  FAIL  electrical   30 of 31 items passed, 1191 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: st_req_offset[119]
+  PASS  slack        120 of 120 items passed, 1192 s
+          note: timed by the project's Liberty views as given, not flat: vlsu_bank
+
+Setup, hold, recovery, removal and pulse width pass in all five modes at SS,
+TT and FF. The one port that meets logic without a buffer is left for the
+next run of the placement stage. The clocks check had not reported when this
+record was written.
