@@ -17,6 +17,7 @@ include mk/sim.mk
 include mk/signoff.mk
 include mk/check.mk
 include mk/ci.mk
+include mk/gatesim.mk
 
 # Murphi models of the ordering rules, outside CI
 .PHONY: model

@@ -35,7 +35,7 @@ $(eval $(call flow_stage,vlsu_bank,abstract,$(BANK_VIEWS),$(BANK)/6_final.odb $(
 TOP := build/vlsu
 $(eval $(call flow_stage,vlsu,floorplan,1_floorplan.odb,$(TOP_NETLIST) $(addprefix $(BANK)/,$(BANK_VIEWS))))
 $(eval $(call flow_stage,vlsu,pdn,2_pdn.odb power_sources.toml,$(TOP)/1_floorplan.odb))
-$(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def,$(TOP)/2_pdn.odb $(BANK)/reports/scan_chains.rpt))
+$(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def reports/scan_chains.rpt,$(TOP)/2_pdn.odb $(BANK)/reports/scan_chains.rpt))
 $(eval $(call flow_stage,vlsu,cts,4_cts.odb,$(TOP)/3_place.odb))
 $(eval $(call flow_stage,vlsu,route,5_route.odb,$(TOP)/4_cts.odb))
 $(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds,$(TOP)/5_route.odb $(BANK)/6_final.gds))
