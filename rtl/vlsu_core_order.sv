@@ -1,12 +1,13 @@
 // Acceptance records, the held fault and the MBIST hold of both ports.
 //
-// The accept pointer names the oldest instruction not yet fully accepted. It
-// moves over instructions whose ending beat has left an input buffer (their
-// last beat, or the beat or group that faulted) and stops at the held fault,
-// so loads younger than a fault are never accepted and stores younger than it
-// never commit. The held fault is always the oldest one found, because a load
-// checked at acceptance is older than every store still ahead of the pointer
-// and stores younger than the held fault are refused.
+// The accept pointer names the oldest instruction not yet fully accepted. In
+// one cycle it moves over every instruction whose ending beat has left an
+// input buffer (its last beat, or the beat or group that faulted) and stops
+// at the next open one or at the held fault, so loads younger than a fault
+// are never accepted and stores younger than it never commit. The held fault
+// is always the oldest one found, because a load checked at acceptance is
+// older than every store still ahead of the pointer and stores younger than
+// the held fault are refused.
 module vlsu_core_order (
   input  logic        clk,
   input  logic        rst_n,
@@ -55,49 +56,88 @@ module vlsu_core_order (
 
   // Fully accepted instructions ahead of the pointer
   logic [15:0] accepted;
-  logic [15:0] accepted_next;
   logic [15:0] ended;
-  logic        fault_valid_next;
-  logic [3:0]  fault_seq_next;
-  logic [3:0]  pointer_plus;
-  logic        step_one;
-  logic        step_two;
+  logic [15:0] store_ended;
+  logic [15:0] fault_tags;
+  logic [15:0] passable;
+  logic [15:0] pointer_onehot;
+  logic [15:0] from_pointer [9];
+  logic [7:0]  ahead;
+  logic [8:0]  run;
+  logic        step;
+  logic [15:0] passed;
+  logic [15:0] beyond;
+  logic [3:0]  beyond_tag;
 
-  assign ended = (load_end ? (16'd1 << accept_pointer) : 16'd0) | (store_end ? (16'd1 << store_seq) : 16'd0);
-  assign accepted_next = accepted | ended;
-
-  // A load fault is at the pointer and so older than any store fault
+  // The pointer is also kept one-hot, and the run logic below reads only that
+  // copy, so the binary pointer keeps the light load that the store commit
+  // and load dispatch decisions need.
   always_comb begin
-    fault_valid_next = fault_valid || load_fault || store_fault;
-    fault_seq_next = fault_seq;
-    if (load_fault) begin
-      fault_seq_next = accept_pointer;
-    end else if (store_fault) begin
-      fault_seq_next = store_seq;
+    for (int k = 0; k < 9; k++) begin
+      from_pointer[k] = (pointer_onehot << k) | (pointer_onehot >> (16 - k));
     end
   end
 
-  // A load ends only at the pointer, so its end is used directly
-  assign pointer_plus = accept_pointer + 4'd1;
-  assign step_one = (accepted[accept_pointer] || load_end || (store_end && store_seq == accept_pointer))
-                    && !(fault_valid_next && fault_seq_next == accept_pointer);
-  assign step_two = step_one && (accepted[pointer_plus] || (store_end && store_seq == pointer_plus))
-                    && !(fault_valid_next && fault_seq_next == pointer_plus);
+  assign store_ended = store_end ? (16'd1 << store_seq) : 16'd0;
+  assign ended = (load_end ? pointer_onehot : 16'd0) | store_ended;
+
+  // Run of ended instructions from the pointer
+  // A load ends only at the pointer and its end comes late from the dispatch
+  // decision, so the run after the pointer is formed without it and the load
+  // only decides whether the pointer steps.
+  assign fault_tags = (fault_valid ? (16'd1 << fault_seq) : 16'd0) | (store_fault ? (16'd1 << store_seq) : 16'd0);
+  assign passable = (accepted | store_ended) & ~fault_tags;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      ahead[k] = |(passable & from_pointer[k]);
+    end
+  end
+
+  assign run[0] = 1'b1;
+  assign run[8] = 1'b0;
+
+  for (genvar k = 1; k < 8; k++) begin : g_run
+    assign run[k] = &ahead[k:1];
+  end
+
+  always_comb begin
+    passed = 16'd0;
+    beyond = 16'd0;
+    for (int k = 0; k < 8; k++) begin
+      passed = passed | (run[k] ? from_pointer[k] : 16'd0);
+      beyond = beyond | ((run[k] && !run[k+1]) ? from_pointer[k+1] : 16'd0);
+    end
+  end
+
+  always_comb begin
+    beyond_tag = 4'd0;
+    for (int t = 0; t < 16; t++) begin
+      beyond_tag = beyond_tag | (beyond[t] ? 4'(t) : 4'd0);
+    end
+  end
+
+  assign step = (ahead[0] || (load_end && !(|(fault_tags & pointer_onehot)))) && !load_fault;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_pointer <= 4'd0;
+      pointer_onehot <= 16'd1;
       accepted <= 16'd0;
     end else if (flush) begin
       accept_pointer <= fault_seq;
+      pointer_onehot <= 16'd1 << fault_seq;
       accepted <= 16'd0;
     end else begin
-      accept_pointer <= accept_pointer + {3'd0, step_one} + {3'd0, step_two};
-      accepted <= accepted_next & ~(step_one ? (16'd1 << accept_pointer) : 16'd0) & ~(step_two ? (16'd1 << pointer_plus) : 16'd0);
+      if (step) begin
+        accept_pointer <= beyond_tag;
+        pointer_onehot <= beyond;
+      end
+      accepted <= (accepted | ended) & ~(step ? passed : 16'd0);
     end
   end
 
-  assign accept_closed = accepted[accept_pointer];
+  assign accept_closed = |(accepted & pointer_onehot);
 
   // Held fault
   always_ff @(posedge clk) begin
@@ -106,10 +146,11 @@ module vlsu_core_order (
     end else if (flush) begin
       fault_valid <= 1'b0;
     end else begin
-      fault_valid <= fault_valid_next;
+      fault_valid <= fault_valid || load_fault || store_fault;
     end
   end
 
+  // A load fault is at the pointer and so older than any store fault
   always_ff @(posedge clk) begin
     if (load_fault) begin
       fault_seq <= accept_pointer;
@@ -123,7 +164,7 @@ module vlsu_core_order (
   // longer be the held fault, so the record never waits on the acceptance
   // decision. The cause, element and address are then formed in the cycle
   // after the fault, which is early enough because the faulting instruction
-  // completes two edges after it at the soonest.
+  // completes three edges after it at the soonest.
   localparam int unsigned RECORD = 2 + 6 + 32 + 6;
 
   logic [RECORD-1:0] load_record;
