@@ -18,6 +18,7 @@ include mk/signoff.mk
 include mk/check.mk
 include mk/ci.mk
 include mk/gatesim.mk
+include mk/flat.mk
 include mk/targets.mk
 
 # Murphi models of the ordering rules, outside CI
