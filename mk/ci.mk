@@ -15,10 +15,7 @@ CI_JOBS ?= 3
 # Each step is a target ci-NAME that can be made alone. make ci runs each one
 # as ci-step-NAME, with its output in $(CI_LOGS)/NAME.log, and starts the long
 # ones only once sources, reset_x and design have passed.
-# Mutants join the steps once every bench run passes on the RTL: sign-off
-# refuses to draw them while a run fails with no mutant on. Until then
-# make ci-mutants runs them by hand.
-CI_STEPS := sources reset-x design bench place placed equiv floorplan early-bank synth-top early-top
+CI_STEPS := sources reset-x design bench mutants place placed equiv floorplan early-bank synth-top early-top
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -41,7 +38,7 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 
 ci-step-reset-x: ci-step-sources
 ci-step-design: ci-step-reset-x
-ci-step-bench ci-step-place ci-step-synth-top: ci-step-design
+ci-step-bench ci-step-mutants ci-step-place ci-step-synth-top: ci-step-design
 ci-step-placed: ci-step-place
 ci-step-equiv: ci-step-placed
 ci-step-floorplan: ci-step-equiv
@@ -58,7 +55,7 @@ $(CI_DIR):
 ci_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run $(1) $(3) -j $(or $(4),$(THREADS)) --out $(2) > $(2).log 2>&1; status=$$?; \
   cat $(2).log; [ $$status -eq 0 ] && tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 
-CI_BENCH_GROUPS := lock,design,bench
+CI_BENCH_GROUPS := lock,design,bench,coverage
 CI_DESIGN_GROUPS := lock,design
 
 # Sources and configurations
@@ -279,6 +276,7 @@ ci-equiv: $(BANK)/3_place.def $(BANK_NETLIST)
 # Floorplan and scan targets of the placed bank
 ci-floorplan: $(BANK)/3_place.def
 	python3 scripts/check_floorplan.py --cases tests/cases/floorplan
+	$(MAKE) --no-print-directory targets-selftest
 	python3 scripts/check_floorplan.py $(BANK)/3_place.def --settings flow/vlsu_bank/config.tcl
 
 # Early sign-off: the bank on its placed DEF, the top on its netlist
