@@ -53,6 +53,38 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# Macro clock pins
+# The builder may drive a macro's clock pin from a leaf cell far along a crowded strip, or
+# from one that it places between two macros. Such a wire is estimated well under its
+# routed load, so a level that sets macro_clock_reach gives each macro clock pin farther
+# than that from its driver a buffer of its own beside the pin.
+if {[info exists macro_clock_reach]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set places {}
+    foreach end [list $pin $driver] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+      lassign [[$inst findITerm [get_property $end lib_pin_name]] getAvgXY] found x y
+      lappend places [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+    }
+    lassign $places x y driver_x driver_y
+    set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$reach <= $macro_clock_reach} {
+      continue
+    }
+    set name [get_full_name $cell]
+    insert_buffer -load_pins $pin -buffer_cell [lindex $clock_buffers 0] -location [list $x $y] \
+      -buffer_name clock_macro_$name -net_name clock_macro_$name
+    puts [format "Macro %s: clock pin %.1f um from its driver, buffer added beside it" $name $reach]
+  }
+}
 detailed_placement
 
 # Constraints on the built tree
@@ -111,11 +143,15 @@ foreach corner $corners {
   report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $clock_report
 }
 
-# Register clock slew
-set clock_pins [all_registers -clock_pins]
-set worst_clock_slew 0.0
-foreach pin $clock_pins {
-  set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+# Clock slew at registers and at macros
+# Sign-off bounds the clock slew of registers alone. A macro's clock pin (a bank at the
+# top) is counted apart, because its view times its own tree from the slew it is given.
+set worst_clock_slew [dict create registers 0.0 macros 0.0]
+set clock_pin_count [dict create registers 0 macros 0]
+foreach pin [all_registers -clock_pins] {
+  set kind [expr {[get_property [get_cells -of_objects $pin] is_macro] ? "macros" : "registers"}]
+  dict set worst_clock_slew $kind [expr {max([dict get $worst_clock_slew $kind], [get_property $pin slew_max])}]
+  dict incr clock_pin_count $kind
 }
 
 set summary {}
@@ -124,7 +160,9 @@ foreach corner $corners {
     [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
     [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
-lappend summary [format "register clock slew, worst of corners %.1f ps at %d pins" $worst_clock_slew [llength $clock_pins]]
+lappend summary [format "clock slew, worst of corners: registers %.1f ps at %d pins, macros %.1f ps at %d pins" \
+  [dict get $worst_clock_slew registers] [dict get $clock_pin_count registers] \
+  [dict get $worst_clock_slew macros] [dict get $clock_pin_count macros]]
 set handle [open [file join $report_dir 4_cts_summary.rpt] w]
 puts $handle [join $summary \n]
 close $handle

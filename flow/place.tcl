@@ -25,6 +25,49 @@ global_placement -incremental -timing_driven -density $place_density
 # Port buffers, so that every switching port sees one cell
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Each net between a port and its lone buffer is held from here on. Setup repair would
+# otherwise take the buffer out or fold it into the logic behind it, and hold repair then
+# hangs its own cells on the port's net. The buffer itself can still be resized.
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+  if {[llength $cells] == 1 && [get_property $cells is_buffer]} {
+    lappend port_nets $net
+  }
+}
+set_dont_touch $port_nets
+puts "Port nets held with their buffers: [llength $port_nets]"
+
+# Port buffers beside their ports
+# A buffer on a held port net is pulled toward its loads by the timing repairs, and one
+# once sat 230 um from its port, so the port saw the whole wire (613 ps of slew). Each
+# buffer is set at its port's pin, legalized, and kept there as FIRM.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffers {}
+foreach net $port_nets {
+  set db_net [$block findNet [get_full_name $net]]
+  set pin_box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
+  set inst [[lindex [$db_net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend port_buffers $inst
+}
+detailed_placement
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
+puts "Port buffers set beside their ports: [llength $port_buffers]"
+
 # Supplies of the cells added since the grid (scan buffers, port buffers)
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -16,7 +16,8 @@ if {[file exists $level_route]} {
   source $level_route
 }
 
-# Timing summary of both corners, as printed after each step
+# Timing summary of both corners, as printed after each step, with the worst clock slew
+# of registers and of macros' clock pins apart
 proc route_summary {step file} {
   set lines {}
   foreach corner $::corners {
@@ -25,6 +26,13 @@ proc route_summary {step file} {
       [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
       [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
   }
+  set worst_slew [dict create registers 0.0 macros 0.0]
+  foreach pin [all_registers -clock_pins] {
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_macro] ? "macros" : "registers"}]
+    dict set worst_slew $kind [expr {max([dict get $worst_slew $kind], [get_property $pin slew_max])}]
+  }
+  lappend lines [format "%-14s clock slew, worst of corners: registers %.1f ps, macros %.1f ps" \
+    $step [dict get $worst_slew registers] [dict get $worst_slew macros]]
   set handle [open $file a]
   puts $handle [join $lines \n]
   close $handle
@@ -79,6 +87,39 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir 5_route_global_electrical.rpt]
 write_stage 5_1_global_route
+
+# Port buffers
+# The repairs are done by now, so every port that switches must still meet one buffer
+# alone. A port whose net has no cell is unread, and one driven by a cell without inputs
+# is constant.
+set bare_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  if {[llength $cells] == 1} {
+    if {[get_property $cells is_buffer]} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $cells -filter "direction == input"]] == 0} {
+      continue
+    }
+  }
+  set masters [lsort -unique [lmap cell $cells {get_property $cell ref_name}]]
+  lappend bare_ports "[get_full_name $port] ([join $masters {, }])"
+}
+set port_report [open [file join $report_dir 5_route_ports.rpt] w]
+puts $port_report [join $bare_ports \n]
+close $port_report
+if {[llength $bare_ports] > 0} {
+  error "[llength $bare_ports] ports meet logic without a lone buffer: [lrange $bare_ports 0 9]"
+}
+puts "Ports without a lone buffer: 0"
 
 # Antennas on global routes
 # The kit's technology LEF holds no antenna rules, so this finds nothing on ASAP7. It is
