@@ -18,7 +18,12 @@ if {[info exists ::env(FINISH_PICTURE)]} {
 
 source [file join [file dirname $script] setup.tcl]
 
-load_stage 5_route.odb
+# Routed database, after the timing ECO where the level has one
+set route_result 5_route
+if {[info exists ::env(ROUTE_RESULT)] && $::env(ROUTE_RESULT) ne ""} {
+  set route_result $::env(ROUTE_RESULT)
+}
+load_stage $route_result.odb
 
 # Fill
 # Plain fillers of each threshold flavour, since a gap takes the implant of its

@@ -15,7 +15,7 @@ $(addprefix build/$(1)/,$(3)) &: build/$(1)/$(firstword $(3)).sum
 	@mkdir -p build/$(1)/logs
 	@echo "$(2) of $(1), log in build/$(1)/logs/$(2).log"
 	@LEVEL=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v SDC=$(FLOW_SDC_$(1)) \
-	  VIEW_SDC=$(VIEW_SDC_$(1)) FLOW_HOOK=$(PNR_HOOK) THREADS=$(THREADS) \
+	  VIEW_SDC=$(VIEW_SDC_$(1)) ROUTE_RESULT=$(ROUTE_RESULT_$(1)) FLOW_HOOK=$(PNR_HOOK) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -38,7 +38,11 @@ $(eval $(call flow_stage,vlsu,pdn,2_pdn.odb power_sources.toml,$(TOP)/1_floorpla
 $(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def reports/scan_chains.rpt,$(TOP)/2_pdn.odb $(BANK)/reports/scan_chains.rpt))
 $(eval $(call flow_stage,vlsu,cts,4_cts.odb,$(TOP)/3_place.odb))
 $(eval $(call flow_stage,vlsu,route,5_route.odb,$(TOP)/4_cts.odb))
-$(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds,$(TOP)/5_route.odb $(BANK)/6_final.gds))
+# The top's last setup misses are mended by a timing ECO on the routed database, which
+# finishing then reads
+ROUTE_RESULT_vlsu := 5_route_eco
+$(eval $(call flow_stage,vlsu,eco,5_route_eco.odb,$(TOP)/5_route.odb))
+$(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds,$(TOP)/5_route_eco.odb $(BANK)/6_final.gds))
 TOP_VIEWS := abstract/vlsu.lef abstract/vlsu_slow.lib abstract/vlsu_typical.lib abstract/vlsu_fast.lib
 $(eval $(call flow_stage,vlsu,abstract,$(TOP_VIEWS),$(TOP)/6_final.odb $(VIEW_SDC_vlsu)))
 
@@ -68,7 +72,7 @@ handoff: $(HANDOFF_FILES)
 	@echo "hand-off views in $(HANDOFF)"
 
 STAGES := floorplan pdn place cts route finish
-.PHONY: $(addsuffix -bank,$(STAGES) abstract) $(addsuffix -top,$(STAGES))
+.PHONY: $(addsuffix -bank,$(STAGES) abstract) $(addsuffix -top,$(STAGES) eco)
 floorplan-bank: $(BANK)/1_floorplan.odb
 pdn-bank: $(BANK)/2_pdn.odb
 place-bank: $(BANK)/3_place.def
@@ -81,6 +85,7 @@ pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.def
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_route_eco.odb
 finish-top: $(TOP)/6_final.gds
 
 # Floorplan and scan targets of the placed levels. The bank's cases show that each
