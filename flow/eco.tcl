@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Slews are repaired first, on extracted wires: detailed routing took three top nets
+# from within the global-route margin to 7% over the 320 ps limit.
 global_route -start_incremental
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 foreach inst $locked {
