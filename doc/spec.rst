@@ -1047,6 +1047,20 @@ The project's own scripts cover what sign-off does not measure.
        macro orientation, routing layers, chain lengths, lockup latches, SLVT
        share and hold-buffer area.
 
+``make flat-timing``, ``make gatesim`` and ``make targets`` run these scripts
+on the final layouts, and the four-state reset simulation runs in CI. Each has
+a companion target (``flat-timing-selftest``, ``gatesim-faults``,
+``targets-selftest``) that feeds it bad inputs and must see it fail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f1e64aa, which made the last change that the
+bench and the first full layouts called for (the accept pointer and the
+completion path). From then on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. The bench, the
+constraints and the layout scripts are not frozen.
+
 Open figures
 ------------
 

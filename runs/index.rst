@@ -5,7 +5,8 @@ Each row is one run of the flow on the full design. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty; hold is
 at the fast corner unless the row says otherwise. Placed figures use
 estimated wires and ideal clocks. Records of the runs that decided something
-follow the table.
+follow the table. ``signoff.csv`` holds the figures of the last whole
+sign-off run of each level, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -179,4 +180,124 @@ follow the table.
      -
      -
      - 1 port without a buffer
+     - `top-route <top-route.rst>`__
+   * - bank-route-4
+     - vlsu_bank
+     - GDS
+     - +26.9 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 19,134 placed cells, port nets held
+     - `bank-signoff <bank-signoff.rst>`__
+   * - bank-signoff-2
+     - vlsu_bank
+     - whole sign-off on bank-route-4
+     - passes
+     -
+     - passes
+     -
+     - 0
+     - 25 checks pass; ir 0.64% fails, record
+     - `bank-signoff <bank-signoff.rst>`__
+   * - bank-route-5
+     - vlsu_bank
+     - GDS
+     - +35.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - M5 straps at 2.7 um
+     - `bank-signoff <bank-signoff.rst>`__
+   * - bank-ir-3
+     - vlsu_bank
+     - sign-off power and ir on bank-route-5
+     -
+     -
+     -
+     -
+     -
+     - IR drop 0.195%
+     - `bank-signoff <bank-signoff.rst>`__
+   * - bank-route-6
+     - vlsu_bank
+     - GDS
+     - +6.6
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - port buffers kept at their pins
+     - `bank-signoff <bank-signoff.rst>`__
+   * - bank-signoff-3
+     - vlsu_bank
+     - whole sign-off on bank-route-6 (OPEN)
+     - +17.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     -
+     - 0
+     - 26 checks pass; mutants open; IR 0.149%
+     - `bank-signoff <bank-signoff.rst>`__
+   * - top-mutants-1
+     - vlsu
+     - sign-off coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30, 15 of 20; coverage 99.5% lines
+     - `bench <bench.rst>`__
+   * - bank-mutants-1
+     - vlsu_bank
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     - 22 of 30, 16 of 20
+     - `bench <bench.rst>`__
+   * - top-route-5
+     - vlsu
+     - GDS
+     - -50.0
+     - -0.55
+     - +8.6
+     - 0
+     - 0
+     - 41,397 cells synthesized (frozen RTL)
+     - `top-route <top-route.rst>`__
+   * - top-route-6
+     - vlsu
+     - GDS
+     - -9.1
+     - -0.014
+     - +4.0
+     - 0
+     - 0
+     - port buffers kept at their pins
+     - `top-route <top-route.rst>`__
+   * - top-eco-1
+     - vlsu
+     - ECO and GDS
+     - -3.6
+     - -0.007
+     - +12.2
+     - 0
+     - 0
+     - 12 cells resized, 273 hold buffers
+     - `top-route <top-route.rst>`__
+   * - top-slack-3
+     - vlsu
+     - sign-off slack, electrical on top-eco-1
+     - +7.8 (sign-off)
+     -
+     - +6.3 (sign-off)
+     -
+     -
+     - slack passes; 3 pins over the slew limit
      - `top-route <top-route.rst>`__

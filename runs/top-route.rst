@@ -108,3 +108,65 @@ Setup, hold, recovery, removal and pulse width pass in all five modes at SS,
 TT and FF. The one port that meets logic without a buffer is left for the
 next run of the placement stage. The clocks check had not reported when this
 record was written.
+
+Runs top-route-5 to top-eco-1: port buffers and the new RTL
+-----------------------------------------------------------
+
+Run top-route-5 laid out the frozen RTL (41,397 cells synthesized) with port
+nets held by ``set_dont_touch``. It routed at -50.0 ps setup at SS (TNS
+-0.55 ns). Every worst path started at a west input and ended at an input
+buffer's ready register, and the first of them showed why:
+
+::
+
+  480.0 1037.0 ^ input external delay
+  151.8 1188.8 ^ st_req_last (in)                      74.1 fF, 613 ps slew
+  181.1 1369.9 ^ rebuffer24614/A (BUFx6f_ASAP7_75t_SL)
+               -50.0   slack (VIOLATED)
+
+The port's lone buffer stood at (227, 22) um, 227 um from its pin at the
+west edge, so the port drove the whole wire. Holding the net kept the buffer
+on it but not in its place: the repairs had pulled it toward its loads. The
+same mechanism had left ``st_req_offset[119]`` without a buffer on
+top-route-4. Each port buffer is now set at its pin, legalized and kept FIRM
+before the repairs (run top-route-6), and the global-route stage stops if a
+switching port meets logic without a lone buffer. The bank was rebuilt with
+M5 straps at half the pitch and then with the same placement script (runs
+bank-route-5 and bank-route-6).
+
+A bank clock pin more than 40 um from its leaf driver now gets a buffer of
+its own beside the pin, since the tree builder had hung two bank clock pins
+on one leaf cell 47 and 69 um away, which routed to 78 ps of slew where it
+estimated 52 ps.
+
+=============  ==========  ============  ==========  =============  ==============
+run            extracted   TNS           FF hold     clock slew     router DRC
+=============  ==========  ============  ==========  =============  ==============
+top-route-5    -50.0 ps    -545.6 ps     +8.6 ps     not reported   0
+top-route-6    -9.1 ps     -13.5 ps      +4.0 ps     59.9 ps (SS)   0
+top-eco-1      -3.6 ps     -6.5 ps       +12.2 ps                   0
+=============  ==========  ============  ==========  =============  ==============
+
+top-route-6 had two setup misses left, into ``u_bank4/st_valid[0]`` (-9.1 ps,
+two long wires at 409 and 338 ps of slew behind the store queue's register)
+and into the load input buffer's ready register (-4.4 ps). The ECO stage
+(``make eco-top``) resized 12 cells, which its estimate put at +2.6 ps, and
+then added 273 hold buffers for its 10 ps hold margin at FF; after the
+incremental route the flow reads -3.6 ps at SS and +12.2 ps at FF.
+
+Sign-off's slack and electrical checks on top-eco-1 (run top-slack-3) pass
+every slack item and read the layout better than the flow did, but find
+three pins over the slew limit:
+
+::
+
+  FAIL  electrical   16 of 32 items passed, 1911 s
+          fail slew/func/SS: 3 pins over; worst _72701_/A3 0.3423 ns (at most 0.32), rebuffer32060/A 0.334 ns (at most 0.32)
+          fail slew/func/TT: 1 pins over; worst rebuffer16485/A 0.328 ns (at most 0.32)
+  PASS  slack        120 of 120 items passed, 1913 s
+  figures: period_ns=1.0718 setup_slack_ns=0.007839 hold_slack_ns=0.006261
+
+The port-buffer item now passes. The three nets were within the 5% slew
+margin of the global-route repair and went over it once routed, so the ECO
+stage now repairs slews on extracted wires before it repairs timing (run
+top-eco-2).

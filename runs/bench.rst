@@ -1,0 +1,71 @@
+Bench, coverage and mutants
+===========================
+
+Order run throughput
+--------------------
+
+The order run opens with 20 repetitions of a seg4 load (16 beats) followed by
+four unit-stride stores (4 beats each), all conflict-free, and allows 328
+cycles for the 320 beats of each port. At commit b15fce8 it took 358 cycles.
+A handshake trace of the steady state showed 18 cycles a repetition instead
+of 16, lost in two places.
+
+The last beat of one load and the last beat of its fourth store leave their
+input buffers in the same cycle, so five tags end together. The accept
+pointer passed at most two tags a cycle and took three cycles to reach the
+next load, whose first beat waited two cycles behind it. The bench also keeps
+eight instructions in flight, counted by completions, and a completion
+reached the port two cycles after the last response beat (a done register, a
+record register, the port register). The chain from one load's last
+handshake to the acceptance of the load two repetitions later needed 18
+cycles and had 17.
+
+The pointer now passes every ended instruction in one cycle, up to eight,
+from a one-hot copy of itself, and a completion goes straight into the port
+registers one cycle after the last response beat. A faulting completion takes
+one cycle more, so that its details reach the port under a registered select.
+
+==========================  ==========  ==========
+figure                      b15fce8     f1e64aa
+==========================  ==========  ==========
+seg_store_mix_cycles        358         320
+stream_cycles               1,024       1,024
+masked_stream_cycles        1,024       1,024
+seg4_cycles                 16          16
+load_latency_cycles         7           7
+mbist_cycles                10,270      10,270
+==========================  ==========  ==========
+
+Synthesis of the top at the slow corner, with the same bank view, moved the
+worst estimated slack from -223.7 to -149.4 ps and the total from -24.8 to
+-14.0 ns; the load-dispatch loop stays the worst path. The completion port
+registers keep about 420 ps without wires, down from 774 ps, because the
+completion decision now shares their cycle. The chain above fits with no
+cycle to spare, so one more cycle of latency anywhere in it costs a cycle a
+repetition again.
+
+Coverage and mutants (top-mutants-1, bank-mutants-1)
+----------------------------------------------------
+
+With every run passing, sign-off drew mutants for the first time since the
+order run failed. Coverage (top level, all twelve runs) reached 1,095 of
+1,101 lines (99.5%) and 496 of 514 branches (96.5%); the misses are TAP
+states that no run visits (``PAUSE_DR``, ``EXIT2_DR`` and their IR twins),
+the reset synchronizer's test-mode bypass and one MBIST mismatch branch.
+
+==========  ==================  =====================  ======
+level       all drawn           control                bar
+==========  ==================  =====================  ======
+top         24 of 30            15 of 20               26, 14
+bank        22 of 30            16 of 20               26, 14
+==========  ==================  =====================  ======
+
+Most survivors sit in the bank's write-queue pick (``macro_wanted``,
+``preferred``, ``pick_full``), in the load-store age flags
+(``store_before_load``) and in the MBIST status path (``status_launch``,
+``marker_q``). Many of them change only which of two legal orders a bank
+takes, or cost a cycle, so a test must measure timing or see a word that one
+order leaves different. One further survivor was found by reasoning: if the
+accept pointer passed a held fault at the last beat of a seg load's faulting
+group, a younger store would commit early, and no run would notice, because
+the store is executed again with the same data after the restart.

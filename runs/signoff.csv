@@ -1,0 +1,21 @@
+name,figure,value
+vlsu_bank,bench_gather_beside_stores_cycles,256
+vlsu_bank,bench_gather_stream_cycles,256
+vlsu_bank,bench_load_latency_cycles,7
+vlsu_bank,bench_masked_stream_cycles,1024
+vlsu_bank,bench_mbist_cycles,10270
+vlsu_bank,bench_seg4_cycles,16
+vlsu_bank,bench_seg_store_mix_cycles,320
+vlsu_bank,bench_stream_cycles,1024
+vlsu_bank,cell_area_um2,2770.46
+vlsu_bank,core_area_um2,7879.5
+vlsu_bank,die_area_um2,8273.04
+vlsu_bank,excepted_endpoints,0
+vlsu_bank,exceptions,10
+vlsu_bank,hold_slack_ns,0.01037
+vlsu_bank,period_ns,1.0718
+vlsu_bank,power_mw,7.89131
+vlsu_bank,setup_slack_ns,0.017598
+vlsu_bank,synth_cells,17357
+vlsu_bank,timed_endpoints,23555
+vlsu_bank,wire_length_um,144972
