@@ -45,33 +45,33 @@ repeaters of a long wire.
 Synthesis wires each ``scan_in`` and ``scan_out`` port directly to its bank
 pin. The stitcher, which runs after the first global placement, breaks the
 connection between ``scan_in[c]`` and the bank and puts the top's flops and
-the latch in between. The lengths below are those of the current placed
-layout, with 8,752 scan flops at the top.
+the latch in between. The lengths below are those of the final layout (run
+top-eco-2), with 8,459 scan flops at the top.
 
 =====  ============  =========  ================  ======
 chain  bank segment  top flops  lockup latch      length
 =====  ============  =========  ================  ======
-0      u_bank0, 0    547        scan_lockup_0     1,964
-1      u_bank0, 1    547        scan_lockup_1     1,964
-2      u_bank1, 0    547        scan_lockup_2     1,964
-3      u_bank1, 1    547        scan_lockup_3     1,964
-4      u_bank2, 0    547        scan_lockup_4     1,964
-5      u_bank2, 1    547        scan_lockup_5     1,964
-6      u_bank3, 0    547        scan_lockup_6     1,964
-7      u_bank3, 1    547        scan_lockup_7     1,964
-8      u_bank4, 0    547        scan_lockup_8     1,964
-9      u_bank4, 1    547        scan_lockup_9     1,964
-10     u_bank5, 0    547        scan_lockup_10    1,964
-11     u_bank5, 1    547        scan_lockup_11    1,964
-12     u_bank6, 0    547        scan_lockup_12    1,964
-13     u_bank6, 1    547        scan_lockup_13    1,964
-14     u_bank7, 0    547        scan_lockup_14    1,964
-15     u_bank7, 1    547        scan_lockup_15    1,964
+0      u_bank0, 0    528        scan_lockup_0     1,945
+1      u_bank0, 1    529        scan_lockup_1     1,946
+2      u_bank1, 0    529        scan_lockup_2     1,946
+3      u_bank1, 1    528        scan_lockup_3     1,945
+4      u_bank2, 0    529        scan_lockup_4     1,946
+5      u_bank2, 1    529        scan_lockup_5     1,946
+6      u_bank3, 0    528        scan_lockup_6     1,945
+7      u_bank3, 1    529        scan_lockup_7     1,946
+8      u_bank4, 0    529        scan_lockup_8     1,946
+9      u_bank4, 1    528        scan_lockup_9     1,945
+10     u_bank5, 0    529        scan_lockup_10    1,946
+11     u_bank5, 1    529        scan_lockup_11    1,946
+12     u_bank6, 0    528        scan_lockup_12    1,945
+13     u_bank6, 1    529        scan_lockup_13    1,946
+14     u_bank7, 0    529        scan_lockup_14    1,946
+15     u_bank7, 1    529        scan_lockup_15    1,946
 =====  ============  =========  ================  ======
 
-Every bank segment has 1,417 flops, and the top's flops divide evenly, so all
-chains have the same length, against the 2% spread allowed. When the top's
-count does not divide by 16, the chains differ by one flop. The length counts
+Every bank segment has 1,417 flops, and the top's 8,459 flops divide into
+shares of 528 and 529, so the chains differ by one flop, against the 2%
+spread allowed. The length counts
 scan flops only. The latch adds no shift cycle, since it is open during the
 low half of each cycle.
 
@@ -121,7 +121,8 @@ latch and the repeaters do not. Counting positions from 0 at ``scan_in``,
 through the top's share and on into the bank segment, the flop at position p
 holds the bit presented p shifts before the last one, inverted p times. A bit
 appears at ``scan_out`` after as many shifts as the chain has flops, inverted
-once per flop. With 1,964 flops every chain returns it as it went in. Each
+once per flop. A chain of 1,946 flops returns it as it went in, and one of
+1,945 returns its complement. Each
 chain's count stands as ``inversions`` in the report, and an odd count returns
 the complement.
 
@@ -211,11 +212,23 @@ Checks
 
 The floorplan check reads the placed top and follows each chain from
 ``scan_in`` through buffers, latches and bank segments to ``scan_out``. It
-passes all 16 chains, each of 1,964 flops, and a latch at each of the 16
+passes all 16 chains, of 1,945 and 1,946 flops, and a latch at each of the 16
 crossings. At placement, with ideal clocks and the layout's
 constraints at the 1,071.8 ps functional period, the bank ``scan_in`` pins
 hold by at least 601 ps at the fast corner, the latches' own inputs by at
 least 31 ps, and setup into the bank pins has 181 ps to spare at the slow
-corner. These are estimates before the clock tree. Shift timing after the
-tree, flat timing across the hierarchy in shift and the shift simulation
-through every chain have not been run yet.
+corner. These are estimates before the clock tree.
+
+The shift simulation (``make gatesim-scan``) runs the final netlists of both
+levels with the kit's cell models at zero delay. It holds ``test_mode`` and
+``scan_en`` at 1, ``rst_n`` at 1 and ``trst_n`` at 0, and shifts at 100 MHz.
+A different pseudo-random sequence goes into each ``scan_in`` for twice the
+longest chain plus 512 shifts. For every chain it measures the delay and
+inversion from ``scan_in[c]`` to the bank's ``scan_in[k]`` pin, through the
+segment and over the whole chain, and these must match both levels' chain
+reports, with no unknown value at ``scan_out`` after the flush. All 16
+chains pass on the final layout. ``make gatesim-faults`` shows that a swapped
+pair of scan connections and a wrong expected length both fail. Flat timing
+across the hierarchy (``make flat-timing``) passes shift and capture at SS and
+FF, with 56.7 ps of hold into the banks at FF. The zero-delay simulation
+itself checks no timing.
