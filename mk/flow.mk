@@ -51,10 +51,12 @@ $(eval $(call flow_stage,vlsu_bank,netlist,6_final.v,$(BANK)/6_final.odb))
 $(eval $(call flow_stage,vlsu,netlist,6_final.v,$(TOP)/6_final.odb))
 
 # Hand-off views for core integration: GDS, LEF, Liberty for each corner,
-# netlist, parasitics and the constraints of every mode, for both levels
+# netlist, parasitics, the constraints of every mode and the scan chain reports,
+# for both levels
 HANDOFF := build/handoff
 HANDOFF_FILES := $(BANK)/6_final.gds $(BANK)/6_final.v $(BANK)/6_final.spef $(addprefix $(BANK)/,$(BANK_VIEWS)) \
-  $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(addprefix $(TOP)/,$(TOP_VIEWS))
+  $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(addprefix $(TOP)/,$(TOP_VIEWS)) \
+  $(TOP)/reports/scan_chains.rpt $(BANK)/reports/scan_chains.rpt
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF)/vlsu_bank $(HANDOFF)/vlsu
@@ -69,6 +71,8 @@ handoff: $(HANDOFF_FILES)
 	  constraints/vlsu_mbist.sdc constraints/vlsu_tap.sdc constraints/vlsu_shift.sdc \
 	  constraints/vlsu_capture.sdc $(HANDOFF)/vlsu/
 	cp doc/scan.rst doc/interface.rst $(HANDOFF)/vlsu/
+	cp $(TOP)/reports/scan_chains.rpt $(HANDOFF)/vlsu/vlsu_scan_chains.rpt
+	cp $(BANK)/reports/scan_chains.rpt $(HANDOFF)/vlsu_bank/vlsu_bank_scan_chains.rpt
 	@echo "hand-off views in $(HANDOFF)"
 
 STAGES := floorplan pdn place cts route finish
