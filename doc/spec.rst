@@ -1046,11 +1046,15 @@ The project's own scripts cover what sign-off does not measure.
      - Utilization of each partition and region, channel widths, pin sides,
        macro orientation, routing layers, chain lengths, lockup latches, SLVT
        share and hold-buffer area.
+   * - reset structure
+     - ``rst_n`` clears the two synchronizer flops and otherwise meets only
+       the test-mode bypass in the top's final netlist.
 
-``make flat-timing``, ``make gatesim`` and ``make targets`` run these scripts
-on the final layouts, and the four-state reset simulation runs in CI. Each has
-a companion target (``flat-timing-selftest``, ``gatesim-faults``,
-``targets-selftest``) that feeds it bad inputs and must see it fail.
+``make flat-timing``, ``make gatesim``, ``make targets`` and ``make
+reset-tree`` run these scripts on the final layouts, and the four-state reset
+simulation runs in CI. Each has a companion target (``flat-timing-selftest``,
+``gatesim-faults``, ``targets-selftest``, ``reset-tree-selftest``) that feeds
+it bad inputs and must see it fail.
 
 RTL freeze
 ----------

@@ -28,4 +28,10 @@ signoff-bank: $(BANK)/6_final.def $(BANK)/6_final.gds $(addprefix $(BANK)/,$(BAN
 	$(SIGNOFF) run $(SIGNOFF_BANK)
 signoff-top: signoff-bank $(TOP)/6_final.def $(TOP)/6_final.gds
 	$(SIGNOFF) run $(SIGNOFF_TOP)
-signoff: signoff-top
+# The project's own checks on the final layouts: gate-level scan shift and MBIST, flat
+# timing across the hierarchy, the targets that sign-off does not measure and the reset
+# structure
+.PHONY: checks
+checks: gatesim flat-timing targets reset-tree
+
+signoff: signoff-top checks

@@ -16,3 +16,19 @@ targets: $(BANK)/6_final.def $(TOP)/6_final.def $(BANK)/abstract/vlsu_bank.lef $
 targets-selftest:
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py --cases tests/cases/targets \
 	  --work $(TARGETS_DIR)/cases
+
+# Reset structure of the top's final netlist
+# rst_n must clear the two synchronizer flops and otherwise meet only the test-mode
+# bypass. The failing case wires the D input of the MBIST hold register to rst_n.
+RESET_TREE_DIR := build/reset_tree
+.PHONY: reset-tree reset-tree-selftest
+reset-tree: $(TOP)/6_final.v scripts/check_reset_tree.py
+	python3 scripts/check_reset_tree.py $(TOP)/6_final.v
+
+reset-tree-selftest: $(TOP)/6_final.v scripts/check_reset_tree.py
+	@mkdir -p $(RESET_TREE_DIR)
+	awk '/u_mbist.hold_q/ { held = 1 } held && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(rst_n)"); held = 0 } { print }' \
+	  $(TOP)/6_final.v > $(RESET_TREE_DIR)/bad_hold.v
+	@if python3 scripts/check_reset_tree.py $(RESET_TREE_DIR)/bad_hold.v > $(RESET_TREE_DIR)/bad_hold.log; then \
+	  cat $(RESET_TREE_DIR)/bad_hold.log; echo "the reset check passed a flop fed by rst_n"; exit 1; fi
+	grep "FAULT rst_n reaches u_mbist.hold_q" $(RESET_TREE_DIR)/bad_hold.log
