@@ -33,9 +33,9 @@ module vlsu_tb;
 
   localparam logic [31:0] TCM_BASE = 32'h2000_0000;
   localparam logic [31:0] TCM_END = 32'h2000_8000;
-  localparam int MAX_ITEMS = 3072;
+  localparam int MAX_ITEMS = 8192;
   localparam int MAX_RSP = 16384;
-  localparam int MAX_CPL = 4096;
+  localparam int MAX_CPL = 8192;
   localparam int MAX_ERRORS = 10;
   localparam int CASE_WORDS = 65536;
   localparam int SEG_STORE_MIX_SLACK = 8;
@@ -905,7 +905,8 @@ module vlsu_tb;
       release_edges++;
     end
     if (reset_edges >= 2) boot_done = 1'b1;
-    in_reset = !rst_n || release_edges <= 2;
+    // In test mode rst_n reaches the flops without the two synchronizer edges.
+    in_reset = !rst_n || release_edges <= (test_mode ? 0 : 2);
 
     if (trace)
       $display("trace %0d: rst %b ld %b/%b seq %0d beat %0d | st %b/%b seq %0d beat %0d | rsp %b seq %0d beat %0d be %h | cpl %b seq %0d st %b fault %b | flush %b csr %b/%b",
@@ -923,7 +924,7 @@ module vlsu_tb;
         csr_req_edges = 0;
         csr_ack_last = 1'b0;
       end else begin
-        if (release_edges == 3 && expect_ready_after_reset && !(ld_ready && st_ready))
+        if (release_edges == (test_mode ? 1 : 3) && expect_ready_after_reset && !(ld_ready && st_ready))
           fail($sformatf("ready low in the first cycle after reset (ld %0d st %0d)", ld_ready, st_ready));
         if (readies_must_be_low && (ld_ready || st_ready)) fail("ready high while MBIST runs");
         check_zero_fields();
@@ -1110,6 +1111,35 @@ module vlsu_tb;
     for (int k = 0; k < length; k++) begin
       tap_step(k == length - 1, data_in[k], bit_out);
       data_out[k] = bit_out;
+    end
+    @(negedge tck);
+    tms = 1'b1;
+    @(posedge tck);
+    tap_update_cycle = cycle;
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // The same scan with a stop in Pause after the first 'pause_at' bits, or with no Shift state
+  // at all when 'length' is 0
+  task automatic tap_scan_paused(bit ir, int length, int pause_at, bit [63:0] data_in, output bit [63:0] data_out);
+    bit bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (ir) tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    data_out = '0;
+    if (length == 0) begin
+      tap_step(1'b1, 1'b0, bit_out);
+    end else begin
+      tap_step(1'b0, 1'b0, bit_out);
+      for (int k = 0; k < length; k++) begin
+        tap_step(k == length - 1 || k == pause_at - 1, data_in[k], bit_out);
+        data_out[k] = bit_out;
+        if (k == pause_at - 1 && k != length - 1) begin
+          repeat (2) tap_step(1'b0, 1'b0, bit_out);
+          tap_step(1'b1, 1'b0, bit_out);
+          tap_step(1'b0, 1'b0, bit_out);
+        end
+      end
     end
     @(negedge tck);
     tms = 1'b1;
@@ -1484,15 +1514,186 @@ module vlsu_tb;
     end
     run_items("mixed stalls");
 
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank % 7 == 0) test_slot_ages(bank);
+      test_slot_ages_under_pressure(bank, bank % 7 == 0 ? 36 : 8);
+    end
+    for (int bank = 0; bank < 8; bank += 5) test_slot_stalls(bank);
+
     // A gather whose every word carries a parity error counts each word
     wait_idle("before the gather of injected words");
     inject_bank_words(5, 1'b1);
+  endtask
+
+  // A load beat and a store beat meet on word x inside one bank, with the older beat in the
+  // last beat of its instruction so that the younger one may be dispatched in the same cycle or
+  // a few cycles later. Each beat brings up to three more lanes to the bank ahead of x, so x
+  // lands in every slot position on both sides. The other lanes go either to the same words
+  // on both sides, so that they wait for one another, or to words of their own.
+  task automatic test_slot_ages(int bank);
+    int i;
+    for (int pair = 0; pair < 192; pair++) begin
+      bit load_first = pair % 2;
+      int older_lanes = 1 + (pair / 2) % 4;
+      int younger_lanes = 1 + (pair / 8) % 4;
+      int delay = (pair / 32) % 3;
+      bit shared = pair / 96;
+      bit [31:0] x = bank_word(bank, 1, 96 + pair % 8);
+      for (int side = 0; side < 2; side++) begin
+        int lanes = side == 0 ? older_lanes : younger_lanes;
+        int beat = side == 0 ? 3 : 0;
+        bit store = side == 0 ? !load_first : load_first;
+        i = model.new_item(store, MODE_INDEX, EEW_32, 5'(20 + side), TCM_BASE);
+        for (int j = 0; j < 4; j++) model.it_be[i][j] = 16'h0;
+        for (int l = 0; l < 4; l++) begin
+          bit [31:0] word = bank_word(bank, l == 0 ? 0 : l + 1, 96 + (pair + 3 * l + (side && !shared ? 4 : 0)) % 8);
+          model.it_offset[i][beat][32*l +: 32] = (l == lanes - 1 ? x : word) - TCM_BASE;
+          if (l < lanes) model.it_be[i][beat][4*l +: 4] = store && model.rand_range(0, 2) == 0 ? 4'(model.rand32()) | 4'h1 : 4'hF;
+        end
+        if (side == 1) model.it_gap[i][0] = delay;
+        model.push_item();
+      end
+      i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd22, TCM_BASE);
+      for (int j = 1; j < 4; j++) model.it_be[i][j] = 16'h0;
+      model.it_offset[i][0] = {96'h0, x - TCM_BASE};
+      model.it_be[i][0] = 16'h000F;
+      model.push_item();
+      run_items($sformatf("slot ages in bank %0d, pair %0d", bank, pair), 400);
+    end
+  endtask
+
+  // One index beat of the given lanes, all in 'bank', as the only active beat of its instruction
+  function automatic void push_bank_beat(bit store, int beat, int gap, bit [31:0] words [4], int lanes);
+    int i = model.new_item(store, MODE_INDEX, EEW_32, 5'd26, TCM_BASE);
+    for (int j = 0; j < 4; j++) model.it_be[i][j] = 16'h0;
+    for (int l = 0; l < 4; l++) model.it_offset[i][beat][32*l +: 32] = words[l] - TCM_BASE;
+    model.it_be[i][beat] = 16'hFFFF >> (4 * (4 - lanes));
+    model.it_gap[i][beat] = gap;
+    model.push_item();
+  endfunction
+
+  // Slots held by older beats of the same bank. First, an older load beat whose last lane reads
+  // word a keeps a younger store beat (a, b, c, x) from entering the write queue while its lanes
+  // are served one a cycle, and a still younger load of x takes the last load slot, or a beat
+  // (q, x) takes the first two once they are free. Second, an older load beat (y, x) waits at
+  // dispatch for slots behind two beats of four other loads, and a younger store beat (z, x)
+  // follows it.
+  task automatic test_slot_stalls(int bank);
+    bit [31:0] older [4];
+    bit [31:0] stores [4];
+    bit [31:0] younger [4];
+    for (int variant = 0; variant < 27; variant++) begin
+      int store_gap = variant % 3;
+      int load_gap = (variant / 3) % 3;
+      bit [31:0] x = bank_word(bank, 1, 96 + variant % 8);
+      for (int l = 0; l < 4; l++) younger[l] = x;
+      if (variant < 9 || variant >= 18) begin
+        older[0] = bank_word(bank, 2, 97);
+        older[1] = bank_word(bank, 3, 97);
+        older[2] = bank_word(bank, 0, 97);
+        older[3] = x;
+        stores[0] = bank_word(bank, 0, 97);
+        stores[1] = bank_word(bank, 2, 98);
+        stores[2] = bank_word(bank, 3, 98);
+        stores[3] = x;
+        push_bank_beat(1'b0, 3, 0, older, 3);
+        push_bank_beat(1'b1, 0, store_gap, stores, 4);
+        if (variant >= 18) younger[0] = bank_word(bank, 2, 101);
+        push_bank_beat(1'b0, 0, load_gap, younger, variant < 9 ? 1 : 2);
+        younger[0] = x;
+      end else begin
+        older[0] = bank_word(bank, 2, 99);
+        older[1] = bank_word(bank, 3, 99);
+        older[2] = bank_word(bank, 2, 100);
+        older[3] = bank_word(bank, 3, 100);
+        push_bank_beat(1'b0, 3, 0, older, 4);
+        push_bank_beat(1'b0, 3, 0, older, 4);
+        older[0] = bank_word(bank, 0, 99);
+        older[1] = x;
+        push_bank_beat(1'b0, 3, load_gap, older, 2);
+        stores[0] = bank_word(bank, 0, 100);
+        stores[1] = x;
+        push_bank_beat(1'b1, 0, store_gap, stores, 2);
+      end
+      push_bank_beat(1'b0, 0, 0, younger, 1);
+      run_items($sformatf("slots held in bank %0d, variant %0d", bank, variant), 400);
+    end
+  endtask
+
+  // An older store of one lane meets a younger load beat while the bank's write queue is full.
+  // Partial words on one macro drain at half a word a cycle, so a stream of them at one word a
+  // cycle fills the queue, and fifteen or sixteen more ahead of each pair keep it full, since
+  // the pairs follow one another without a pause. The store of the pair then waits in one of the
+  // last store slots behind partial words, and the load beat brings one to four lanes, with x
+  // last. From pair 24 an older load of word a comes first, the store beat is (a, b, c, x) and
+  // the load beat (x) or (b, c, x). No partial word repeats, because one that is still queued
+  // would take the new bytes in place.
+  function automatic bit [31:0] pressure_word(int bank, int n);
+    int row = n % 248;
+    return bank_word(bank, n < 248 ? 0 : 2, row < 96 ? row : row + 8);
+  endfunction
+
+  task automatic test_slot_ages_under_pressure(int bank, int pairs);
+    int i;
+    int fresh = 0;
+    for (int pair = -7; pair < pairs; pair++) begin
+      int lanes = 1 + pair % 4;
+      bit [31:0] x = bank_word(bank, 1, 96 + pair % 8);
+      for (int n = 0; n < 4; n++) begin
+        i = model.new_item(1'b1, MODE_INDEX, EEW_32, 5'd0, TCM_BASE);
+        for (int j = 0; j < 4; j++) begin
+          model.it_offset[i][j] = {96'h0, pressure_word(bank, fresh) - TCM_BASE};
+          model.it_be[i][j] = 16'h000E;
+          fresh++;
+        end
+        if (n == 3 && pair % 8 >= 4) model.it_be[i][3] = 16'h0;
+        model.push_item();
+      end
+      if (pair < 0) continue;
+      if (pair >= 24) begin
+        lanes = pair % 2 ? 3 : 1;
+        i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd24, TCM_BASE);
+        for (int j = 0; j < 3; j++) model.it_be[i][j] = 16'h0;
+        model.it_offset[i][3] = {96'h0, bank_word(bank, 0, 96 + pair % 8) - TCM_BASE};
+        model.it_be[i][3] = 16'h000F;
+        model.push_item();
+      end
+      i = model.new_item(1'b1, MODE_INDEX, EEW_32, 5'd0, TCM_BASE);
+      for (int j = 1; j < 4; j++) model.it_be[i][j] = 16'h0;
+      if (pair >= 24) begin
+        for (int l = 0; l < 3; l++) model.it_offset[i][0][32*l +: 32] = bank_word(bank, l == 0 ? 0 : 3, 96 + (pair + 3 * l) % 8) - TCM_BASE;
+        model.it_offset[i][0][127:96] = x - TCM_BASE;
+        model.it_be[i][0] = 16'hFFFF;
+      end else begin
+        model.it_offset[i][0] = {96'h0, x - TCM_BASE};
+        model.it_be[i][0] = 16'h000F;
+      end
+      model.push_item();
+      i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd23, TCM_BASE);
+      for (int j = 0; j < 4; j++) model.it_be[i][j] = 16'h0;
+      for (int l = 0; l < 4; l++)
+        model.it_offset[i][0][32*l +: 32] = (l == lanes - 1 ? x : bank_word(bank, 3, 96 + (pair + 3 * (l + 1)) % 8)) - TCM_BASE;
+      model.it_be[i][0] = 16'hFFFF >> (4 * (4 - lanes));
+      model.it_gap[i][0] = (pair / 8) % 3;
+      model.push_item();
+    end
+    run_items($sformatf("slot ages in bank %0d under a full write queue", bank), 8000);
+
+    // Every word that the partial stores went to, read back
+    for (int n = 0; n < fresh; n += 16) begin
+      i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd25, TCM_BASE);
+      for (int j = 0; j < 4; j++)
+        for (int l = 0; l < 4; l++) model.it_offset[i][j][32*l +: 32] = pressure_word(bank, n + 4 * j + l) - TCM_BASE;
+      model.push_item();
+    end
+    run_items($sformatf("read back of bank %0d after the full write queue", bank));
   endtask
 
   // Gather and scatter with bank conflicts
   task automatic test_gather();
     int i;
     int figure;
+    int slowest;
     bit [31:0] stalls;
     model.fill_region(TCM_BASE, 1024);
     run_items("initial stores");
@@ -1550,13 +1751,20 @@ module vlsu_tb;
     csr_read(CSR_STALL_CYCLES, stalls);
     if (stalls == 0) fail("STALL_CYCLES stayed 0 over conflicting gathers");
 
-    // Conflict-free gather {0, 4, 8, 12} alone, then beside a store stream
-    for (int pass = 0; pass < 2; pass++) begin
+    // Conflict-free gather {0, 4, 8, 12} alone, then beside a store stream, from banks 0 and 4,
+    // and beside a stream of masked stores
+    for (int pass = 0; pass < 4; pass++) begin
       for (int n = 0; n < 64; n++) begin
-        i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'(n % 32), TCM_BASE);
+        i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'(n % 32), TCM_BASE + 32'(pass == 2 ? 16 : 0));
         for (int j = 0; j < 4; j++) model.it_offset[i][j] = {32'hC, 32'h8, 32'h4, 32'h0};
         model.push_item();
-        if (pass == 1) model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h1000 + 32'(64 * n), 16'hFFFF, 0);
+        if (pass == 3) begin
+          i = model.new_item(1'b1, MODE_UNIT, EEW_8, 5'd0, TCM_BASE + 32'h1000 + 32'(64 * n));
+          for (int j = 0; j < 4; j++) model.it_be[i][j] = 16'(model.rand32()) | 16'h1111;
+          model.push_item();
+        end else if (pass > 0) begin
+          model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h1000 + 32'(64 * n), 16'hFFFF, 0);
+        end
       end
       wait_idle("before the gather stream");
       csr_write(CSR_STALL_CYCLES, 32'd0);
@@ -1568,7 +1776,12 @@ module vlsu_tb;
         if (figure > 256) fail($sformatf("conflict-free gather stream of 256 beats took %0d cycles", figure));
         csr_expect(CSR_STALL_CYCLES, 32'hFFFF_FFFF, 32'd0, "STALL_CYCLES after the conflict-free gather stream");
       end else begin
-        $display("FIGURE gather_beside_stores_cycles %0d", figure);
+        if (last_handshake[1] - first_handshake[1] + 1 > figure) figure = last_handshake[1] - first_handshake[1] + 1;
+        if (pass == 1 || figure > slowest) slowest = figure;
+        if (pass == 3) $display("FIGURE gather_beside_stores_cycles %0d", slowest);
+        if (figure > 256)
+          fail($sformatf("conflict-free gather from bank %0d and %sstore stream of 256 beats each took %0d cycles",
+                         pass == 2 ? 4 : 0, pass == 3 ? "masked " : "", figure));
       end
     end
 
@@ -1587,8 +1800,52 @@ module vlsu_tb;
       if (stalls == 0) fail($sformatf("STALL_CYCLES stayed 0 over %s beats that all wait for bank 0", store ? "store" : "load"));
     end
 
+    // Conflict-free scatter streams, one word a cycle into each of four banks, full and masked
+    for (int masked = 0; masked < 2; masked++) begin
+      slowest = 0;
+      for (int group = 0; group < 2; group++) begin
+        test_scatter_stream(group, masked, figure);
+        if (figure > slowest) slowest = figure;
+      end
+      if (masked) $display("FIGURE masked_scatter_stream_cycles %0d", slowest);
+      else $display("FIGURE scatter_stream_cycles %0d", slowest);
+    end
+
     for (int group = 0; group < 2; group++) test_bank_contention(group, 160);
     for (int bank = 0; bank < 8; bank++) test_slot_order(bank, 96);
+  endtask
+
+  // Every beat puts lane l into bank 4*group + l, each time into a new word. Full words all go
+  // to macro 0, which takes a plain write a cycle. Masked words go to macro j in beat j, so that
+  // the drain can overlap a read-modify-write on one macro with the next on another.
+  task automatic test_scatter_stream(int group, bit masked, output int figure);
+    int i;
+    int first;
+    wait_idle("before the scatter stream");
+    first = model.n_items;
+    for (int n = 0; n < 64; n++) begin
+      i = model.new_item(1'b1, MODE_INDEX, EEW_32, 5'd0, TCM_BASE + 32'(masked ? 32'h1000 + 512 * (n % 16) : 512 * n) + 32'(16 * group));
+      for (int j = 0; j < 4; j++) begin
+        bit [31:0] word = masked ? 32'(128 * (n / 16) + 32 * j) : 32'(128 * j);
+        model.it_offset[i][j] = {word + 32'd12, word + 32'd8, word + 32'd4, word};
+        if (masked) model.it_be[i][j] = 16'(model.rand32()) & 16'h7777;
+      end
+      model.push_item();
+    end
+    reset_stream_figures();
+    run_items("scatter stream");
+    figure = last_handshake[1] - first_handshake[1] + 1;
+    if (figure > 256)
+      fail($sformatf("conflict-free %sscatter stream of 256 beats into banks %0d to %0d took %0d cycles",
+                     masked ? "masked " : "", 4 * group, 4 * group + 3, figure));
+
+    // Read back what the stream stored
+    for (int n = first; n < first + 64; n++) begin
+      i = model.new_item(1'b0, MODE_INDEX, EEW_32, 5'd1, model.it_base[n]);
+      for (int j = 0; j < 4; j++) model.it_offset[i][j] = model.it_offset[n][j];
+      model.push_item();
+    end
+    run_items("scatter stream read back");
   endtask
 
   // Write queue under load. Lane l of every beat goes to bank 4*group + l, mostly to macro 0,
@@ -1729,6 +1986,8 @@ module vlsu_tb;
   task automatic test_fault();
     int i;
     bit [31:0] value;
+    bit [3:0] known;
+    bit [1:0] error;
     int seen;
     flush_delay_max = 4;
     model.fill_region(TCM_END - 32'h400, 32'h400);
@@ -1784,6 +2043,32 @@ module vlsu_tb;
         model.push_item();
         if (k % 3 == 0) younger_traffic();
         if (k % 4 == 0) run_items($sformatf("seg%0d loads leaving the window, up to word %0d", fields, k), 2000);
+      end
+
+    // seg loads entering the window at a later group, each followed by a store to a word that
+    // the restart reads again. The store is younger than the fault, so the restarted load must
+    // still return the old word.
+    for (int fields = 2; fields <= 4; fields += 2)
+      for (int segment = 4; segment < 15; segment += 3) begin
+        int q = segment / 4;
+        int later = model.rand_range(segment + 1, 15);
+        bit [31:0] base = TCM_BASE - 32'(4 * fields * segment + 4);
+        bit [31:0] word = base + 32'(4 * (fields * later + model.rand_range(0, fields - 1)));
+        i = model.new_item(1'b0, fields == 2 ? MODE_SEG2 : MODE_SEG4, EEW_32, 5'd8, base);
+        for (int j = 0; j < fields * q; j++) model.it_be[i][j] = 16'h0;
+        for (int j = fields * q; j < fields * q + fields; j++)
+          model.it_be[i][j] = lane_enables(4'b1111 << (segment % 4));
+        if (segment % 2) model.it_gap[i][fields * q + fields - 1] = 3;
+        model.push_item();
+        i = model.new_item(1'b1, MODE_UNIT, EEW_32, 5'd0, word);
+        for (int j = 1; j < 4; j++) model.it_be[i][j] = 16'h0;
+        model.it_be[i][0] = 16'h000F;
+        model.mem_read(word, 4'hF, value, known, error);
+        model.it_data[i][0][31:0] = ~value;
+        model.push_item();
+        void'(model.new_item(1'b0, MODE_UNIT, EEW_32, 5'd5, word));
+        model.push_item();
+        run_items($sformatf("seg%0d load entering the window at segment %0d, store to %h", fields, segment, word), 1000);
       end
 
     // Indexed accesses with one bad lane at every element position
@@ -2135,6 +2420,19 @@ module vlsu_tb;
     model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h2000, 16'hFFFF, 0);
     model.push_unit(1'b0, EEW_32, TCM_BASE + 32'h2000, 16'hFFFF, 0);
     run_items("traffic after MBIST");
+
+    // rst_n straight to the flops in test mode, with scan_en low
+    test_mode = 1'b1;
+    start = model.n_items;
+    background_traffic(20, TCM_BASE + 32'h2000);
+    release_items();
+    cycles(30);
+    clk_reset(3, 1'b1);
+    forget_stores(start);
+    after_reset_traffic("first access after a reset in test mode", 1'b1);
+    test_mode = 1'b0;
+    background_traffic(10, TCM_BASE + 32'h2000);
+    run_items("traffic after test mode");
   endtask
 
   // TAP and MBIST
@@ -2156,6 +2454,19 @@ module vlsu_tb;
     if (value[7:0] != 8'hFE) fail($sformatf("unused code 0110 shifted out %h, expected BYPASS", value[7:0]));
     tap_instruction(IR_IDCODE);
     tap_read_idcode("IDCODE selected by code");
+
+    // Scans that stop in Pause, and scans with no Shift state
+    tap_scan_paused(1'b1, 4, 2, 64'(IR_IDCODE), value);
+    if (value[3:0] != 4'b0101) fail($sformatf("Capture-IR gave %b across a pause, expected 0101", value[3:0]));
+    tap_scan_paused(1'b0, 32, 13, 64'h0, value);
+    if (value[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %h across a pause", value[31:0]));
+    tap_scan_paused(1'b0, 0, 0, 64'h0, value);
+    tap_read_idcode("IDCODE after a data scan with no Shift state");
+    tap_scan_paused(1'b1, 0, 0, 64'h0, value);
+    tap_data(8, 64'hFF, value);
+    if (value[7:0] != 8'hFE) fail($sformatf("instruction 0101 left by Capture-IR shifted out %h, expected BYPASS", value[7:0]));
+    tap_instruction(IR_IDCODE);
+
     tap_mbist_status(status);
     if (status[3:0] != 4'b0000) fail($sformatf("MBIST_STATUS before any MBIST reads %h", status));
 
@@ -2190,6 +2501,7 @@ module vlsu_tb;
     for (int n = 0; n < 8; n++) model.push_unit(1'b1, EEW_32, TCM_BASE + 32'(64 * n), 16'hFFFF, 0);
     for (int n = 0; n < 8; n++) model.push_unit(1'b0, EEW_32, TCM_BASE + 32'(64 * n), 16'hFFFF, 0);
     run_items("traffic right after MBIST");
+    abort_early(0);
 
     // MBIST start with an instruction half accepted
     background_traffic(6, TCM_BASE);
@@ -2222,6 +2534,7 @@ module vlsu_tb;
     wait_status(32'h4, 32'h4, 12000, "MBIST done after mid-traffic start", done_at);
     model.mem_forget();
     wait_done(1000, "traffic after the mid-traffic MBIST");
+    abort_early(4);
 
     // clk reset during MBIST aborts it, and the old request does not restart it
     tap_mbist_start();
@@ -2259,6 +2572,30 @@ module vlsu_tb;
     for (int n = 0; n < 4; n++) model.push_unit(1'b1, EEW_32, TCM_BASE + 32'(64 * n), 16'hFFFF, 0);
     for (int n = 0; n < 4; n++) model.push_unit(1'b0, EEW_32, TCM_BASE + 32'(64 * n), 16'hFFFF, 0);
     run_items("traffic after the new run");
+    abort_early(8);
+  endtask
+
+  // A clk reset soon after a start, once STATUS shows the test running but perhaps before the
+  // TAP has heard so. STATUS is polled from the Update-DR edge on, while the TAP returns to
+  // Run-Test/Idle. Each call follows a test that ran to the end, which clears the aborted flag.
+  task automatic abort_early(int delay);
+    bit [11:0] status;
+    int ignored;
+    int updated = tap_update_cycle;
+    fork
+      tap_mbist_start();
+      begin
+        while (tap_update_cycle == updated) @(negedge clk);
+        wait_status(32'h2, 32'h2, 2000, "MBIST running before an early reset", ignored);
+        cycles(delay);
+        clk_reset(3, 1'b0);
+      end
+    join
+    model.mem_forget();
+    after_reset_traffic("access after an early reset during MBIST", 1'b0);
+    tap_mbist_status(status);
+    if (status[3:0] != 4'b0100)
+      fail($sformatf("MBIST_STATUS after a clk reset %0d cycles into MBIST reads %h", delay, status));
   endtask
 
   // Random mixes from the reference model's case file
