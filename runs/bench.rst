@@ -69,3 +69,38 @@ order leaves different. One further survivor was found by reasoning: if the
 accept pointer passed a held fault at the last beat of a seg load's faulting
 group, a younger store would commit early, and no run would notice, because
 the store is executed again with the same data after the restart.
+
+Second round (top-mutants-2, bank-mutants-2)
+--------------------------------------------
+
+Each survivor of the first round was applied by hand to a copy of the RTL and
+run against the affected runs, and the bench gained the tests that the
+catchable ones called for: seg loads faulting at a later group with a
+younger store to a word that the restart reads again (the survivor found by
+reasoning), load and store beats meeting on one word at every slot position,
+a bank's write queue held full with partial words, stores held behind older
+loads while a younger load takes a slot, 256-cycle bounds on the gather and
+scatter streams beside stores, a reset in test mode, TAP scans through the
+pause states, and an MBIST abort right after the start. Each new check was
+seen to fail on a hand-mutated copy.
+
+==========  ==================  =====================  ======================
+level       all drawn           control                coverage (top)
+==========  ==================  =====================  ======================
+top         27 of 30            18 of 20               99.8% lines, branches
+bank        25 of 30            18 of 20
+==========  ==================  =====================  ======================
+
+The top meets both bars; the bank is one short of 26. The bank run used the
+bench as it stood before its last gather pass, which was checked by hand not
+to change the two bank survivors that a test might reach. The survivors left
+change only which write-queue entry drains first (bank 4, top 26, 29 and 30),
+make the head store wait behind any older load in load slot 3 (bank 9, a
+conflict case for which the specification gives no throughput bound), copy
+the status marker in cycles where the TAP has already taken the message (top
+control 106), or need a failing macro to show (bank 2, 3, 26 and control
+106: a write during a March read, the macro clock gate held open, a March
+element run upward). A {0, 4, 8, 12} gather beside a scatter into the same
+four banks takes 283 cycles for 256 beats (293 with masked stores); the
+specification promises one beat a cycle only for conflict-free streams, so
+the bench prints no bound for it.

@@ -301,3 +301,43 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - slack passes; 3 pins over the slew limit
      - `top-route <top-route.rst>`__
+   * - top-eco-2
+     - vlsu
+     - ECO and GDS
+     - -7.9
+     - -0.013
+     - +12.2
+     - 0
+     - 0
+     - slews repaired first on extracted wires
+     - `top-route <top-route.rst>`__
+   * - checks-1
+     - both
+     - project checks on bank-route-6 and top-eco-2
+     - +1.7 (flat, SS)
+     -
+     - +8.1 (flat, FF)
+     -
+     -
+     - 16 chains, MBIST 10,274 cycles, all targets met
+     - `checks <checks.rst>`__
+   * - top-mutants-2
+     - vlsu
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30, 18 of 20; 99.8% lines and branches
+     - `bench <bench.rst>`__
+   * - bank-mutants-2
+     - vlsu_bank
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30, 18 of 20
+     - `bench <bench.rst>`__
