@@ -170,3 +170,9 @@ The port-buffer item now passes. The three nets were within the 5% slew
 margin of the global-route repair and went over it once routed, so the ECO
 stage now repairs slews on extracted wires before it repairs timing (run
 top-eco-2).
+
+Run top-eco-2 is the same routed top (top-route-6, which the flow
+reproduced exactly) with the ECO stage repairing slews before timing. The
+flow reads -7.9 ps setup at SS (TNS -13.4 ps) and +12.2 ps hold at FF; sign-off
+reads it better, and its whole run (top-signoff-2) passes every slack and
+electrical item.
