@@ -341,3 +341,23 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - 25 of 30, 18 of 20
      - `bench <bench.rst>`__
+   * - top-signoff-2
+     - vlsu
+     - whole sign-off on top-eco-2 (FAIL)
+     - +3.8 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     -
+     - 0
+     - 24 checks pass; equiv, rtl, crossings fail; mutants, levels open; IR 0.84%
+     - `top-signoff <top-signoff.rst>`__
+   * - top-equiv-3
+     - vlsu
+     - sign-off equiv, rtl on top-eco-2
+     -
+     -
+     -
+     -
+     -
+     - both pass with the banks' scan inputs held
+     - `top-signoff <top-signoff.rst>`__

@@ -52,3 +52,57 @@ bench         the hazard compare now covers all 20 store-queue entries and a
 ============  ===================================================================
 
 None of these fixes has yet been seen through a second whole run of the top.
+
+Run top-signoff-2
+-----------------
+
+The second whole run of the top (``signoff run signoff/vlsu.toml --record``
+at commit b8fadd3, on top-eco-2 with the banks of bank-route-6) ran every
+check in 103 minutes on a loaded machine. 24 checks pass, among them slack
+(120 of 120 items), electrical (31 of 31), clocks, power, ir, drc, lvs,
+routing, gatesim and bench. It failed three and left two open:
+
+::
+
+  ERROR rtl          0 of 1 items passed, 107 s
+  ERROR equiv        0 of 1 items passed, 107 s
+          run [[inserted]] ports: u_bank*/scan_in* matches no port of the final netlist
+  FAIL  crossings    16 of 17 items passed, 1515 s
+          fail reset/rst_n: in mode mbist, rst_n to u_core.core_drained: stage 1 of 2 (u_core.core_drained) must feed one flip-flop of its own clock and nothing else, and feeds nothing, ...
+  OPEN  mutants      1 of 2 items passed, 5641 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL vlsu (not signed off): 24 passed; failed: equiv, rtl, crossings; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ===============
+figure                      top-signoff-2
+==========================  ===============
+setup slack, all modes      +3.8 ps (SS)
+hold slack, all modes       +6.2 ps (FF)
+clock slew, skew            51.1 ps, 65.5 ps
+port skew                   28.8 ps
+clock latency               460 ps
+power at the sustained run  88.9 mW
+IR drop                     0.84% (share 1.9%)
+placed cells                57,928 (73.4% of the core)
+==========================  ===============
+
+The fix for equiv and rtl from the first run was wrong: ``[[inserted]]``
+names ports, and the banks' scan inputs are instance pins. They are now held
+at 0 for the functional comparison instead, since a bank reads them only
+while ``scan_en`` shifts. The crossing check takes the MBIST hold register
+and the core's drained flag for a synchronizer's first stage in the mbist
+and tap modes, which rst_n reaches only through the synchronizer's
+asynchronous clear; func passes on the same netlist. The row stands in
+``signoff/pending`` with a reason starting 'tool:', and ``make reset-tree``
+stands in for it. The mutants ran on the bench of that commit (24 of 30); the
+extended bench catches 27 (top-mutants-2). Levels stays open while the bank's
+mutants are one short.
+
+With the banks' scan inputs held, ``signoff run signoff/vlsu.toml --only
+equiv,rtl`` on the same layout (run top-equiv-3) passes both checks:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 98 s
+          note: compared only with scan_en = 0, u_bank*/scan_in[0] = 0, u_bank*/scan_in[1] = 0
+  PASS  rtl          6 of 6 items passed, 203 s

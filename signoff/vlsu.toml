@@ -537,10 +537,10 @@ lib = { slow = "build/vlsu_bank/abstract/vlsu_bank_slow.lib", typical = "build/v
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, "u_bank*/scan_in[0]" = 0, "u_bank*/scan_in[1]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the sixteen chains are stitched after placement: the RTL wires each scan_in and scan_out straight to a bank segment, and the stitcher puts a share of the top's flops and a lockup latch in front of each segment"
+reason = "the sixteen chains are stitched after placement: the RTL wires each scan_in and scan_out straight to a bank segment, and the stitcher puts a share of the top's flops and a lockup latch in front of each segment, so the banks' scan inputs, which a bank reads only while scan_en shifts, are held at 0 for the functional comparison"
 
 [[allow]]
 what = "unread_input"
