@@ -176,3 +176,17 @@ reproduced exactly) with the ECO stage repairing slews before timing. The
 flow reads -7.9 ps setup at SS (TNS -13.4 ps) and +12.2 ps hold at FF; sign-off
 reads it better, and its whole run (top-signoff-2) passes every slack and
 electrical item.
+
+A variant left out of the landed flow (run top-route-7, scratch) set the port
+buffers FIRM only after the first repairs, so that 278 of them were sized
+(FIRM from the start, 812 of 816 stay BUFx2, which cost sign-off's worst path
+48.5 ps), and dropped the bank clock-pin buffers. Sign-off's electrical,
+slack and clocks checks passed on it (setup +1.6 ps at SS, hold +4.3 ps at
+FF, register clock slew 39.0 ps at TT, port-register skew 24.9 ps). In paired
+runs every form of the bank clock-pin buffer gave worse extracted setup than
+none (for example +1.9 against -16.6 ps), and sign-off does not count the
+bank clock pins in its slew check. The landed flow keeps the form that the
+whole run top-signoff-2 judged (+3.8 ps). The same study found that
+top-route-4 had seven ports without a lone buffer, not one: six drove a lone
+inverter, which sign-off accepts. The route stage's repairs move the
+extracted result by up to 70 ps between near-identical inputs.
