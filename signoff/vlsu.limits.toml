@@ -90,3 +90,10 @@ max = 7
 [[goal]]
 figure = "bench_mbist_cycles"    # March C- on all 32 macros, start request to done
 max = 10999
+
+# Outline at RTL freeze: eight banks at 53% utilization (about 8,550 um2 each,
+# 1.4:1), their channels, the two request strips and the west and east regions,
+# 2.4:1 overall
+[[goal]]
+figure = "die_area_um2"
+max = 106000

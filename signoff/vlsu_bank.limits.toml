@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift", "capture"]
 period_ns = 10.0                 # scan shift and capture at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: cells and macros at 53% utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 8600
