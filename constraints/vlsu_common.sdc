@@ -147,9 +147,13 @@ if {$scan} {
   # test mode comes straight from rst_n. The tester holds rst_n through a
   # capture pattern, so this port-to-port path carries no test data.
   set_false_path -from [get_ports rst_n] -to [get_ports {ld_req_ready st_req_ready csr_ack csr_rdata*}]
-  # The synchronizer's output is bypassed in test mode, so its clears are not
-  # timed against the 100 MHz clock
+  # In test mode the synchronizer flops follow rst_n through their clear and
+  # set, which change together in opposite directions: the clear releases as
+  # the set asserts, and the set releases as the clear asserts. Whichever pin
+  # releases, the other one already holds the flop, so neither recovery nor
+  # removal can decide its state.
   set_false_path -to [get_pins {u_reset_sync.u_first/RESETN u_reset_sync.u_second/RESETN}]
+  set_false_path -to [get_pins {u_reset_sync.u_first/SETN u_reset_sync.u_second/SETN}]
 }
 
 # TAP pins, at half the tck period. trst_n asserts asynchronously; its release

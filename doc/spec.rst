@@ -632,8 +632,12 @@ and ``csr_ack`` are low from the assertion until the cycle after the
 synchronizer releases. The top sends nothing to a bank until the bank is out
 of reset, and the TAP ignores ``tms`` while ``trst_n`` is low.
 
-In test mode ``rst_n`` bypasses the synchronizer and reaches the flops
-directly, under the tester's control.
+In test mode ``rst_n`` reaches the flops directly, under the tester's
+control. The synchronizer's two flops then follow ``rst_n`` through their own
+asynchronous clear and set (the set is ``rst_n`` gated by ``test_mode``), so
+the synchronizer has no output mux. Synthesis had folded such a mux into a
+gate with a consensus term, through which ``rst_n`` reached every reset
+register whatever ``test_mode`` held.
 
 Crossings
 ~~~~~~~~~
@@ -1047,8 +1051,9 @@ The project's own scripts cover what sign-off does not measure.
        macro orientation, routing layers, chain lengths, lockup latches, SLVT
        share and hold-buffer area.
    * - reset structure
-     - ``rst_n`` clears the two synchronizer flops and otherwise meets only
-       the test-mode bypass in the top's final netlist.
+     - ``rst_n`` clears the two synchronizer flops, sets them through one
+       gate with ``test_mode``, and meets nothing else in the top's final
+       netlist.
 
 ``make flat-timing``, ``make gatesim``, ``make targets`` and ``make
 reset-tree`` run these scripts on the final layouts, and the four-state reset

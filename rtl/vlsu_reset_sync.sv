@@ -9,14 +9,20 @@ module vlsu_reset_sync (
   logic first_qn;
   logic first_q;
   logic second_qn;
-  logic released;
+  logic bypass_set_n;
+
+  // In test mode the flops follow rst_n through their own clear and set, so
+  // the raw reset never meets the logic behind the synchronizer. A mux on the
+  // output let synthesis fold rst_n into a consensus term that test_mode does
+  // not block.
+  assign bypass_set_n = ~(test_mode & rst_n);
 
   // Asynchronous clear, synchronous release
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .CLK    (clk),
     .D      (1'b1),
     .RESETN (rst_n),
-    .SETN   (1'b1),
+    .SETN   (bypass_set_n),
     .QN     (first_qn)
   );
 
@@ -26,13 +32,10 @@ module vlsu_reset_sync (
     .CLK    (clk),
     .D      (first_q),
     .RESETN (rst_n),
-    .SETN   (1'b1),
+    .SETN   (bypass_set_n),
     .QN     (second_qn)
   );
 
-  assign released = ~second_qn;
-
-  // Scan bypass
-  assign rst_sync_n = test_mode ? rst_n : released;
+  assign rst_sync_n = ~second_qn;
 
 endmodule

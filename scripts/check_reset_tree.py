@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the top's final netlist to its reset structure: rst_n reaches only the two
-synchronizer flops' asynchronous clears and the test-mode bypass."""
+synchronizer flops, at their asynchronous clears and, through a gate with test_mode, at
+their asynchronous sets."""
 
 import argparse
 import re
@@ -98,8 +99,22 @@ def main():
             continue
         if CLOCKED.match(masters[cell]):
             faults.append(f"rst_n reaches {cell}/{pin} ({masters[cell]}) without the synchronizer")
-        elif not inputs_of[cell] & test_nets:
-            faults.append(f"rst_n reaches {cell}/{pin} ({masters[cell]}), which test_mode does not select")
+            continue
+        if not inputs_of[cell] & test_nets:
+            faults.append(f"rst_n reaches {cell}/{pin} ({masters[cell]}), which test_mode does not gate")
+            continue
+        # The test-mode gate may drive the synchronizer's sets and nothing else
+        gate_sinks = []
+        for net in outputs[cell]:
+            gate_sinks.extend(sinks_of(net, masters, loads, outputs)[0])
+        sets = sorted(sink for sink, sink_pin in gate_sinks if sink in SYNCHRONIZER and sink_pin == "SETN")
+        others = sorted(f"{sink}/{sink_pin}" for sink, sink_pin in gate_sinks
+                        if not (sink in SYNCHRONIZER and sink_pin == "SETN"))
+        if sets != SYNCHRONIZER:
+            faults.append(f"the test-mode gate {cell} sets {sets}, not the two synchronizer flops")
+        if others:
+            faults.append(f"rst_n reaches {', '.join(others[:4])} and {max(len(others) - 4, 0)} more "
+                          f"through {cell} ({masters[cell]})")
 
     print("rst_n reaches " + ", ".join(f"{cell}/{pin}" for cell, pin in sorted(reset_sinks)))
     for fault in faults:
@@ -107,7 +122,8 @@ def main():
     if faults:
         print("reset tree: FAIL")
         return 1
-    print("reset tree: rst_n clears the two synchronizer flops and otherwise meets only the test-mode bypass")
+    print("reset tree: rst_n clears the two synchronizer flops and sets them through the test-mode gate, "
+          "and meets nothing else")
     return 0
 
 

@@ -563,7 +563,7 @@ reason = "rst_n clears the two-flop reset synchronizer asynchronously and is rel
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode rst_n bypasses the synchronizer and reaches the flops directly, timed as a 100 MHz input"
+reason = "in test mode the synchronizer flops follow rst_n through their asynchronous clear and set, so rst_n reaches the flops directly, timed as a 100 MHz input"
 
 [[crossing]]
 scheme = "other"
