@@ -1,6 +1,8 @@
 # Clock tree stage
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set stage cts
+source [file join $flow_dir hold.tcl]
 
 load_stage 3_place.odb
 
@@ -117,7 +119,7 @@ foreach macro $macro_masters {
 # Repairs at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,8 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set stage eco
+source [file join $flow_dir hold.tcl]
 
 load_stage 5_route.odb
 set hold_margin 10
@@ -29,7 +31,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold -hold_margin $hold_margin -setup_margin 0
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }

@@ -1,6 +1,8 @@
 # Routing stage
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set stage route
+source [file join $flow_dir hold.tcl]
 
 load_stage 4_cts.odb
 
@@ -57,7 +59,7 @@ set slew_margin 5
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
@@ -70,7 +72,7 @@ set worst_setup [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -
 if {$worst_setup < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_hold -hold_margin $hold_margin -setup_margin 0
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
   estimate_parasitics -global_routing

@@ -4,6 +4,9 @@
 FLOW_SOURCES_floorplan := flow/scan_swap.tcl
 FLOW_SOURCES_place := flow/scan_stitch.tcl flow/picture.tcl
 FLOW_SOURCES_finish := flow/gds_merge.py
+FLOW_SOURCES_cts := flow/hold.tcl
+FLOW_SOURCES_route := flow/hold.tcl
+FLOW_SOURCES_eco := flow/hold.tcl
 
 flow_inputs = flow/$(2).tcl flow/setup.tcl $(PNR_HOOK) $(wildcard flow/$(1)/*.tcl) $(FLOW_SOURCES_$(2)) \
   $(FLOW_SDC_$(1)) constraints/$(1)_common.sdc

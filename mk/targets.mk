@@ -10,6 +10,9 @@ targets: $(BANK)/6_final.def $(TOP)/6_final.def $(BANK)/abstract/vlsu_bank.lef $
 	  --bank-chains $(BANK)/reports/scan_chains.rpt \
 	  --top-def $(TOP)/6_final.def --top-settings flow/vlsu/config.tcl \
 	  --top-chains $(TOP)/reports/scan_chains.rpt \
+	  --bank-hold-records $(BANK)/reports/hold_cells_cts.tsv $(BANK)/reports/hold_cells_route.tsv \
+	  --top-hold-records $(TOP)/reports/hold_cells_cts.tsv $(TOP)/reports/hold_cells_route.tsv \
+	    $(TOP)/reports/hold_cells_eco.tsv \
 	  --lef $(BANK)/abstract/vlsu_bank.lef --out $(TARGETS_DIR)/targets.rpt
 
 # Every rule must miss on a bad case
@@ -18,8 +21,9 @@ targets-selftest:
 	  --work $(TARGETS_DIR)/cases
 
 # Reset structure of the top's final netlist
-# rst_n must clear the two synchronizer flops and otherwise meet only the test-mode
-# bypass. The failing case wires the D input of the MBIST hold register to rst_n.
+# rst_n must clear the two synchronizer flops, set them through a gate with test_mode,
+# and meet nothing else. The failing case wires the D input of the MBIST hold register
+# to rst_n.
 RESET_TREE_DIR := build/reset_tree
 .PHONY: reset-tree reset-tree-selftest
 reset-tree: $(TOP)/6_final.v scripts/check_reset_tree.py

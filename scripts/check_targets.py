@@ -20,9 +20,12 @@ SLVT_SHARE_MAX = 0.32
 HOLD_SHARE_MAX = 0.08
 SUPPLY_ONLY_LAYERS = ("M8", "M9")
 
-# The hold repair names each buffer that it inserts hold<N>, and later resizing keeps the
-# name, so the name and not the cell marks a hold buffer.
+# The hold repair's own name for its buffers, reported beside the recorded count only
 HOLD_BUFFER = re.compile(r"hold\d+")
+
+# Records of the hold repairs
+RECORD_HEADER = ["instance", "master", "repair"]
+RECORD_LINE = re.compile(r"(\S+)\t(\S+)\t([1-9]\d*)")
 
 # Threshold flavour from the cell name
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -530,6 +533,34 @@ def turn(x, y, orient):
     }[orient]
 
 
+# Hold repair records
+
+def read_hold_records(paths):
+    """Names of the instances that a level's hold repairs added, over all of its records."""
+    if not paths:
+        raise InputError("no hold repair records given")
+    names = set()
+    for path in paths:
+        if not os.path.isfile(path):
+            raise InputError(f"{path} is missing")
+        try:
+            with open(path, encoding="utf-8") as handle:
+                lines = handle.read().split("\n")
+        except (OSError, UnicodeDecodeError) as error:
+            raise InputError(f"{path} cannot be read: {error}") from error
+        if lines[-1] == "":
+            lines.pop()
+        if not lines or lines[0].split("\t") != RECORD_HEADER:
+            found = repr(lines[0][:60]) if lines else "an empty file"
+            raise InputError(f"{path}:1: header is not instance, master and repair but {found}")
+        for number, line in enumerate(lines[1:], 2):
+            match = RECORD_LINE.fullmatch(line)
+            if not match:
+                raise InputError(f"{path}:{number}: unparsed line: {line[:60]!r}")
+            names.add(match.group(1))
+    return names
+
+
 # Scan reports
 
 def read_chain_report(path):
@@ -601,6 +632,8 @@ class Level:
         self.area = 0.0
         self.hold_area = 0.0
         self.hold_count = 0
+        self.hold_gone = 0
+        self.hold_named = 0
 
     @property
     def slvt(self):
@@ -613,10 +646,11 @@ class Level:
         self.area += times * other.area
         self.hold_area += times * other.hold_area
         self.hold_count += times * other.hold_count
+        self.hold_gone += times * other.hold_gone
+        self.hold_named += times * other.hold_named
 
-    def read(self, layout):
+    def read(self, layout, hold_records):
         library = layout.library
-        self.hold_count = sum(layout.hold_counts.values())
         for master, count in layout.counts.items():
             if library.cell_class(master) not in COUNTED_CLASSES:
                 continue
@@ -626,10 +660,20 @@ class Level:
             self.cells += count
             self.flavours[match.group(1)] += count
             self.area += count * library.area(master)
-        for master, count in layout.hold_counts.items():
+
+        # The DEF escapes bus brackets and a record may not, so names are matched without
+        # backslashes. A recorded cell that a later stage removed counts for nothing.
+        masters = {name.replace("\\", ""): master for name, master in layout.masters.items()}
+        for name in hold_records:
+            master = masters.get(name.replace("\\", ""))
+            if master is None:
+                self.hold_gone += 1
+                continue
             if library.cell_class(master) not in COUNTED_CLASSES:
-                raise InputError(f"{layout.path}: hold buffer of cell {master}")
-            self.hold_area += count * library.area(master)
+                raise InputError(f"{layout.path}: recorded hold cell {name} is a {master}")
+            self.hold_count += 1
+            self.hold_area += library.area(master)
+        self.hold_named = sum(layout.hold_counts.values())
         return self
 
 
@@ -640,7 +684,9 @@ def vt_rows(table, level, label):
               f"{100 * share:.1f}% ({level.slvt} of {level.cells}; {mix})", share <= SLVT_SHARE_MAX)
     hold = level.hold_area / level.area if level.area else 1.0
     table.add("hold_share", f"under {100 * HOLD_SHARE_MAX:.0f}% of cell area",
-              f"{100 * hold:.2f}% ({level.hold_count} hold cells, {level.hold_area:.1f} of {level.area:.1f} um2)",
+              f"{100 * hold:.2f}% ({level.hold_count} recorded hold cells, {level.hold_area:.1f} of "
+              f"{level.area:.1f} um2; {level.hold_gone} recorded but since removed, "
+              f"{level.hold_named} named hold<N>)",
               hold < HOLD_SHARE_MAX)
 
 
@@ -761,6 +807,8 @@ class Block:
     def __init__(self, args):
         self.library = load_library(tuple(args.lef))
         self.flops, self.latches = load_sequentials()
+        self.bank_holds = read_hold_records(args.bank_hold_records)
+        self.top_holds = read_hold_records(args.top_hold_records)
         self.bank_settings = read_settings(args.bank_settings)
         self.top_settings = read_settings(args.top_settings)
         self.bank = Layout(args.bank_def, self.library)
@@ -803,7 +851,7 @@ class Block:
         self.bank_pins(table)
         self.bank_macros(table, core)
         layer_rows(table, layout, settings)
-        self.bank_level = Level().read(layout)
+        self.bank_level = Level().read(layout, self.bank_holds)
         vt_rows(table, self.bank_level, "cells (no fill, decap, taps)")
 
         count = int(settings["scan_chains"])
@@ -950,7 +998,7 @@ class Block:
             table.add("channels", f"above 0, at most {float(settings['channel_max']):g} um",
                       "not judged, banks missing", False)
         layer_rows(table, layout, settings)
-        self.top_level = Level().read(layout)
+        self.top_level = Level().read(layout, self.top_holds)
         vt_rows(table, self.top_level, "cells (no fill, decap, taps)")
 
     def top_banks(self, table, rows, outlines):
@@ -1212,6 +1260,8 @@ def run_cases(folder, work):
                 bank_def=inputs["bank_def"], top_def=inputs["top_def"],
                 bank_settings=[inputs["bank_settings"]], top_settings=[inputs["top_settings"]],
                 bank_chains=inputs["bank_chains"], top_chains=inputs["top_chains"],
+                bank_hold_records=[path for key, path in inputs.items() if key.startswith("bank_hold_")],
+                top_hold_records=[path for key, path in inputs.items() if key.startswith("top_hold_")],
                 lef=[inputs["lef"], inputs["abstract"]])
             try:
                 tables, misses = check(args)
@@ -1254,6 +1304,10 @@ def main():
     parser.add_argument("--top-settings", action="append", default=[], help="top settings (Tcl)")
     parser.add_argument("--bank-chains", help="scan chain report of the bank")
     parser.add_argument("--top-chains", help="scan chain report of the top")
+    parser.add_argument("--bank-hold-records", nargs="+", action="extend", default=[],
+                        help="hold repair records of the bank's stages (TSV)")
+    parser.add_argument("--top-hold-records", nargs="+", action="extend", default=[],
+                        help="hold repair records of the top's stages (TSV)")
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond the platform's: the bank's abstract")
     parser.add_argument("--out", help="file that gets the tables as well")
     parser.add_argument("--cases", help="folder of cases with their cases.toml")
@@ -1262,7 +1316,8 @@ def main():
     args = parser.parse_args()
     if args.cases:
         return run_cases(args.cases, args.work)
-    needed = ("bank_def", "top_def", "bank_settings", "top_settings", "bank_chains", "top_chains", "lef")
+    needed = ("bank_def", "top_def", "bank_settings", "top_settings", "bank_chains", "top_chains",
+              "bank_hold_records", "top_hold_records", "lef")
     missing = [name for name in needed if not getattr(args, name)]
     if missing:
         parser.error(f"give {', '.join('--' + name.replace('_', '-') for name in missing)}")
