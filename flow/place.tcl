@@ -63,10 +63,18 @@ foreach net $port_nets {
   lappend port_buffers $inst
 }
 detailed_placement
-foreach inst $port_buffers {
-  $inst setPlacementStatus FIRM
-}
 puts "Port buffers set beside their ports: [llength $port_buffers]"
+
+# A FIRM buffer is not resized either, so a level whose port paths bind (size_port_buffers)
+# lets the first repairs size them and fixes them only after that.
+proc fix_port_buffers {buffers} {
+  foreach inst $buffers {
+    $inst setPlacementStatus FIRM
+  }
+}
+if {![info exists size_port_buffers]} {
+  fix_port_buffers $port_buffers
+}
 
 # Supplies of the cells added since the grid (scan buffers, port buffers)
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -78,6 +86,16 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+if {[info exists size_port_buffers]} {
+  fix_port_buffers $port_buffers
+  set sized 0
+  foreach inst $port_buffers {
+    if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+      incr sized
+    }
+  }
+  puts "Port buffers sized by the repairs: $sized of [llength $port_buffers]"
+}
 improve_placement
 check_placement -verbose
 global_connect
