@@ -106,3 +106,50 @@ equiv,rtl`` on the same layout (run top-equiv-3) passes both checks:
   PASS  equiv        6 of 6 items passed, 98 s
           note: compared only with scan_en = 0, u_bank*/scan_in[0] = 0, u_bank*/scan_in[1] = 0
   PASS  rtl          6 of 6 items passed, 203 s
+
+The reset crossing traced (run top-crossings-4)
+-----------------------------------------------
+
+The crossing check failed ``reset/rst_n`` in the mbist and tap modes only, so
+we traced the path by static timing on the final netlist of top-eco-2, with
+the mbist mode's case analysis and with the synchronizer's two flops taken out
+of the timing graph. ``rst_n`` still reached 843 endpoints in every mode,
+among them ``u_core.core_drained`` and ``u_mbist.hold_q``:
+
+::
+
+  rst_n (in)
+  input26007/Y     BUFx2_ASAP7_75t_R     input buffer
+  rebuffer13266/Y  INVx4_ASAP7_75t_SL
+  rebuffer71/Y     INVx6_ASAP7_75t_SL
+  rebuffer72/Y     INVx3_ASAP7_75t_SL    ~rst_n
+  _41776_/Y        OA222x2_ASAP7_75t_SL  pin C1, the synchronizer's output mux
+  rebuffer9278/Y   INVx3_ASAP7_75t_SL    rst_sync_n, into the reset tree
+  ...
+  _74582_/Y        AND2x2_ASAP7_75t_R
+  u_core.core_drained$_DFF_P_/D
+
+Synthesis had mapped the synchronizer's output mux (``test_mode ? rst_n :
+released``) to one OA222 with the terms ``(~rst_n | ~test_mode)``,
+``(~released | test_mode)`` and the consensus term ``(~rst_n | ~released)``.
+``test_mode = 0`` makes the first term 1 but leaves the consensus term open,
+so the raw reset reached every reset register beside the synchronizer. With
+pin C1 tied high in a copy of that layout, static timing from ``rst_n``
+reaches only the two clears and the blocked gate, and sign-off's crossing
+check passes:
+
+::
+
+  PASS  crossings    17 of 17 items passed, 241 s
+          note: nothing fails under the pending row vlsu:crossings:reset/rst_n in signoff 1.6d: remove the row if its fault is mended
+
+The check was right, and the 'tool:' row is removed. The synchronizer now has
+no output mux: in test mode its two flops follow ``rst_n`` through their own
+asynchronous clear and set. ``make reset-tree`` now also requires that the
+gate on the set pins drive nothing else, and it fails the netlist of
+top-eco-2:
+
+::
+
+  FAULT rst_n reaches _41780_/B, _41803_/B, _41810_/B, _42016_/B and 231 more through _41776_ (OA222x2_ASAP7_75t_SL)
+  reset tree: FAIL
