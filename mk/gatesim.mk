@@ -57,6 +57,8 @@ $(GATESIM_DIR)/scan.txt: $(GATESIM_DIR)/scan.txt.sum
 	$(call gatesim_verdict,$(GATESIM_DIR)/scan.log,$@)
 
 # MBIST
+# A clean run, then a run with a fault planted in one macro of one bank, which
+# must flag exactly that bank.
 MBIST_BENCH := tb/gate/vlsu_mbist_tb.sv
 MBIST_SOURCES := $(GATE_MODELS) $(GATE_NETLISTS) $(MBIST_BENCH)
 

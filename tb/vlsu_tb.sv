@@ -2501,6 +2501,34 @@ module vlsu_tb;
     for (int n = 0; n < 8; n++) model.push_unit(1'b1, EEW_32, TCM_BASE + 32'(64 * n), 16'hFFFF, 0);
     for (int n = 0; n < 8; n++) model.push_unit(1'b0, EEW_32, TCM_BASE + 32'(64 * n), 16'hFFFF, 0);
     run_items("traffic right after MBIST");
+
+    // Planted macro faults
+    // A data bit stuck at 0 in the first row of one macro
+    fakeram7_fault_pkg::clear_faults();
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::STUCK_AT, 3, 1, 0, 5, 1'b0);
+    mbist_with_faults("a stuck data bit in bank 3", 8'b0000_1000);
+
+    // One fault of each kind in seven banks, at the first and last rows, with bank 3
+    // now clean. The aggressor above its victim is found only by the descending (r0,w1)
+    // and the one below only by the descending (r1,w0).
+    fakeram7_fault_pkg::clear_faults();
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::STUCK_AT, 0, 0, 255, 31, 1'b1);
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::STUCK_AT, 1, 3, 255, 33, 1'b0);
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::STUCK_AT, 2, 2, 0, 32, 1'b1);
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::TRANSITION, 4, 1, 255, 7, 1'b1);
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::READ_DESTRUCTIVE, 5, 3, 0, 12, 1'b0);
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::COUPLING, 6, 0, 254, 20, 1'b1, 255, 1'b1);
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::COUPLING, 7, 2, 1, 26, 1'b1, 0, 1'b0);
+    mbist_with_faults("faults in seven banks", 8'b1111_0111);
+    fakeram7_fault_pkg::clear_faults();
+
+    // A clk reset clears the result of a failed test without reporting an abort.
+    clk_reset(2, 1'b0);
+    after_reset_traffic("access after a reset that clears a failed MBIST", 1'b0);
+    csr_expect(CSR_STATUS, 32'h1E, 32'h0, "STATUS after a reset that clears a failed MBIST");
+    tap_idle(8);
+    tap_mbist_status(status);
+    if (status != 12'h000) fail($sformatf("MBIST_STATUS after a reset that clears a failed MBIST reads %h", status));
     abort_early(0);
 
     // MBIST start with an instruction half accepted
@@ -2573,6 +2601,29 @@ module vlsu_tb;
     for (int n = 0; n < 4; n++) model.push_unit(1'b0, EEW_32, TCM_BASE + 32'(64 * n), 16'hFFFF, 0);
     run_items("traffic after the new run");
     abort_early(8);
+  endtask
+
+  // One MBIST run with the faults planted in the macro models. Done and fail are
+  // set with exactly the failing banks, the readies rise again, and traffic away
+  // from the faulty rows behaves as usual, since the TCM is rewritten before it is read.
+  task automatic mbist_with_faults(string what, bit [7:0] failing);
+    bit [11:0] status;
+    int done_at;
+    wait_idle($sformatf("before MBIST with %s", what));
+    tap_mbist_start();
+    wait_status(32'h2, 32'h2, 2000, $sformatf("MBIST running with %s", what), done_at);
+    wait_status(32'h6, 32'h4, 12000, $sformatf("MBIST done with %s", what), done_at);
+    model.mem_forget();
+    csr_expect(CSR_STATUS, 32'h1E, 32'h0C, $sformatf("STATUS after MBIST with %s", what));
+    tap_mbist_status(status);
+    if (status != {failing, 4'b0011})
+      fail($sformatf("MBIST_STATUS after MBIST with %s reads %h, expected %h", what, status, {failing, 4'b0011}));
+
+    if (!ld_req_ready || !st_req_ready) fail($sformatf("ready low after MBIST with %s", what));
+    for (int n = 0; n < 8; n++) model.push_unit(1'b1, EEW_32, TCM_BASE + 32'h2000 + 32'(64 * n), 16'hFFFF, 0);
+    for (int n = 0; n < 8; n++) model.push_unit(1'b0, EEW_32, TCM_BASE + 32'h2000 + 32'(64 * n), 16'hFFFF, 0);
+    run_items($sformatf("traffic after MBIST with %s", what));
+    csr_expect(CSR_STATUS, 32'h1E, 32'h0C, $sformatf("STATUS after traffic that follows MBIST with %s", what));
   endtask
 
   // A clk reset soon after a start, once STATUS shows the test running but perhaps before the
@@ -2750,6 +2801,7 @@ module vlsu_tb;
     tap_update_cycle = 0;
     model.mem_inject = 1'b0;
     model.mem_forget();
+    fakeram7_fault_pkg::clear_faults();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -214,15 +214,50 @@ module vlsu_mbist_tb;
     @(negedge clk);
   endtask
 
-  // Test
-  initial begin
+  // One MBIST run from the TAP. Done is taken from STATUS only after running has
+  // been seen, since a previous run leaves done set until the start crosses.
+  task automatic mbist_run(string what, int limit, logic [11:0] expected);
     logic [31:0] value;
     logic [11:0] status;
     int requested;
     int finished;
     int elapsed;
-    int limit;
     bit running_seen;
+
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 32'd1, value);
+    requested = update_cycle;
+
+    running_seen = 1'b0;
+    finished = -1;
+    while (finished < 0 && cycle - requested < WATCHDOG) begin
+      csr_read(CSR_STATUS, value);
+      if (value[1] === 1'b1) running_seen = 1'b1;
+      if (running_seen && value[2] === 1'b1) finished = cycle;
+    end
+    if (finished < 0) begin
+      fail($sformatf("%s: no MBIST done within %0d cycles, STATUS reads %h", what, WATCHDOG, value));
+    end else begin
+      elapsed = finished - requested;
+      $display("FIGURE mbist_cycles %0d", elapsed);
+      if (elapsed >= limit) fail($sformatf("%s: MBIST took %0d cycles, limit %0d", what, elapsed, limit));
+      if (elapsed < MARCH_CYCLES) fail($sformatf("%s: MBIST done after %0d cycles, fewer than March C- on four macros", what, elapsed));
+      if (value[4:3] !== {1'b0, expected[1]}) fail($sformatf("%s: STATUS after MBIST reads %h, fail or aborted wrong", what, value));
+    end
+
+    // Result through the TAP, once the status message has crossed to tck
+    repeat (8) @(negedge tck);
+    tap_mbist_status(status);
+    $display("MBIST_STATUS %h: done %b, fail %b, aborted %b, running %b, failing banks %b",
+      status, status[0], status[1], status[2], status[3], status[11:4]);
+    if (status !== expected) fail($sformatf("MBIST_STATUS reads %h after %s, expected %h", status, what, expected));
+  endtask
+
+  // Test
+  initial begin
+    logic [31:0] value;
+    logic [11:0] status;
+    int limit;
 
     errors = 0;
     limit = 11000;
@@ -258,36 +293,14 @@ module vlsu_mbist_tb;
     csr_read(CSR_STATUS, value);
     if (value[4:1] !== 4'b0000) fail($sformatf("STATUS before the start reads %h", value));
 
-    // Start
-    tap_instruction(IR_MBIST_CTRL);
-    tap_data(1, 32'd1, value);
-    requested = update_cycle;
+    // A clean run
+    fakeram7_fault_pkg::clear_faults();
+    mbist_run("a clean run", limit, 12'h001);
 
-    // Done, seen at the register port
-    running_seen = 1'b0;
-    finished = -1;
-    while (finished < 0 && cycle - requested < WATCHDOG) begin
-      csr_read(CSR_STATUS, value);
-      if (value[1] === 1'b1) running_seen = 1'b1;
-      if (value[2] === 1'b1) finished = cycle;
-    end
-    if (finished < 0) begin
-      fail($sformatf("no MBIST done within %0d cycles, STATUS reads %h", WATCHDOG, value));
-    end else begin
-      elapsed = finished - requested;
-      $display("FIGURE mbist_cycles %0d", elapsed);
-      if (!running_seen) fail("STATUS never showed MBIST running");
-      if (elapsed >= limit) fail($sformatf("MBIST took %0d cycles, limit %0d", elapsed, limit));
-      if (elapsed < MARCH_CYCLES) fail($sformatf("MBIST done after %0d cycles, fewer than March C- on four macros", elapsed));
-      if (value[4:3] !== 2'b00) fail($sformatf("STATUS after MBIST reads %h, fail or aborted set", value));
-    end
-
-    // Result through the TAP, once the status message has crossed to tck
-    repeat (8) @(negedge tck);
-    tap_mbist_status(status);
-    $display("MBIST_STATUS %h: done %b, fail %b, aborted %b, running %b, failing banks %b",
-      status, status[0], status[1], status[2], status[3], status[11:4]);
-    if (status !== 12'h001) fail($sformatf("MBIST_STATUS reads %h, expected done and pass on every bank", status));
+    // A second run with one stuck parity bit in the last row of macro 1 of bank 6
+    fakeram7_fault_pkg::plant_fault(fakeram7_fault_pkg::STUCK_AT, 6, 1, 255, 33, 1'b1);
+    mbist_run("a planted fault", limit, 12'h403);
+    fakeram7_fault_pkg::clear_faults();
 
     if (errors == 0) begin
       $display("BENCH PASS");
