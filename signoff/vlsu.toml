@@ -40,488 +40,488 @@ output_ns = [0.0, 0.5359]
 # 16 um pad, at points 2 um apart, as the grid stage writes them
 [power]
 sources.VDD = [
-  ["M9", 25.344, 20.870],
-  ["M9", 25.344, 22.870],
-  ["M9", 25.344, 24.870],
-  ["M9", 25.344, 26.870],
-  ["M9", 25.344, 28.870],
-  ["M9", 25.344, 30.870],
-  ["M9", 25.344, 32.870],
-  ["M9", 25.344, 34.870],
-  ["M9", 125.344, 20.870],
-  ["M9", 125.344, 22.870],
-  ["M9", 125.344, 24.870],
-  ["M9", 125.344, 26.870],
-  ["M9", 125.344, 28.870],
-  ["M9", 125.344, 30.870],
-  ["M9", 125.344, 32.870],
-  ["M9", 125.344, 34.870],
-  ["M9", 225.344, 20.870],
-  ["M9", 225.344, 22.870],
-  ["M9", 225.344, 24.870],
-  ["M9", 225.344, 26.870],
-  ["M9", 225.344, 28.870],
-  ["M9", 225.344, 30.870],
-  ["M9", 225.344, 32.870],
-  ["M9", 225.344, 34.870],
-  ["M9", 325.344, 20.870],
-  ["M9", 325.344, 22.870],
-  ["M9", 325.344, 24.870],
-  ["M9", 325.344, 26.870],
-  ["M9", 325.344, 28.870],
-  ["M9", 325.344, 30.870],
-  ["M9", 325.344, 32.870],
-  ["M9", 325.344, 34.870],
-  ["M9", 425.344, 20.870],
-  ["M9", 425.344, 22.870],
-  ["M9", 425.344, 24.870],
-  ["M9", 425.344, 26.870],
-  ["M9", 425.344, 28.870],
-  ["M9", 425.344, 30.870],
-  ["M9", 425.344, 32.870],
-  ["M9", 425.344, 34.870],
-  ["M9", 75.344, 70.870],
-  ["M9", 75.344, 72.870],
-  ["M9", 75.344, 74.870],
-  ["M9", 75.344, 76.870],
-  ["M9", 75.344, 78.870],
-  ["M9", 75.344, 80.870],
-  ["M9", 75.344, 82.870],
-  ["M9", 75.344, 84.870],
-  ["M9", 175.344, 70.870],
-  ["M9", 175.344, 72.870],
-  ["M9", 175.344, 74.870],
-  ["M9", 175.344, 76.870],
-  ["M9", 175.344, 78.870],
-  ["M9", 175.344, 80.870],
-  ["M9", 175.344, 82.870],
-  ["M9", 175.344, 84.870],
-  ["M9", 275.344, 70.870],
-  ["M9", 275.344, 72.870],
-  ["M9", 275.344, 74.870],
-  ["M9", 275.344, 76.870],
-  ["M9", 275.344, 78.870],
-  ["M9", 275.344, 80.870],
-  ["M9", 275.344, 82.870],
-  ["M9", 275.344, 84.870],
-  ["M9", 375.344, 70.870],
-  ["M9", 375.344, 72.870],
-  ["M9", 375.344, 74.870],
-  ["M9", 375.344, 76.870],
-  ["M9", 375.344, 78.870],
-  ["M9", 375.344, 80.870],
-  ["M9", 375.344, 82.870],
-  ["M9", 375.344, 84.870],
-  ["M9", 475.344, 70.870],
-  ["M9", 475.344, 72.870],
-  ["M9", 475.344, 74.870],
-  ["M9", 475.344, 76.870],
-  ["M9", 475.344, 78.870],
-  ["M9", 475.344, 80.870],
-  ["M9", 475.344, 82.870],
-  ["M9", 475.344, 84.870],
-  ["M9", 25.344, 120.870],
-  ["M9", 25.344, 122.870],
-  ["M9", 25.344, 124.870],
-  ["M9", 25.344, 126.870],
-  ["M9", 25.344, 128.870],
-  ["M9", 25.344, 130.870],
-  ["M9", 25.344, 132.870],
-  ["M9", 25.344, 134.870],
-  ["M9", 125.344, 120.870],
-  ["M9", 125.344, 122.870],
-  ["M9", 125.344, 124.870],
-  ["M9", 125.344, 126.870],
-  ["M9", 125.344, 128.870],
-  ["M9", 125.344, 130.870],
-  ["M9", 125.344, 132.870],
-  ["M9", 125.344, 134.870],
-  ["M9", 225.344, 120.870],
-  ["M9", 225.344, 122.870],
-  ["M9", 225.344, 124.870],
-  ["M9", 225.344, 126.870],
-  ["M9", 225.344, 128.870],
-  ["M9", 225.344, 130.870],
-  ["M9", 225.344, 132.870],
-  ["M9", 225.344, 134.870],
-  ["M9", 325.344, 120.870],
-  ["M9", 325.344, 122.870],
-  ["M9", 325.344, 124.870],
-  ["M9", 325.344, 126.870],
-  ["M9", 325.344, 128.870],
-  ["M9", 325.344, 130.870],
-  ["M9", 325.344, 132.870],
-  ["M9", 325.344, 134.870],
-  ["M9", 425.344, 120.870],
-  ["M9", 425.344, 122.870],
-  ["M9", 425.344, 124.870],
-  ["M9", 425.344, 126.870],
-  ["M9", 425.344, 128.870],
-  ["M9", 425.344, 130.870],
-  ["M9", 425.344, 132.870],
-  ["M9", 425.344, 134.870],
-  ["M9", 75.344, 170.870],
-  ["M9", 75.344, 172.870],
-  ["M9", 75.344, 174.870],
-  ["M9", 75.344, 176.870],
-  ["M9", 75.344, 178.870],
-  ["M9", 75.344, 180.870],
-  ["M9", 75.344, 182.870],
-  ["M9", 75.344, 184.870],
-  ["M9", 175.344, 170.870],
-  ["M9", 175.344, 172.870],
-  ["M9", 175.344, 174.870],
-  ["M9", 175.344, 176.870],
-  ["M9", 175.344, 178.870],
-  ["M9", 175.344, 180.870],
-  ["M9", 175.344, 182.870],
-  ["M9", 175.344, 184.870],
-  ["M9", 275.344, 170.870],
-  ["M9", 275.344, 172.870],
-  ["M9", 275.344, 174.870],
-  ["M9", 275.344, 176.870],
-  ["M9", 275.344, 178.870],
-  ["M9", 275.344, 180.870],
-  ["M9", 275.344, 182.870],
-  ["M9", 275.344, 184.870],
-  ["M9", 375.344, 170.870],
-  ["M9", 375.344, 172.870],
-  ["M9", 375.344, 174.870],
-  ["M9", 375.344, 176.870],
-  ["M9", 375.344, 178.870],
-  ["M9", 375.344, 180.870],
-  ["M9", 375.344, 182.870],
-  ["M9", 375.344, 184.870],
-  ["M9", 475.344, 170.870],
-  ["M9", 475.344, 172.870],
-  ["M9", 475.344, 174.870],
-  ["M9", 475.344, 176.870],
-  ["M9", 475.344, 178.870],
-  ["M9", 475.344, 180.870],
-  ["M9", 475.344, 182.870],
-  ["M9", 475.344, 184.870]
+  ["M9", 25.344, 23.570],
+  ["M9", 25.344, 25.570],
+  ["M9", 25.344, 27.570],
+  ["M9", 25.344, 29.570],
+  ["M9", 25.344, 31.570],
+  ["M9", 25.344, 33.570],
+  ["M9", 25.344, 35.570],
+  ["M9", 25.344, 37.570],
+  ["M9", 125.344, 23.570],
+  ["M9", 125.344, 25.570],
+  ["M9", 125.344, 27.570],
+  ["M9", 125.344, 29.570],
+  ["M9", 125.344, 31.570],
+  ["M9", 125.344, 33.570],
+  ["M9", 125.344, 35.570],
+  ["M9", 125.344, 37.570],
+  ["M9", 225.344, 23.570],
+  ["M9", 225.344, 25.570],
+  ["M9", 225.344, 27.570],
+  ["M9", 225.344, 29.570],
+  ["M9", 225.344, 31.570],
+  ["M9", 225.344, 33.570],
+  ["M9", 225.344, 35.570],
+  ["M9", 225.344, 37.570],
+  ["M9", 325.344, 23.570],
+  ["M9", 325.344, 25.570],
+  ["M9", 325.344, 27.570],
+  ["M9", 325.344, 29.570],
+  ["M9", 325.344, 31.570],
+  ["M9", 325.344, 33.570],
+  ["M9", 325.344, 35.570],
+  ["M9", 325.344, 37.570],
+  ["M9", 425.344, 23.570],
+  ["M9", 425.344, 25.570],
+  ["M9", 425.344, 27.570],
+  ["M9", 425.344, 29.570],
+  ["M9", 425.344, 31.570],
+  ["M9", 425.344, 33.570],
+  ["M9", 425.344, 35.570],
+  ["M9", 425.344, 37.570],
+  ["M9", 75.344, 73.570],
+  ["M9", 75.344, 75.570],
+  ["M9", 75.344, 77.570],
+  ["M9", 75.344, 79.570],
+  ["M9", 75.344, 81.570],
+  ["M9", 75.344, 83.570],
+  ["M9", 75.344, 85.570],
+  ["M9", 75.344, 87.570],
+  ["M9", 175.344, 73.570],
+  ["M9", 175.344, 75.570],
+  ["M9", 175.344, 77.570],
+  ["M9", 175.344, 79.570],
+  ["M9", 175.344, 81.570],
+  ["M9", 175.344, 83.570],
+  ["M9", 175.344, 85.570],
+  ["M9", 175.344, 87.570],
+  ["M9", 275.344, 73.570],
+  ["M9", 275.344, 75.570],
+  ["M9", 275.344, 77.570],
+  ["M9", 275.344, 79.570],
+  ["M9", 275.344, 81.570],
+  ["M9", 275.344, 83.570],
+  ["M9", 275.344, 85.570],
+  ["M9", 275.344, 87.570],
+  ["M9", 375.344, 73.570],
+  ["M9", 375.344, 75.570],
+  ["M9", 375.344, 77.570],
+  ["M9", 375.344, 79.570],
+  ["M9", 375.344, 81.570],
+  ["M9", 375.344, 83.570],
+  ["M9", 375.344, 85.570],
+  ["M9", 375.344, 87.570],
+  ["M9", 475.344, 73.570],
+  ["M9", 475.344, 75.570],
+  ["M9", 475.344, 77.570],
+  ["M9", 475.344, 79.570],
+  ["M9", 475.344, 81.570],
+  ["M9", 475.344, 83.570],
+  ["M9", 475.344, 85.570],
+  ["M9", 475.344, 87.570],
+  ["M9", 25.344, 123.570],
+  ["M9", 25.344, 125.570],
+  ["M9", 25.344, 127.570],
+  ["M9", 25.344, 129.570],
+  ["M9", 25.344, 131.570],
+  ["M9", 25.344, 133.570],
+  ["M9", 25.344, 135.570],
+  ["M9", 25.344, 137.570],
+  ["M9", 125.344, 123.570],
+  ["M9", 125.344, 125.570],
+  ["M9", 125.344, 127.570],
+  ["M9", 125.344, 129.570],
+  ["M9", 125.344, 131.570],
+  ["M9", 125.344, 133.570],
+  ["M9", 125.344, 135.570],
+  ["M9", 125.344, 137.570],
+  ["M9", 225.344, 123.570],
+  ["M9", 225.344, 125.570],
+  ["M9", 225.344, 127.570],
+  ["M9", 225.344, 129.570],
+  ["M9", 225.344, 131.570],
+  ["M9", 225.344, 133.570],
+  ["M9", 225.344, 135.570],
+  ["M9", 225.344, 137.570],
+  ["M9", 325.344, 123.570],
+  ["M9", 325.344, 125.570],
+  ["M9", 325.344, 127.570],
+  ["M9", 325.344, 129.570],
+  ["M9", 325.344, 131.570],
+  ["M9", 325.344, 133.570],
+  ["M9", 325.344, 135.570],
+  ["M9", 325.344, 137.570],
+  ["M9", 425.344, 123.570],
+  ["M9", 425.344, 125.570],
+  ["M9", 425.344, 127.570],
+  ["M9", 425.344, 129.570],
+  ["M9", 425.344, 131.570],
+  ["M9", 425.344, 133.570],
+  ["M9", 425.344, 135.570],
+  ["M9", 425.344, 137.570],
+  ["M9", 75.344, 173.570],
+  ["M9", 75.344, 175.570],
+  ["M9", 75.344, 177.570],
+  ["M9", 75.344, 179.570],
+  ["M9", 75.344, 181.570],
+  ["M9", 75.344, 183.570],
+  ["M9", 75.344, 185.570],
+  ["M9", 75.344, 187.570],
+  ["M9", 175.344, 173.570],
+  ["M9", 175.344, 175.570],
+  ["M9", 175.344, 177.570],
+  ["M9", 175.344, 179.570],
+  ["M9", 175.344, 181.570],
+  ["M9", 175.344, 183.570],
+  ["M9", 175.344, 185.570],
+  ["M9", 175.344, 187.570],
+  ["M9", 275.344, 173.570],
+  ["M9", 275.344, 175.570],
+  ["M9", 275.344, 177.570],
+  ["M9", 275.344, 179.570],
+  ["M9", 275.344, 181.570],
+  ["M9", 275.344, 183.570],
+  ["M9", 275.344, 185.570],
+  ["M9", 275.344, 187.570],
+  ["M9", 375.344, 173.570],
+  ["M9", 375.344, 175.570],
+  ["M9", 375.344, 177.570],
+  ["M9", 375.344, 179.570],
+  ["M9", 375.344, 181.570],
+  ["M9", 375.344, 183.570],
+  ["M9", 375.344, 185.570],
+  ["M9", 375.344, 187.570],
+  ["M9", 475.344, 173.570],
+  ["M9", 475.344, 175.570],
+  ["M9", 475.344, 177.570],
+  ["M9", 475.344, 179.570],
+  ["M9", 475.344, 181.570],
+  ["M9", 475.344, 183.570],
+  ["M9", 475.344, 185.570],
+  ["M9", 475.344, 187.570]
 ]
 sources.VSS = [
-  ["M9", 70.344, 20.870],
-  ["M9", 70.344, 22.870],
-  ["M9", 70.344, 24.870],
-  ["M9", 70.344, 26.870],
-  ["M9", 70.344, 28.870],
-  ["M9", 70.344, 30.870],
-  ["M9", 70.344, 32.870],
-  ["M9", 70.344, 34.870],
-  ["M9", 80.344, 20.870],
-  ["M9", 80.344, 22.870],
-  ["M9", 80.344, 24.870],
-  ["M9", 80.344, 26.870],
-  ["M9", 80.344, 28.870],
-  ["M9", 80.344, 30.870],
-  ["M9", 80.344, 32.870],
-  ["M9", 80.344, 34.870],
-  ["M9", 170.344, 20.870],
-  ["M9", 170.344, 22.870],
-  ["M9", 170.344, 24.870],
-  ["M9", 170.344, 26.870],
-  ["M9", 170.344, 28.870],
-  ["M9", 170.344, 30.870],
-  ["M9", 170.344, 32.870],
-  ["M9", 170.344, 34.870],
-  ["M9", 180.344, 20.870],
-  ["M9", 180.344, 22.870],
-  ["M9", 180.344, 24.870],
-  ["M9", 180.344, 26.870],
-  ["M9", 180.344, 28.870],
-  ["M9", 180.344, 30.870],
-  ["M9", 180.344, 32.870],
-  ["M9", 180.344, 34.870],
-  ["M9", 270.344, 20.870],
-  ["M9", 270.344, 22.870],
-  ["M9", 270.344, 24.870],
-  ["M9", 270.344, 26.870],
-  ["M9", 270.344, 28.870],
-  ["M9", 270.344, 30.870],
-  ["M9", 270.344, 32.870],
-  ["M9", 270.344, 34.870],
-  ["M9", 280.344, 20.870],
-  ["M9", 280.344, 22.870],
-  ["M9", 280.344, 24.870],
-  ["M9", 280.344, 26.870],
-  ["M9", 280.344, 28.870],
-  ["M9", 280.344, 30.870],
-  ["M9", 280.344, 32.870],
-  ["M9", 280.344, 34.870],
-  ["M9", 370.344, 20.870],
-  ["M9", 370.344, 22.870],
-  ["M9", 370.344, 24.870],
-  ["M9", 370.344, 26.870],
-  ["M9", 370.344, 28.870],
-  ["M9", 370.344, 30.870],
-  ["M9", 370.344, 32.870],
-  ["M9", 370.344, 34.870],
-  ["M9", 380.344, 20.870],
-  ["M9", 380.344, 22.870],
-  ["M9", 380.344, 24.870],
-  ["M9", 380.344, 26.870],
-  ["M9", 380.344, 28.870],
-  ["M9", 380.344, 30.870],
-  ["M9", 380.344, 32.870],
-  ["M9", 380.344, 34.870],
-  ["M9", 470.344, 20.870],
-  ["M9", 470.344, 22.870],
-  ["M9", 470.344, 24.870],
-  ["M9", 470.344, 26.870],
-  ["M9", 470.344, 28.870],
-  ["M9", 470.344, 30.870],
-  ["M9", 470.344, 32.870],
-  ["M9", 470.344, 34.870],
-  ["M9", 480.344, 20.870],
-  ["M9", 480.344, 22.870],
-  ["M9", 480.344, 24.870],
-  ["M9", 480.344, 26.870],
-  ["M9", 480.344, 28.870],
-  ["M9", 480.344, 30.870],
-  ["M9", 480.344, 32.870],
-  ["M9", 480.344, 34.870],
-  ["M9", 20.344, 70.870],
-  ["M9", 20.344, 72.870],
-  ["M9", 20.344, 74.870],
-  ["M9", 20.344, 76.870],
-  ["M9", 20.344, 78.870],
-  ["M9", 20.344, 80.870],
-  ["M9", 20.344, 82.870],
-  ["M9", 20.344, 84.870],
-  ["M9", 30.344, 70.870],
-  ["M9", 30.344, 72.870],
-  ["M9", 30.344, 74.870],
-  ["M9", 30.344, 76.870],
-  ["M9", 30.344, 78.870],
-  ["M9", 30.344, 80.870],
-  ["M9", 30.344, 82.870],
-  ["M9", 30.344, 84.870],
-  ["M9", 120.344, 70.870],
-  ["M9", 120.344, 72.870],
-  ["M9", 120.344, 74.870],
-  ["M9", 120.344, 76.870],
-  ["M9", 120.344, 78.870],
-  ["M9", 120.344, 80.870],
-  ["M9", 120.344, 82.870],
-  ["M9", 120.344, 84.870],
-  ["M9", 130.344, 70.870],
-  ["M9", 130.344, 72.870],
-  ["M9", 130.344, 74.870],
-  ["M9", 130.344, 76.870],
-  ["M9", 130.344, 78.870],
-  ["M9", 130.344, 80.870],
-  ["M9", 130.344, 82.870],
-  ["M9", 130.344, 84.870],
-  ["M9", 220.344, 70.870],
-  ["M9", 220.344, 72.870],
-  ["M9", 220.344, 74.870],
-  ["M9", 220.344, 76.870],
-  ["M9", 220.344, 78.870],
-  ["M9", 220.344, 80.870],
-  ["M9", 220.344, 82.870],
-  ["M9", 220.344, 84.870],
-  ["M9", 230.344, 70.870],
-  ["M9", 230.344, 72.870],
-  ["M9", 230.344, 74.870],
-  ["M9", 230.344, 76.870],
-  ["M9", 230.344, 78.870],
-  ["M9", 230.344, 80.870],
-  ["M9", 230.344, 82.870],
-  ["M9", 230.344, 84.870],
-  ["M9", 320.344, 70.870],
-  ["M9", 320.344, 72.870],
-  ["M9", 320.344, 74.870],
-  ["M9", 320.344, 76.870],
-  ["M9", 320.344, 78.870],
-  ["M9", 320.344, 80.870],
-  ["M9", 320.344, 82.870],
-  ["M9", 320.344, 84.870],
-  ["M9", 330.344, 70.870],
-  ["M9", 330.344, 72.870],
-  ["M9", 330.344, 74.870],
-  ["M9", 330.344, 76.870],
-  ["M9", 330.344, 78.870],
-  ["M9", 330.344, 80.870],
-  ["M9", 330.344, 82.870],
-  ["M9", 330.344, 84.870],
-  ["M9", 420.344, 70.870],
-  ["M9", 420.344, 72.870],
-  ["M9", 420.344, 74.870],
-  ["M9", 420.344, 76.870],
-  ["M9", 420.344, 78.870],
-  ["M9", 420.344, 80.870],
-  ["M9", 420.344, 82.870],
-  ["M9", 420.344, 84.870],
-  ["M9", 430.344, 70.870],
-  ["M9", 430.344, 72.870],
-  ["M9", 430.344, 74.870],
-  ["M9", 430.344, 76.870],
-  ["M9", 430.344, 78.870],
-  ["M9", 430.344, 80.870],
-  ["M9", 430.344, 82.870],
-  ["M9", 430.344, 84.870],
-  ["M9", 70.344, 120.870],
-  ["M9", 70.344, 122.870],
-  ["M9", 70.344, 124.870],
-  ["M9", 70.344, 126.870],
-  ["M9", 70.344, 128.870],
-  ["M9", 70.344, 130.870],
-  ["M9", 70.344, 132.870],
-  ["M9", 70.344, 134.870],
-  ["M9", 80.344, 120.870],
-  ["M9", 80.344, 122.870],
-  ["M9", 80.344, 124.870],
-  ["M9", 80.344, 126.870],
-  ["M9", 80.344, 128.870],
-  ["M9", 80.344, 130.870],
-  ["M9", 80.344, 132.870],
-  ["M9", 80.344, 134.870],
-  ["M9", 170.344, 120.870],
-  ["M9", 170.344, 122.870],
-  ["M9", 170.344, 124.870],
-  ["M9", 170.344, 126.870],
-  ["M9", 170.344, 128.870],
-  ["M9", 170.344, 130.870],
-  ["M9", 170.344, 132.870],
-  ["M9", 170.344, 134.870],
-  ["M9", 180.344, 120.870],
-  ["M9", 180.344, 122.870],
-  ["M9", 180.344, 124.870],
-  ["M9", 180.344, 126.870],
-  ["M9", 180.344, 128.870],
-  ["M9", 180.344, 130.870],
-  ["M9", 180.344, 132.870],
-  ["M9", 180.344, 134.870],
-  ["M9", 270.344, 120.870],
-  ["M9", 270.344, 122.870],
-  ["M9", 270.344, 124.870],
-  ["M9", 270.344, 126.870],
-  ["M9", 270.344, 128.870],
-  ["M9", 270.344, 130.870],
-  ["M9", 270.344, 132.870],
-  ["M9", 270.344, 134.870],
-  ["M9", 280.344, 120.870],
-  ["M9", 280.344, 122.870],
-  ["M9", 280.344, 124.870],
-  ["M9", 280.344, 126.870],
-  ["M9", 280.344, 128.870],
-  ["M9", 280.344, 130.870],
-  ["M9", 280.344, 132.870],
-  ["M9", 280.344, 134.870],
-  ["M9", 370.344, 120.870],
-  ["M9", 370.344, 122.870],
-  ["M9", 370.344, 124.870],
-  ["M9", 370.344, 126.870],
-  ["M9", 370.344, 128.870],
-  ["M9", 370.344, 130.870],
-  ["M9", 370.344, 132.870],
-  ["M9", 370.344, 134.870],
-  ["M9", 380.344, 120.870],
-  ["M9", 380.344, 122.870],
-  ["M9", 380.344, 124.870],
-  ["M9", 380.344, 126.870],
-  ["M9", 380.344, 128.870],
-  ["M9", 380.344, 130.870],
-  ["M9", 380.344, 132.870],
-  ["M9", 380.344, 134.870],
-  ["M9", 470.344, 120.870],
-  ["M9", 470.344, 122.870],
-  ["M9", 470.344, 124.870],
-  ["M9", 470.344, 126.870],
-  ["M9", 470.344, 128.870],
-  ["M9", 470.344, 130.870],
-  ["M9", 470.344, 132.870],
-  ["M9", 470.344, 134.870],
-  ["M9", 480.344, 120.870],
-  ["M9", 480.344, 122.870],
-  ["M9", 480.344, 124.870],
-  ["M9", 480.344, 126.870],
-  ["M9", 480.344, 128.870],
-  ["M9", 480.344, 130.870],
-  ["M9", 480.344, 132.870],
-  ["M9", 480.344, 134.870],
-  ["M9", 20.344, 170.870],
-  ["M9", 20.344, 172.870],
-  ["M9", 20.344, 174.870],
-  ["M9", 20.344, 176.870],
-  ["M9", 20.344, 178.870],
-  ["M9", 20.344, 180.870],
-  ["M9", 20.344, 182.870],
-  ["M9", 20.344, 184.870],
-  ["M9", 30.344, 170.870],
-  ["M9", 30.344, 172.870],
-  ["M9", 30.344, 174.870],
-  ["M9", 30.344, 176.870],
-  ["M9", 30.344, 178.870],
-  ["M9", 30.344, 180.870],
-  ["M9", 30.344, 182.870],
-  ["M9", 30.344, 184.870],
-  ["M9", 120.344, 170.870],
-  ["M9", 120.344, 172.870],
-  ["M9", 120.344, 174.870],
-  ["M9", 120.344, 176.870],
-  ["M9", 120.344, 178.870],
-  ["M9", 120.344, 180.870],
-  ["M9", 120.344, 182.870],
-  ["M9", 120.344, 184.870],
-  ["M9", 130.344, 170.870],
-  ["M9", 130.344, 172.870],
-  ["M9", 130.344, 174.870],
-  ["M9", 130.344, 176.870],
-  ["M9", 130.344, 178.870],
-  ["M9", 130.344, 180.870],
-  ["M9", 130.344, 182.870],
-  ["M9", 130.344, 184.870],
-  ["M9", 220.344, 170.870],
-  ["M9", 220.344, 172.870],
-  ["M9", 220.344, 174.870],
-  ["M9", 220.344, 176.870],
-  ["M9", 220.344, 178.870],
-  ["M9", 220.344, 180.870],
-  ["M9", 220.344, 182.870],
-  ["M9", 220.344, 184.870],
-  ["M9", 230.344, 170.870],
-  ["M9", 230.344, 172.870],
-  ["M9", 230.344, 174.870],
-  ["M9", 230.344, 176.870],
-  ["M9", 230.344, 178.870],
-  ["M9", 230.344, 180.870],
-  ["M9", 230.344, 182.870],
-  ["M9", 230.344, 184.870],
-  ["M9", 320.344, 170.870],
-  ["M9", 320.344, 172.870],
-  ["M9", 320.344, 174.870],
-  ["M9", 320.344, 176.870],
-  ["M9", 320.344, 178.870],
-  ["M9", 320.344, 180.870],
-  ["M9", 320.344, 182.870],
-  ["M9", 320.344, 184.870],
-  ["M9", 330.344, 170.870],
-  ["M9", 330.344, 172.870],
-  ["M9", 330.344, 174.870],
-  ["M9", 330.344, 176.870],
-  ["M9", 330.344, 178.870],
-  ["M9", 330.344, 180.870],
-  ["M9", 330.344, 182.870],
-  ["M9", 330.344, 184.870],
-  ["M9", 420.344, 170.870],
-  ["M9", 420.344, 172.870],
-  ["M9", 420.344, 174.870],
-  ["M9", 420.344, 176.870],
-  ["M9", 420.344, 178.870],
-  ["M9", 420.344, 180.870],
-  ["M9", 420.344, 182.870],
-  ["M9", 420.344, 184.870],
-  ["M9", 430.344, 170.870],
-  ["M9", 430.344, 172.870],
-  ["M9", 430.344, 174.870],
-  ["M9", 430.344, 176.870],
-  ["M9", 430.344, 178.870],
-  ["M9", 430.344, 180.870],
-  ["M9", 430.344, 182.870],
-  ["M9", 430.344, 184.870]
+  ["M9", 70.344, 23.570],
+  ["M9", 70.344, 25.570],
+  ["M9", 70.344, 27.570],
+  ["M9", 70.344, 29.570],
+  ["M9", 70.344, 31.570],
+  ["M9", 70.344, 33.570],
+  ["M9", 70.344, 35.570],
+  ["M9", 70.344, 37.570],
+  ["M9", 80.344, 23.570],
+  ["M9", 80.344, 25.570],
+  ["M9", 80.344, 27.570],
+  ["M9", 80.344, 29.570],
+  ["M9", 80.344, 31.570],
+  ["M9", 80.344, 33.570],
+  ["M9", 80.344, 35.570],
+  ["M9", 80.344, 37.570],
+  ["M9", 170.344, 23.570],
+  ["M9", 170.344, 25.570],
+  ["M9", 170.344, 27.570],
+  ["M9", 170.344, 29.570],
+  ["M9", 170.344, 31.570],
+  ["M9", 170.344, 33.570],
+  ["M9", 170.344, 35.570],
+  ["M9", 170.344, 37.570],
+  ["M9", 180.344, 23.570],
+  ["M9", 180.344, 25.570],
+  ["M9", 180.344, 27.570],
+  ["M9", 180.344, 29.570],
+  ["M9", 180.344, 31.570],
+  ["M9", 180.344, 33.570],
+  ["M9", 180.344, 35.570],
+  ["M9", 180.344, 37.570],
+  ["M9", 270.344, 23.570],
+  ["M9", 270.344, 25.570],
+  ["M9", 270.344, 27.570],
+  ["M9", 270.344, 29.570],
+  ["M9", 270.344, 31.570],
+  ["M9", 270.344, 33.570],
+  ["M9", 270.344, 35.570],
+  ["M9", 270.344, 37.570],
+  ["M9", 280.344, 23.570],
+  ["M9", 280.344, 25.570],
+  ["M9", 280.344, 27.570],
+  ["M9", 280.344, 29.570],
+  ["M9", 280.344, 31.570],
+  ["M9", 280.344, 33.570],
+  ["M9", 280.344, 35.570],
+  ["M9", 280.344, 37.570],
+  ["M9", 370.344, 23.570],
+  ["M9", 370.344, 25.570],
+  ["M9", 370.344, 27.570],
+  ["M9", 370.344, 29.570],
+  ["M9", 370.344, 31.570],
+  ["M9", 370.344, 33.570],
+  ["M9", 370.344, 35.570],
+  ["M9", 370.344, 37.570],
+  ["M9", 380.344, 23.570],
+  ["M9", 380.344, 25.570],
+  ["M9", 380.344, 27.570],
+  ["M9", 380.344, 29.570],
+  ["M9", 380.344, 31.570],
+  ["M9", 380.344, 33.570],
+  ["M9", 380.344, 35.570],
+  ["M9", 380.344, 37.570],
+  ["M9", 470.344, 23.570],
+  ["M9", 470.344, 25.570],
+  ["M9", 470.344, 27.570],
+  ["M9", 470.344, 29.570],
+  ["M9", 470.344, 31.570],
+  ["M9", 470.344, 33.570],
+  ["M9", 470.344, 35.570],
+  ["M9", 470.344, 37.570],
+  ["M9", 480.344, 23.570],
+  ["M9", 480.344, 25.570],
+  ["M9", 480.344, 27.570],
+  ["M9", 480.344, 29.570],
+  ["M9", 480.344, 31.570],
+  ["M9", 480.344, 33.570],
+  ["M9", 480.344, 35.570],
+  ["M9", 480.344, 37.570],
+  ["M9", 20.344, 73.570],
+  ["M9", 20.344, 75.570],
+  ["M9", 20.344, 77.570],
+  ["M9", 20.344, 79.570],
+  ["M9", 20.344, 81.570],
+  ["M9", 20.344, 83.570],
+  ["M9", 20.344, 85.570],
+  ["M9", 20.344, 87.570],
+  ["M9", 30.344, 73.570],
+  ["M9", 30.344, 75.570],
+  ["M9", 30.344, 77.570],
+  ["M9", 30.344, 79.570],
+  ["M9", 30.344, 81.570],
+  ["M9", 30.344, 83.570],
+  ["M9", 30.344, 85.570],
+  ["M9", 30.344, 87.570],
+  ["M9", 120.344, 73.570],
+  ["M9", 120.344, 75.570],
+  ["M9", 120.344, 77.570],
+  ["M9", 120.344, 79.570],
+  ["M9", 120.344, 81.570],
+  ["M9", 120.344, 83.570],
+  ["M9", 120.344, 85.570],
+  ["M9", 120.344, 87.570],
+  ["M9", 130.344, 73.570],
+  ["M9", 130.344, 75.570],
+  ["M9", 130.344, 77.570],
+  ["M9", 130.344, 79.570],
+  ["M9", 130.344, 81.570],
+  ["M9", 130.344, 83.570],
+  ["M9", 130.344, 85.570],
+  ["M9", 130.344, 87.570],
+  ["M9", 220.344, 73.570],
+  ["M9", 220.344, 75.570],
+  ["M9", 220.344, 77.570],
+  ["M9", 220.344, 79.570],
+  ["M9", 220.344, 81.570],
+  ["M9", 220.344, 83.570],
+  ["M9", 220.344, 85.570],
+  ["M9", 220.344, 87.570],
+  ["M9", 230.344, 73.570],
+  ["M9", 230.344, 75.570],
+  ["M9", 230.344, 77.570],
+  ["M9", 230.344, 79.570],
+  ["M9", 230.344, 81.570],
+  ["M9", 230.344, 83.570],
+  ["M9", 230.344, 85.570],
+  ["M9", 230.344, 87.570],
+  ["M9", 320.344, 73.570],
+  ["M9", 320.344, 75.570],
+  ["M9", 320.344, 77.570],
+  ["M9", 320.344, 79.570],
+  ["M9", 320.344, 81.570],
+  ["M9", 320.344, 83.570],
+  ["M9", 320.344, 85.570],
+  ["M9", 320.344, 87.570],
+  ["M9", 330.344, 73.570],
+  ["M9", 330.344, 75.570],
+  ["M9", 330.344, 77.570],
+  ["M9", 330.344, 79.570],
+  ["M9", 330.344, 81.570],
+  ["M9", 330.344, 83.570],
+  ["M9", 330.344, 85.570],
+  ["M9", 330.344, 87.570],
+  ["M9", 420.344, 73.570],
+  ["M9", 420.344, 75.570],
+  ["M9", 420.344, 77.570],
+  ["M9", 420.344, 79.570],
+  ["M9", 420.344, 81.570],
+  ["M9", 420.344, 83.570],
+  ["M9", 420.344, 85.570],
+  ["M9", 420.344, 87.570],
+  ["M9", 430.344, 73.570],
+  ["M9", 430.344, 75.570],
+  ["M9", 430.344, 77.570],
+  ["M9", 430.344, 79.570],
+  ["M9", 430.344, 81.570],
+  ["M9", 430.344, 83.570],
+  ["M9", 430.344, 85.570],
+  ["M9", 430.344, 87.570],
+  ["M9", 70.344, 123.570],
+  ["M9", 70.344, 125.570],
+  ["M9", 70.344, 127.570],
+  ["M9", 70.344, 129.570],
+  ["M9", 70.344, 131.570],
+  ["M9", 70.344, 133.570],
+  ["M9", 70.344, 135.570],
+  ["M9", 70.344, 137.570],
+  ["M9", 80.344, 123.570],
+  ["M9", 80.344, 125.570],
+  ["M9", 80.344, 127.570],
+  ["M9", 80.344, 129.570],
+  ["M9", 80.344, 131.570],
+  ["M9", 80.344, 133.570],
+  ["M9", 80.344, 135.570],
+  ["M9", 80.344, 137.570],
+  ["M9", 170.344, 123.570],
+  ["M9", 170.344, 125.570],
+  ["M9", 170.344, 127.570],
+  ["M9", 170.344, 129.570],
+  ["M9", 170.344, 131.570],
+  ["M9", 170.344, 133.570],
+  ["M9", 170.344, 135.570],
+  ["M9", 170.344, 137.570],
+  ["M9", 180.344, 123.570],
+  ["M9", 180.344, 125.570],
+  ["M9", 180.344, 127.570],
+  ["M9", 180.344, 129.570],
+  ["M9", 180.344, 131.570],
+  ["M9", 180.344, 133.570],
+  ["M9", 180.344, 135.570],
+  ["M9", 180.344, 137.570],
+  ["M9", 270.344, 123.570],
+  ["M9", 270.344, 125.570],
+  ["M9", 270.344, 127.570],
+  ["M9", 270.344, 129.570],
+  ["M9", 270.344, 131.570],
+  ["M9", 270.344, 133.570],
+  ["M9", 270.344, 135.570],
+  ["M9", 270.344, 137.570],
+  ["M9", 280.344, 123.570],
+  ["M9", 280.344, 125.570],
+  ["M9", 280.344, 127.570],
+  ["M9", 280.344, 129.570],
+  ["M9", 280.344, 131.570],
+  ["M9", 280.344, 133.570],
+  ["M9", 280.344, 135.570],
+  ["M9", 280.344, 137.570],
+  ["M9", 370.344, 123.570],
+  ["M9", 370.344, 125.570],
+  ["M9", 370.344, 127.570],
+  ["M9", 370.344, 129.570],
+  ["M9", 370.344, 131.570],
+  ["M9", 370.344, 133.570],
+  ["M9", 370.344, 135.570],
+  ["M9", 370.344, 137.570],
+  ["M9", 380.344, 123.570],
+  ["M9", 380.344, 125.570],
+  ["M9", 380.344, 127.570],
+  ["M9", 380.344, 129.570],
+  ["M9", 380.344, 131.570],
+  ["M9", 380.344, 133.570],
+  ["M9", 380.344, 135.570],
+  ["M9", 380.344, 137.570],
+  ["M9", 470.344, 123.570],
+  ["M9", 470.344, 125.570],
+  ["M9", 470.344, 127.570],
+  ["M9", 470.344, 129.570],
+  ["M9", 470.344, 131.570],
+  ["M9", 470.344, 133.570],
+  ["M9", 470.344, 135.570],
+  ["M9", 470.344, 137.570],
+  ["M9", 480.344, 123.570],
+  ["M9", 480.344, 125.570],
+  ["M9", 480.344, 127.570],
+  ["M9", 480.344, 129.570],
+  ["M9", 480.344, 131.570],
+  ["M9", 480.344, 133.570],
+  ["M9", 480.344, 135.570],
+  ["M9", 480.344, 137.570],
+  ["M9", 20.344, 173.570],
+  ["M9", 20.344, 175.570],
+  ["M9", 20.344, 177.570],
+  ["M9", 20.344, 179.570],
+  ["M9", 20.344, 181.570],
+  ["M9", 20.344, 183.570],
+  ["M9", 20.344, 185.570],
+  ["M9", 20.344, 187.570],
+  ["M9", 30.344, 173.570],
+  ["M9", 30.344, 175.570],
+  ["M9", 30.344, 177.570],
+  ["M9", 30.344, 179.570],
+  ["M9", 30.344, 181.570],
+  ["M9", 30.344, 183.570],
+  ["M9", 30.344, 185.570],
+  ["M9", 30.344, 187.570],
+  ["M9", 120.344, 173.570],
+  ["M9", 120.344, 175.570],
+  ["M9", 120.344, 177.570],
+  ["M9", 120.344, 179.570],
+  ["M9", 120.344, 181.570],
+  ["M9", 120.344, 183.570],
+  ["M9", 120.344, 185.570],
+  ["M9", 120.344, 187.570],
+  ["M9", 130.344, 173.570],
+  ["M9", 130.344, 175.570],
+  ["M9", 130.344, 177.570],
+  ["M9", 130.344, 179.570],
+  ["M9", 130.344, 181.570],
+  ["M9", 130.344, 183.570],
+  ["M9", 130.344, 185.570],
+  ["M9", 130.344, 187.570],
+  ["M9", 220.344, 173.570],
+  ["M9", 220.344, 175.570],
+  ["M9", 220.344, 177.570],
+  ["M9", 220.344, 179.570],
+  ["M9", 220.344, 181.570],
+  ["M9", 220.344, 183.570],
+  ["M9", 220.344, 185.570],
+  ["M9", 220.344, 187.570],
+  ["M9", 230.344, 173.570],
+  ["M9", 230.344, 175.570],
+  ["M9", 230.344, 177.570],
+  ["M9", 230.344, 179.570],
+  ["M9", 230.344, 181.570],
+  ["M9", 230.344, 183.570],
+  ["M9", 230.344, 185.570],
+  ["M9", 230.344, 187.570],
+  ["M9", 320.344, 173.570],
+  ["M9", 320.344, 175.570],
+  ["M9", 320.344, 177.570],
+  ["M9", 320.344, 179.570],
+  ["M9", 320.344, 181.570],
+  ["M9", 320.344, 183.570],
+  ["M9", 320.344, 185.570],
+  ["M9", 320.344, 187.570],
+  ["M9", 330.344, 173.570],
+  ["M9", 330.344, 175.570],
+  ["M9", 330.344, 177.570],
+  ["M9", 330.344, 179.570],
+  ["M9", 330.344, 181.570],
+  ["M9", 330.344, 183.570],
+  ["M9", 330.344, 185.570],
+  ["M9", 330.344, 187.570],
+  ["M9", 420.344, 173.570],
+  ["M9", 420.344, 175.570],
+  ["M9", 420.344, 177.570],
+  ["M9", 420.344, 179.570],
+  ["M9", 420.344, 181.570],
+  ["M9", 420.344, 183.570],
+  ["M9", 420.344, 185.570],
+  ["M9", 420.344, 187.570],
+  ["M9", 430.344, 173.570],
+  ["M9", 430.344, 175.570],
+  ["M9", 430.344, 177.570],
+  ["M9", 430.344, 179.570],
+  ["M9", 430.344, 181.570],
+  ["M9", 430.344, 183.570],
+  ["M9", 430.344, 185.570],
+  ["M9", 430.344, 187.570]
 ]
 
 # Macros: the SRAMs inside the banks, and the hardened banks

@@ -8,10 +8,15 @@ set macro_masters {vlsu_bank}
 # buffer, about 2,200 registers with their muxes. At 10 um it did not place, and at 20 um
 # global routing overflowed there by up to 268%, mostly in the vertical direction, so it is
 # 30 um wide. The strips carry every horizontal signal of the top, since the banks block
-# M1 to M6 and M7 runs vertically over them; at 18 um they overflowed, so they are 24 um.
+# M1 to M6 and M7 runs vertically over them; at 18 um they overflowed. The south strip
+# also carries the load path from the input buffers to dispatch and the order unit, and
+# at 24 um its global routes overflowed there by up to 40%, in 26,000 track units. The
+# outline's area allows 5.9 um more height, and with all of it in the south strip the
+# overflow fell to 300 units; shared between both strips it stayed at 4,900.
 set west_region 24.0
 set east_region 30.0
-set strip_width 24.0
+set south_strip_width 29.16
+set north_strip_width 23.76
 set channel_x 6.0
 set channel_y 4.0
 set channel_max 10.0

@@ -30,14 +30,15 @@ proc snap {value step} {
 set west [snap $west_region $x_step]
 set east [snap $east_region $x_step]
 set gap_x [snap $channel_x $x_step]
-set strip [snap $strip_width $y_step]
+set south_strip [snap $south_strip_width $y_step]
+set north_strip [snap $north_strip_width $y_step]
 set gap_y [snap $channel_y $y_step]
 if {$gap_x > $channel_max || $gap_y > $channel_max} {
   error "channels of $gap_x and $gap_y um exceed $channel_max um"
 }
 
 set die_width [expr {$west + 4 * $bank_width + 3 * $gap_x + $east}]
-set die_height [expr {2 * $strip + 2 * $bank_height + $gap_y}]
+set die_height [expr {$south_strip + $north_strip + 2 * $bank_height + $gap_y}]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -45,5 +46,5 @@ initialize_floorplan -site $site_name \
 
 puts [format "Top outline %.3f x %.3f um (%.2f:1), banks %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $bank_width $bank_height]
-puts [format "West region %.3f, east region %.3f, strips %.3f, channels %.3f and %.3f um" \
-  $west $east $strip $gap_x $gap_y]
+puts [format "West region %.3f, east region %.3f, strips %.3f and %.3f, channels %.3f and %.3f um" \
+  $west $east $south_strip $north_strip $gap_x $gap_y]

@@ -8,7 +8,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-set row_places [list $strip [expr {$strip + $bank_height + $gap_y}]]
+set row_places [list $south_strip [expr {$south_strip + $bank_height + $gap_y}]]
 set placed {}
 foreach row $bank_rows orientation $bank_orientations y $row_places {
   set column 0
@@ -56,8 +56,8 @@ if {[llength $unplaced] > 0} {
 # from the west region, and a blockage there would still hold taps.
 set bank_west [expr {round($west * $dbu)}]
 set bank_east [expr {round(($west + 4 * $bank_width + 3 * $gap_x) * $dbu)}]
-set centre_south [expr {round(($strip + $bank_height) * $dbu)}]
-set centre_north [expr {round(($strip + $bank_height + $gap_y) * $dbu)}]
+set centre_south [expr {round(($south_strip + $bank_height) * $dbu)}]
+set centre_north [expr {round(($south_strip + $bank_height + $gap_y) * $dbu)}]
 set cut_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -81,7 +81,7 @@ foreach row [$block getRows] {
 puts "Channel between the bank rows: $cut_rows rows cut back to the regions"
 
 # Regions and strips as built
-set die_top [expr {2 * $strip + 2 * $bank_height + $gap_y}]
+set die_top [expr {$south_strip + $north_strip + 2 * $bank_height + $gap_y}]
 set die_right [expr {$west + 4 * $bank_width + 3 * $gap_x + $east}]
 set bank_right [expr {$west + 4 * $bank_width + 3 * $gap_x}]
 set report [open [file join $report_dir 1_floorplan_regions.rpt] w]
@@ -89,9 +89,10 @@ puts $report "area          x0        y0        x1        y1"
 foreach {name box} [list \
   "west region" [list 0 0 $west $die_top] \
   "east region" [list $bank_right 0 $die_right $die_top] \
-  "south strip" [list $west 0 $bank_right $strip] \
-  "north strip" [list $west [expr {$die_top - $strip}] $bank_right $die_top] \
-  "centre channel" [list $west [expr {$strip + $bank_height}] $bank_right [expr {$strip + $bank_height + $gap_y}]]] {
+  "south strip" [list $west 0 $bank_right $south_strip] \
+  "north strip" [list $west [expr {$die_top - $north_strip}] $bank_right $die_top] \
+  "centre channel" [list $west [expr {$south_strip + $bank_height}] $bank_right \
+    [expr {$south_strip + $bank_height + $gap_y}]]] {
   puts $report [format "%-13s %9.3f %9.3f %9.3f %9.3f" $name {*}$box]
 }
 close $report
