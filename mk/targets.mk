@@ -36,3 +36,17 @@ reset-tree-selftest: $(TOP)/6_final.v scripts/check_reset_tree.py
 	@if python3 scripts/check_reset_tree.py $(RESET_TREE_DIR)/bad_hold.v > $(RESET_TREE_DIR)/bad_hold.log; then \
 	  cat $(RESET_TREE_DIR)/bad_hold.log; echo "the reset check passed a flop fed by rst_n"; exit 1; fi
 	grep "FAULT rst_n reaches u_mbist.hold_q" $(RESET_TREE_DIR)/bad_hold.log
+
+# Synthesized cells of the top by unit, the table in the specification
+# The failing case renames the order unit's registers, which then match no unit.
+UNIT_CELLS_DIR := build/unit_cells
+.PHONY: unit-cells unit-cells-selftest
+unit-cells: $(TOP_NETLIST) scripts/unit_cells.py
+	python3 scripts/unit_cells.py $(TOP_NETLIST)
+
+unit-cells-selftest: $(TOP_NETLIST) scripts/unit_cells.py
+	@mkdir -p $(UNIT_CELLS_DIR)
+	sed 's/\\u_core\.u_order\./\\u_core.u_sequence./' $(TOP_NETLIST) > $(UNIT_CELLS_DIR)/renamed.v
+	@if python3 scripts/unit_cells.py $(UNIT_CELLS_DIR)/renamed.v > $(UNIT_CELLS_DIR)/renamed.log 2>&1; then \
+	  echo "the unit table passed a register of no unit"; exit 1; fi
+	@tail -n 1 $(UNIT_CELLS_DIR)/renamed.log
