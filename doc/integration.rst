@@ -1,75 +1,299 @@
 Rockslide-VLSU integration notes
 ================================
 
-The block is delivered as the hardened top ``vlsu`` with its eight bank
-partitions already merged into its GDS. The core connects to it through the
-ports of *Rockslide-VLSU interface*. This page lists what chip integration
-needs beyond that page.
+The block is delivered as the hardened top ``vlsu``, with its eight bank
+partitions (``vlsu_bank``, ``u_bank0`` to ``u_bank7``) already merged into its
+GDS. The core connects to it through the ports of *Rockslide-VLSU interface*.
+This page gives what chip integration needs beyond that page: the outline,
+power, clocks, budgets, resets, test and the views. The release is not signed
+off (see Open items).
 
-Views
+Outline and pins
+----------------
+
+=============  ======================  =====================================
+level          outline (DEF DIEAREA)   pins
+=============  ======================  =====================================
+``vlsu``       500.688 x 211.140 um    632 on the west edge, 219 on the
+                                       east edge, alternating M4 and M6
+``vlsu_bank``  107.136 x 77.220 um     290 on the south edge, on M5
+=============  ======================  =====================================
+
+The figures are those of the final layouts (top-route-12 and bank-route-6). The
+views describe the block unrotated (R0), with the core's request side to the
+west and the vector register file to the east.
+
+On the west edge ``clk`` sits in the middle. South of it, from the south
+corner up, come the TAP pins, ``scan_in`` and ``scan_out``, the register
+port, the load request port, then ``test_mode`` and ``scan_en`` next to
+``clk``. North of it come ``rst_n``, ``req_flush`` and the store request port.
+The east edge carries ``ld_rsp_*`` and ``cpl_*`` from the south to the north
+corner. The exact pin shapes are in the LEF abstract.
+
+Inside, the banks stand in two rows of four with 6 um channels. The south row
+(``u_bank0`` to ``u_bank3``, west to east) is placed R0 and the north row
+(``u_bank4`` to ``u_bank7``) mirrored (MX), so that every bank's pin edge
+faces the outer strip.
+
+Layers and blockage
+-------------------
+
+The top routes signals on M1 to M7 and the banks on M1 to M6. M8 and M9 carry
+only the power mesh. The LEF abstract blocks the whole outline on M1 to M9,
+so no chip wire may cross the block on any layer. The only shapes open to the
+chip are the signal pins on the west and east edges and the M9 supply straps.
+
+Power
 -----
 
-``make handoff`` collects the views of both levels in ``build/handoff/``.
+The block has one supply pair, ``VDD`` (0.63 V at SS) and ``VSS``. Its pins
+are M9 straps, 1.6 um wide, running north to south over the whole height,
+with VDD and VSS alternating every 5 um. Below them an M8 mesh and the top's
+M7 straps reach the cell rows and the banks' M6 supply pins.
 
-==================================  ===============================================
-file                                contents
-==================================  ===============================================
-``vlsu/vlsu.gds``                   the layout, banks included
-``vlsu/vlsu.lef``                   abstract: outline, pins, blockages
-``vlsu/vlsu_{slow,typical,fast}``   timing views (Liberty), one corner each
-``vlsu/vlsu.v``                     the final netlist, without fill and taps
-``vlsu/vlsu.spef``                  parasitics extracted from the final layout
-``vlsu/vlsu_*.sdc``                 constraints of every mode, in ps and fF
-``vlsu/scan.rst``                   scan chains and TAP, for test
-``vlsu_bank/*``                     the same views of the bank partition
-==================================  ===============================================
+The grid is designed for bumps on a 50 um pitch with 16 um pads, VDD and VSS
+alternating along rows and columns. Over the block that gives 40 bump sites
+in 10 columns and 4 rows:
 
-The timing views are written from constraints without port drivers, one
-corner a session, so that the fast view keeps its own clock-to-output.
+=========  ==========================================================
+axis       bump centres (um from the lower left corner)
+=========  ==========================================================
+x          25.344 + 50 k, for k = 0 to 9
+y          30.570 + 50 j, for j = 0 to 3
+net        VDD where k + j is even, VSS where it is odd
+=========  ==========================================================
 
-Parameters
-----------
+Sign-off's IR-drop check feeds the grid at these sites (``[power]`` of the
+top's sign-off configuration). The static drop limit at the sustained load
+and store run is 2.4% per rail, shared as 1.9% for the top and 0.5% inside a
+bank. The top reads 0.84% (top-signoff-2) at 88.9 mW, and a bank 0.149%
+(bank-signoff-3). Both figures rest on the SRAM macros' abstract power and
+are estimates. A chip grid with another bump pattern must be checked again.
+
+Clocks
+------
+
+======  ========  ======================================================
+clock   period    use
+======  ========  ======================================================
+clk     1071.8    933 MHz in the functional, MBIST and TAP modes, 10 ns
+                  in scan shift and capture
+tck     20 ns     TAP clock, asynchronous to clk; ``tdo`` changes on its
+                  falling edge
+======  ========  ======================================================
+
+Insertion delay from the pin to the registers, from the flat timing of both
+levels' final netlists with their parasitics (checks-1), rising edge:
+
+==============================  ==================  ==================
+sinks                           SS                  FF
+==============================  ==================  ==================
+clk, all registers              390.7 to 526.6 ps   245.4 to 342.2 ps
+clk, mean at the top's flops    451.1 ps            285.2 ps
+clk, mean at the banks' flops   452.9 ps            287.0 ps
+clk, bank clock pins            303.4 to 364.5 ps   192.4 to 239.8 ps
+tck, TAP flops                  180.4 to 208.2 ps   118.5 to 136.9 ps
+==============================  ==================  ==================
+
+The Liberty views are written from the routed layout, so their arcs from
+``clk`` and ``tck`` include the block's own insertion delay.
+
+Port budgets
+------------
+
+Budgets are the delay outside the block, counted from the mean clock arrival
+at the block's registers. Every input is driven by a ``BUFx2_ASAP7_75t_R``
+and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - ports
+     - func, mbist, tap
+     - shift, capture
+   * - ``ld_req_*``, ``st_req_*``
+     - 480 ps in and out (the readies)
+     - 5 ns
+   * - ``req_flush``
+     - 480 ps
+     - 5 ns
+   * - ``csr_*``
+     - 430 ps in and out
+     - 5 ns
+   * - ``ld_rsp_*``, ``cpl_*``
+     - 535 ps out
+     - 5 ns
+   * - ``scan_in``, ``scan_out``
+     - hold only (setup at 535.9 ps is not timed)
+     - 5 ns
+   * - ``rst_n``
+     - asynchronous, one clk period
+     - 5 ns
+   * - ``tms``, ``tdi``, ``trst_n``
+     - 10 ns against tck
+     - 10 ns against tck
+   * - ``tdo``
+     - 10 ns from the falling edge of tck
+     - 10 ns from the falling edge of tck
+
+Outside the scan modes ``test_mode`` and ``scan_en`` must be held at 0 and
+the scan inputs carry no data, so their setup is not timed. The crossings
+between clk and tck, and ``rst_n`` outside test mode, are bounded to one clk
+period (1,071.8 ps). Each bank's own pins have 550 ps for inputs and 700 ps
+for outputs in the functional and MBIST modes and 5 ns in the scan modes,
+which matters only to a chip that reuses the bank alone.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and is released through the block's own
+two-flop synchronizer, so it can come straight from the chip's reset.
+``trst_n`` resets the TAP alone. Either reset can be applied without the
+other.
+
+=====================  ==================================  ======================================
+reset                  effect                              first access after it
+=====================  ==================================  ======================================
+``rst_n`` low          ``ld_req_ready``, ``st_req_ready``  The readies rise in the cycle after the
+                       and ``csr_ack`` drop in the cycle   synchronizer releases, two rising
+                       in which it asserts. Beats in       edges after ``rst_n`` rises. A beat
+                       flight, the store queue and the     offered then is taken at the next
+                       write queues are discarded, a       edge, and the first instruction must
+                       running MBIST is aborted and the    carry tag 0. A register access is
+                       TAP then reads aborted.             acknowledged in the same way.
+``trst_n`` low, or     The TAP returns to                  The next Shift-DR reads IDCODE. The
+five ``tms`` highs     Test-Logic-Reset with IDCODE        clk domain keeps running, and a
+                       selected. A start request that      running MBIST completes and can be
+                       clk has not taken is withdrawn.     read afterwards.
+=====================  ==================================  ======================================
+
+The full behaviour is in *Rockslide-VLSU interface* (Resets). In test mode
+(``test_mode`` 1) ``rst_n`` bypasses the synchronizer and reaches the flops
+directly, so the tester must hold it high through each capture.
+
+Test
+----
+
+Production test uses 16 scan chains at 100 MHz and MBIST started and read
+through the TAP. The chains, the settings of each test pin, the TAP's
+registers and the MBIST sequence with its expected cycle count and status are
+described in *Rockslide-VLSU scan and TAP*. MBIST takes about 10,300 clk
+cycles, and TCM contents are undefined after it.
 
 ``TCM_BASE`` (default ``32'h2000_0000``) places the 32 KB window and must be
 aligned to 32 KB. The delivered layout is built with the default. Another base
 needs a new synthesis of the top, but no change to the banks.
 
-Clocks and resets
------------------
+Views
+-----
 
-======  ========  ====================================================
-clock   period    notes
-======  ========  ====================================================
-clk     1071.8    933 MHz in function and MBIST, 10 ns in scan
-tck     20 ns     asynchronous to clk; tdo changes on its falling edge
-======  ========  ====================================================
+``make handoff`` builds every view below and collects them in
+``build/handoff/``, with ``vlsu/`` for the block and ``vlsu_bank/`` for the
+partition.
 
-``rst_n`` asserts asynchronously and is released through the block's own
-synchronizer, so it can come straight from the SoC reset. ``trst_n`` resets
-the TAP alone. In test mode ``rst_n`` reaches the flops directly and must be
-held by the tester through each capture.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
 
-Placement and power
--------------------
+   * - file
+     - corner, mode
+     - contents
+   * - ``vlsu/vlsu.gds``
+     - all
+     - layout, the eight banks merged in
+   * - ``vlsu/vlsu.lef``
+     - all
+     - abstract: outline, pins, blockages
+   * - ``vlsu/vlsu_slow.lib``
+     - SS
+     - timing view, 0.63 V, 100 C
+   * - ``vlsu/vlsu_typical.lib``
+     - TT
+     - timing view
+   * - ``vlsu/vlsu_fast.lib``
+     - FF
+     - timing view
+   * - ``vlsu/vlsu.v``
+     - all
+     - final netlist, banks as instances, without fill, taps and decaps
+   * - ``vlsu/vlsu_SS.spef``, ``vlsu_TT.spef``, ``vlsu_FF.spef``
+     - SS, TT, FF
+     - parasitics of the final layout
+   * - ``vlsu/vlsu_common.sdc``
+     - every mode
+     - clocks, budgets and exceptions
+   * - ``vlsu/vlsu_func.sdc``
+     - func
+     - sets the mode and reads the common file
+   * - ``vlsu/vlsu_mbist.sdc``
+     - mbist
+     - the same
+   * - ``vlsu/vlsu_tap.sdc``
+     - tap
+     - the same
+   * - ``vlsu/vlsu_shift.sdc``
+     - shift
+     - the same
+   * - ``vlsu/vlsu_capture.sdc``
+     - capture
+     - the same
+   * - ``vlsu/vlsu_scan_chains.rpt``
+     - shift
+     - every chain flop by flop, with lockup latches and bank segments
+   * - ``vlsu/scan.rst``
+     - 
+     - *Rockslide-VLSU scan and TAP*
+   * - ``vlsu/interface.rst``
+     - 
+     - *Rockslide-VLSU interface*
+   * - ``vlsu_bank/vlsu_bank.gds``
+     - all
+     - bank layout
+   * - ``vlsu_bank/vlsu_bank.lef``
+     - all
+     - bank abstract
+   * - ``vlsu_bank/vlsu_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS, TT, FF
+     - bank timing views
+   * - ``vlsu_bank/vlsu_bank.v``
+     - all
+     - bank final netlist
+   * - ``vlsu_bank/vlsu_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - SS, TT, FF
+     - bank parasitics
+   * - ``vlsu_bank/vlsu_bank_common.sdc``
+     - every mode
+     - the bank's clock, budgets and derates
+   * - ``vlsu_bank/vlsu_bank_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - func, mbist, shift, capture
+     - one file a mode (the bank has no TAP)
+   * - ``vlsu_bank/vlsu_bank_views.sdc``
+     - layout
+     - the layout's mode without port drivers, from which the views are written
+   * - ``vlsu_bank/vlsu_bank_scan_chains.rpt``
+     - shift
+     - order inside the two bank segments
 
-The block is about 501 x 206 um. The request, register, scan and TAP pins are
-on the west edge with ``clk`` in the middle; load data and completions are on
-the east edge. Signals use M1 to M7; M8 and M9 carry only the power mesh,
-whose supply pins are the M9 straps. The grid is designed for bumps on a
-50 um pitch, VDD and VSS alternating, at the positions in the sign-off
-configuration's ``[power]`` table. The static IR drop budget is 1.9% for the
-top and 0.5% inside a bank, 2.4% together at the sustained load and store run.
+The kit's extraction rules have one process corner, so the three SPEF files
+of a level hold the same wires. The timing views are written one corner a
+session, from the layout's constraints without port drivers (mode files
+``vlsu_views.sdc`` and ``vlsu_bank_views.sdc``, in which ``test_mode`` and
+``scan_en`` are free), so that the fast view keeps its own clock-to-output.
 
-Test
-----
+The mode files read the common file by its path in the repository
+(``constraints/``), and the common file reads the sign-off command's SDC
+helper for ``at_mean_arrival``. They are therefore read from the root of a
+checkout on a machine that has the sign-off command.
 
-The tester drives ``test_mode`` and ``scan_en`` and the 16 chains at 100 MHz.
-MBIST is started and read through the TAP (``MBIST_CTRL`` and
-``MBIST_STATUS``), and takes about 10,300 clk cycles. TCM contents are
-undefined after MBIST.
+Open items
+----------
 
-Known limits of this release
-----------------------------
-
-The delivered top is not signed off. The current state, with the open items
-and their figures, is in the README and in ``signoff/pending``.
+- The bank's mutant score is 25 of 30 against a goal of 26 (bank-mutants-2),
+  so the bank has not passed a whole sign-off run, and the top's check of the
+  levels stays open with it.
+- The top's crossing check takes two registers that ``rst_n`` reaches only
+  through the synchronizer's asynchronous clear for a synchronizer's first
+  stage in the mbist and tap modes. ``make reset-tree`` stands in and passes.
+- The top holds 41,397 synthesized cells against an estimate of 17,000
+  (see the specification, Top size).

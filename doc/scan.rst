@@ -32,6 +32,26 @@ All scan and TAP ports are on the west edge. In shift and capture each
 non-TAP port has a budget of 5 ns against the 100 MHz clock, and the TAP pins
 have half of the 20 ns ``tck`` period.
 
+Test settings
+-------------
+
+The tester drives ``clk`` itself at 100 MHz (10 ns) for both shift and
+capture. ``test_mode`` stays at 1 from the first shift to the last capture.
+
+=============  ==========  ==========  ============================================
+pin            shift       capture     notes
+=============  ==========  ==========  ============================================
+``test_mode``  1           1           bypasses the reset synchronizer
+``scan_en``    1           0           0 selects the functional data at every flop
+``rst_n``      1           held        reaches every flop's synchronous reset
+                                       directly, so it must be stable through the
+                                       capture pulse (1 captures functional
+                                       data, 0 the reset values)
+``clk``        10 ns       10 ns       one pulse for each capture
+``trst_n``     0           0           as in the shift simulation; keeps the TAP,
+                                       which is not scanned, in Test-Logic-Reset
+=============  ==========  ==========  ============================================
+
 Chains
 ------
 
@@ -207,6 +227,61 @@ rising edge that leaves Update-IR or Update-DR. The MBIST start request and
 the status cross between ``tck`` and ``clk`` through synchronizers, as
 *Rockslide-VLSU interface* (Test access port and MBIST) describes.
 
+The IDCODE value splits into the IEEE 1149.1 fields as version 0, part number
+``16'hA57C``, manufacturer code ``11'h06D`` and bit 0 at 1.
+
+Running MBIST
+-------------
+
+MBIST runs in the functional mode (``test_mode`` and ``scan_en`` at 0) with
+``clk`` at 933 MHz and ``tck`` at 50 MHz. The clk domain must be out of reset
+before the start. A start in an idle unit goes as follows, every scan
+starting and ending in Run-Test/Idle:
+
+#. Reset the TAP with ``trst_n`` or five ``tms`` highs. IDCODE is selected,
+   and a 32-bit DR scan reads ``32'h0A57_C0DB``.
+#. Shift ``4'b1000`` (MBIST_CTRL) into the instruction register. Capture-IR
+   shifts out ``4'b0101``.
+#. Shift a single 1 into the data register. The start request rises at the
+   rising edge of ``tck`` that leaves Update-DR, and the clk domain takes it
+   a few clk cycles later.
+#. Wait. March C- takes 10 x 256 x 4 = 10,240 clk cycles, and the whole run
+   from the update to done took 10,274 clk cycles on the routed netlists
+   (checks-1) and 10,273 in the RTL bench. The limit is 11,000 clk cycles,
+   which is 11.8 us or 590 ``tck`` cycles.
+#. Shift ``4'b1001`` (MBIST_STATUS) into the instruction register, then scan
+   12 bits of data and read them. While the run goes on, bit 3 (running) is
+   1. The status crosses to ``tck`` a few ``tck`` cycles after done rises, so
+   a read should follow done by some ``tck`` cycles (the gate-level bench
+   waits eight) or be repeated until bit 0 is 1.
+
+=====  =========  ===================================================
+bits   name       value
+=====  =========  ===================================================
+0      done       1 when the run has finished
+1      fail       OR of the bank flags
+2      aborted    1 when a clk reset ended a requested or running test
+3      running    1 from the start until done, the drain included
+11:4   banks      bit 4 + b is 1 when a macro of bank b failed
+=====  =========  ===================================================
+
+The status gives the bank, not the macro. Expected reads:
+
+============================================  ==============  ==================
+case                                          MBIST_STATUS    source
+============================================  ==============  ==================
+before any start, after both resets           ``12'h000``     gate-level bench
+all 32 macros pass                            ``12'h001``     gate-level bench
+write data bit 9 of macro 2 in bank 5 stuck   ``12'h203``     gate-level bench,
+at 0                                                          planted fault
+============================================  ==============  ==================
+
+In the failing case bank 5 sets bit 9 (4 + 5), fail is 1 and done is 1,
+which gives ``12'h203``. The register port shows the same result in
+``STATUS`` (*Rockslide-VLSU interface*, Registers), which the gate-level bench
+polls about every six clk cycles to find done. TCM contents are undefined
+after MBIST.
+
 Checks
 ------
 
@@ -232,3 +307,18 @@ pair of scan connections and a wrong expected length both fail. Flat timing
 across the hierarchy (``make flat-timing``) passes shift and capture at SS and
 FF, with 56.7 ps of hold into the banks at FF. The zero-delay simulation
 itself checks no timing.
+
+The MBIST simulation (``make gatesim-mbist``) runs the same netlists at zero
+delay and follows the sequence above through the TAP. It passes with
+``12'h001`` in 10,274 cycles, and ``make gatesim-faults`` shows that the
+planted stuck bit reads ``12'h203`` and fails the run.
+
+Not checked
+~~~~~~~~~~~
+
+- Capture is timed by sign-off in the capture mode at SS and FF, but no
+  capture is simulated and no test patterns are made here.
+- Every gate-level simulation runs at zero delay, so shift and MBIST timing
+  rests on sign-off and flat timing alone.
+- Neither simulation runs the TAP reset by five ``tms`` highs or a clk reset
+  during MBIST on the netlists. Both are covered by the RTL bench only.
