@@ -24,10 +24,12 @@ signoff-early-top: $(TOP_NETLIST)
 signoff-early: signoff-early-bank signoff-early-top
 
 # Whole runs on the final layouts
+# A release run records its figures in runs/signoff.csv (SIGNOFF_FLAGS=--record).
+SIGNOFF_FLAGS ?=
 signoff-bank: $(BANK)/6_final.def $(BANK)/6_final.gds $(addprefix $(BANK)/,$(BANK_VIEWS))
-	$(SIGNOFF) run $(SIGNOFF_BANK)
+	$(SIGNOFF) run $(SIGNOFF_BANK) $(SIGNOFF_FLAGS)
 signoff-top: signoff-bank $(TOP)/6_final.def $(TOP)/6_final.gds
-	$(SIGNOFF) run $(SIGNOFF_TOP)
+	$(SIGNOFF) run $(SIGNOFF_TOP) $(SIGNOFF_FLAGS)
 # The project's own checks on the final layouts: gate-level scan shift and MBIST, flat
 # timing across the hierarchy, the targets that sign-off does not measure and the reset
 # structure
