@@ -78,7 +78,7 @@ handoff: $(HANDOFF_FILES)
 	  cp $(TOP)/6_final_$${pair%%:*}.spef $(HANDOFF)/vlsu/vlsu_$${pair##*:}.spef; done
 	cp $(addprefix $(TOP)/,$(TOP_VIEWS)) constraints/vlsu_common.sdc constraints/vlsu_func.sdc \
 	  constraints/vlsu_mbist.sdc constraints/vlsu_tap.sdc constraints/vlsu_shift.sdc \
-	  constraints/vlsu_capture.sdc $(HANDOFF)/vlsu/
+	  constraints/vlsu_capture.sdc constraints/vlsu_views.sdc $(HANDOFF)/vlsu/
 	cp doc/scan.rst doc/interface.rst $(HANDOFF)/vlsu/
 	cp $(TOP)/reports/scan_chains.rpt $(HANDOFF)/vlsu/vlsu_scan_chains.rpt
 	cp $(BANK)/reports/scan_chains.rpt $(HANDOFF)/vlsu_bank/vlsu_bank_scan_chains.rpt
