@@ -28,11 +28,16 @@ if {[file exists $level_cts]} {
 # min_clock_tree_path on its clock pin), which the builder reads as the sink's insertion
 # delay. set_clock_latency on the pin would only make the pin ideal.
 estimate_parasitics -placement
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -max_slew $clock_max_slew \
   -max_skew $clock_max_skew \
-  -apply_ndr $clock_ndr
+  -apply_ndr $clock_ndr \
+  {*}$tree_options
 
 # Clocks with few sinks
 # The builder leaves a clock of ten registers or fewer without a buffer, which sign-off
