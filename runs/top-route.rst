@@ -190,3 +190,96 @@ whole run top-signoff-2 judged (+3.8 ps). The same study found that
 top-route-4 had seven ports without a lone buffer, not one: six drove a lone
 inverter, which sign-off accepts. The route stage's repairs move the
 extracted result by up to 70 ps between near-identical inputs.
+
+Runs top-route-8 to top-route-12: the release netlist and a taller south strip
+------------------------------------------------------------------------------
+
+The reset synchronizer's change (no output mux) gave a new top netlist of
+42,350 cells (run top-synth-3, against 41,397). Synthesis now treats the
+clk domain's resets as synchronous resets of the registers, so the logic
+differs throughout, and its latest path by estimate is the load dispatch cone
+from ``u_core.u_load_input.read_slot`` to ``u_core.u_load_dispatch.slots``
+(+12 ps). A clean synthesis of the previous RTL today gives 41,609 cells, not
+the 41,397 of top-route-5 to top-eco-2: those layouts were synthesized with
+an older view of the bank, so they could not have been rebuilt from the
+checkout.
+
+With the port buffers sized before they are fixed and no bank clock-pin
+buffers, run top-route-8 placed at +35.2 ps and reached -49.6 ps after the
+tree, but global routing overflowed by 28,477 track units, all but 48 of them
+in the south strip between x = 0 and 300 um:
+
+::
+
+  Total          5934914       1658627           27.95%             9 /  4 / 28477
+  global route   slow  setup WNS   -168.1 TNS   -25276.6
+  repaired again slow  setup WNS   -175.1 TNS   -21565.6
+
+The worst path ran from ``read_slot`` at x = 89 um to a dispatch slot at
+x = 294 um. Its launch clock came 117 ps after the capture clock, because the
+clock wires through the crowded gcells were detoured (slews of 84 to 129 ps
+inside the tree, where the placement estimate had kept the top's registers
+within 41 ps of each other). The run was stopped before detailed routing.
+
+What the south strip carries was counted on the placement: about 1,050 to
+1,150 nets cross each vertical cut between x = 100 and 250 um, against about
+1,000 horizontal tracks that global routing leaves in a 23.76 um strip. The
+load path from the input buffers in the west region to dispatch and the order
+unit, which settle near x = 300 um, runs there beside the south banks' buses.
+
+==============  =====================================  ==========  ===========  =========
+run             change                                 overflow    setup, SS    hold, FF
+==============  =====================================  ==========  ===========  =========
+top-route-8     strips 23.76 um                        28,477      -175.1 (GR)  +10.2 (GR)
+top-route-9     the same, global route adjustment 0.1  7.7% of die -199.7 (GR)  +5.9 (GR)
+top-place-4     order registers in the west region     (placed)    -47.2 (pl.)
+top-route-10    south strip 29.16 um                   296         +1.6         +1.9
+top-route-11    both strips 26.46 um                   4,895       -66.7 (GR)   +10.4 (GR)
+top-route-12    as top-route-10, through the ECO       296         -1.0         +10.6
+top-route-13    top-route-12, tree cells 60 um apart   365         +12.9        +12.3
+top-route-14    top-route-12, rule on every tree level 367         +0.4         +10.4
+==============  =====================================  ==========  ===========  =========
+
+Setup and hold are the flow's extracted figures after detailed routing (after
+the ECO for top-route-12 to top-route-14) unless marked GR (after the
+global-route repairs) or pl. (placement estimate).
+Holding the order unit's registers beside the handshake pins in the west
+region (top-place-4) took the order-to-completion paths to -40 ps at
+placement, so it was dropped. The outline's area limit of 106,000 um2 leaves
+5.9 um of height. Given to the south strip (top-route-10) it cleared the
+overflow but for 296 units at the south banks' pin edge, and the top routed
+with no router violations; split between both strips (top-route-11) it did
+not. The floorplan now has a 29.16 um south strip and a 23.76 um north strip,
+and the die is 500.688 x 211.140 um. Run top-route-12 is that floorplan
+through make, which reproduced top-route-10 exactly up to routing. Its ECO
+stage added 1,776 hold cells for the 10 ps margin at FF and ended at -1.0 ps
+setup at SS (TNS -1.4 ps) by the flow's extraction.
+
+Sign-off's slack check on top-route-12 (run top-slack-4, stopped once slack,
+equiv and crossings had reported) failed on input paths, where the flow had
+read -1.0 ps:
+
+::
+
+  st_req_offset[101] -> u_core.u_store_input.entry[0][132]   -12.6 ps (func, SS)
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    17 of 17 items passed
+
+Two things made the input paths worse than the flow saw. First, the routed
+tree kept the west region's registers, the input buffers among them, 25 to
+30 ps behind the mean arrival at both corners. Against the mean, with a
+minimum input delay of 0 and 5% OCV on the tree, those paths needed hold
+cells: without them the worst input hold at FF read -95.6 ps, and one path at
+SS carried 160 ps of hold cells. Second, sign-off times each corner in a
+session of its own against the register nearest that corner's mean, while
+the layout's one session takes the register nearest the mean at both
+corners; with sign-off's reference register the flow reads the worst path at
+-16.2 ps instead of -1.0 ps. Sign-off's extraction also puts the top's clock
+pins 5 to 38 ps (9.3 ps on average) later than the flow's.
+
+The tree's first branches ran over long wires, up to 69 ps a stage at SS.
+With the tree's cells at most 60 um apart (top-route-13), the same placement
+routed at +15.3 ps setup and +9.6 ps hold before the ECO and +12.9 ps after
+it, and the hold repairs added 2,517 cells in all instead of 6,054. A
+non-default rule on every level of the tree instead (top-route-14) gave
++0.4 ps. The flow takes the 60 um bound at the top.
