@@ -274,6 +274,8 @@ before any start, after both resets           ``12'h000``     gate-level bench
 all 32 macros pass                            ``12'h001``     gate-level bench
 write data bit 9 of macro 2 in bank 5 stuck   ``12'h203``     gate-level bench,
 at 0                                                          planted fault
+parity bit 33 of row 255 of macro 1 in bank   ``12'h403``     gate-level bench,
+6 stuck at 1                                                  second pass
 ============================================  ==============  ==================
 
 In the failing case bank 5 sets bit 9 (4 + 5), fail is 1 and done is 1,
@@ -309,9 +311,13 @@ FF, with 56.7 ps of hold into the banks at FF. The zero-delay simulation
 itself checks no timing.
 
 The MBIST simulation (``make gatesim-mbist``) runs the same netlists at zero
-delay and follows the sequence above through the TAP. It passes with
-``12'h001`` in 10,274 cycles, and ``make gatesim-faults`` shows that the
-planted stuck bit reads ``12'h203`` and fails the run.
+delay and follows the sequence above through the TAP. Its first pass must
+read ``12'h001``, which it did in 10,274 cycles. Its second pass plants a
+stuck parity bit in bank 6 in the bench's macro model and must read
+``12'h403``: done, fail and bank 6's flag alone. ``make gatesim-faults``
+shows that the stuck write data bit of bank 5, planted from the first pass
+on, reads ``12'h203`` and fails the run. The RTL bench plants more faults
+(*Rockslide-VLSU specification*, Verification).
 
 Not checked
 ~~~~~~~~~~~

@@ -1077,7 +1077,12 @@ seconds together.
      -
    * - ``+test=mbist``
      - Start in idle and in mid-traffic, clk reset during MBIST, traffic
-       right after done.
+       right after done. Faults planted in the macro model: a stuck data bit
+       in one bank, then faults in seven banks at once (stuck data and parity
+       bits at the first and last rows, a transition fault, coupling faults
+       that only a descending or an ascending element finds, a
+       read-destructive cell). Each such pass must end with done, fail and
+       exactly the planted banks flagged, and traffic must work after it.
      - ``mbist_cycles`` under 11,000
    * - ``+test=random +seed=1``
      - Random mix of all modes on both ports against the reference model.
