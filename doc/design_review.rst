@@ -176,3 +176,136 @@ from the first review, rows S1 to S6 from the second. Every fix is part of the
        the faulting instruction's tag at its restart beat and clears the
        acceptance records from that tag on.
      - ``+test=fault``, ``+test=reset``
+
+Review of the first full pass
+-----------------------------
+
+The first full pass took both levels to GDS and through sign-off. Its review
+found six more cases, F1 to F6, each entered below with its fix.
+
+.. list-table:: F1, MBIST never shown to find a fault
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The bench's macro model could not fail, and MBIST_STATUS was only
+       checked to read no failing bank. With a bank's fail flag gated off, or
+       with a March element run in the wrong direction, every bench run and
+       the gate-level MBIST run still passed.
+     - serious
+     - The bench plants faults in its macro model: stuck-at 0 and 1 on data
+       and parity bits, a transition fault, coupling faults with the aggressor
+       above and below the victim, and a read-destructive cell, at the first
+       and last rows, in one bank and in seven at once. Each MBIST pass must
+       end with done and fail, exactly the planted banks flagged, and loads
+       and stores working afterwards. The gate-level run plants a stuck
+       parity bit in bank 6 and must read 403.
+     - ``+test=mbist``; ``make gatesim``; sign-off's mutant check of the
+       bank (survivors 2, 26 and control 106 now caught)
+
+.. list-table:: F2, the reset crossing's 'tool:' row
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Sign-off's crossing check failed ``rst_n`` in the mbist and tap modes
+       only, and the failure was taken for a fault of the check. Traced by
+       static timing, ``rst_n`` reached ``u_core.core_drained``,
+       ``u_mbist.hold_q`` and every other reset register through pin C1 of
+       the OA222 that synthesis made of the synchronizer's test-mode mux. That
+       pin carries the mux's consensus term, which ``test_mode`` = 0 does not
+       block.
+     - serious
+     - The synchronizer has no output mux. In test mode its flops follow
+       ``rst_n`` through their own clear and set, the set gated by
+       ``test_mode``. The 'tool:' row is removed.
+     - sign-off's crossing check (17 of 17 on a copy of the old layout with
+       the pin tied off, run top-crossings-4); ``make reset-tree``, which
+       fails the old netlist
+
+.. list-table:: F3, the top closing by a few picoseconds
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The top passed sign-off at +3.8 ps setup at SS, flat timing read
+       +1.7 ps and the flow -7.9 ps, and the gaps between them were not
+       traced. A rebuild could flip the pass into a fail, and did: the
+       release netlist's first routed top read -12.6 ps in sign-off where
+       the flow read -1.0 ps.
+     - medium
+     - Traced on that layout. The routed tree kept the west region's input
+       registers 25 to 30 ps behind the mean arrival, so their port paths
+       needed hold cells, up to 160 ps of them at SS on one path. The flow's
+       one session takes one reference register for both corners, which
+       read the input paths 15 ps easier than sign-off's register of each
+       corner, and sign-off's extraction puts the clock pins 9.3 ps later on
+       average. The tree's cells are now at most 60 um apart, which took the
+       routed top to +12.9 ps in the flow and +20.9 ps in sign-off, and the
+       hold cells from 6,054 to 2,517. A taller south strip had cleared the
+       global-route overflow behind the first misses. Flat timing reads
+       +6.6 ps, where a path inside each bank (``load_index`` to
+       ``wq_count``) binds: the bank alone reads it at +17.6 ps.
+     - runs top-route-8 to top-route-14 and top-slack-4; the release run's
+       slack and flat timing
+
+.. list-table:: F4, hold buffers found by name
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``make targets`` counted as hold buffers the cells named ``hold<N>``.
+       A hold buffer under another name, or a renamed one, would not count
+       towards the 8% limit.
+     - medium
+     - Each hold repair records the instances it adds, by comparing the
+       design before and after it, in ``reports/hold_cells_STAGE.tsv``. The
+       target script counts those records in the final layout. A missing or
+       malformed record fails the check.
+     - ``make targets``; ``make targets-selftest`` (hold buffers under
+       ordinary names, and six bad records)
+
+.. list-table:: F5, a fixed box for the completion registers
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The region that holds the completion port registers at the east edge
+       was a fixed box, which a change of outline or pin order would have
+       left in the wrong place.
+     - low
+     - The region is derived by query: from the banks' east edge to the
+       die's, over the height of the ``cpl_*`` pins and one row more at each
+       end.
+     - the placement stage's log; the taller outline of the release moved
+       no completion register out of its place
+
+.. list-table:: F6, the top's size against its estimate
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The top synthesized to 2.4 times its estimate of 17,000 cells, and
+       the specification did not say where the size is.
+     - low
+     - The specification gives the synthesized cells by unit (Top size after
+       synthesis). Nothing is cut or padded.
+     - ``make unit-cells``, ``make unit-cells-selftest``

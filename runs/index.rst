@@ -361,3 +361,123 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - both pass with the banks' scan inputs held
      - `top-signoff <top-signoff.rst>`__
+   * - top-crossings-4
+     - vlsu
+     - sign-off crossings on a copy of top-eco-2, one pin tied
+     -
+     -
+     -
+     -
+     -
+     - 17 of 17 pass with the bypass gate's consensus pin tied off
+     - `top-signoff <top-signoff.rst>`__
+   * - bank-mutants-3
+     - vlsu_bank
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants pass (survivors 3, 4, 9 and control 94) with the fault-planting bench
+     - `bench <bench.rst>`__
+   * - top-synth-3
+     - vlsu
+     - synthesis
+     - +12 (estimate)
+     -
+     -
+     -
+     -
+     - 42,350 cells; reset synchronizer without output mux
+     - `top-route <top-route.rst>`__
+   * - top-route-8
+     - vlsu
+     - global route (stopped)
+     - -175.1 (GR)
+     - -21.6
+     - +10.2 (GR)
+     - 28,477
+     -
+     - strips 23.76 um
+     - `top-route <top-route.rst>`__
+   * - top-route-9
+     - vlsu
+     - global route (scratch)
+     - -199.7 (GR)
+     - -34.6
+     - +5.9 (GR)
+     - 7.7% of die
+     -
+     - global-route adjustment 0.1
+     - `top-route <top-route.rst>`__
+   * - top-place-4
+     - vlsu
+     - placement (scratch)
+     - -47.2
+     - -1.3
+     -
+     -
+     -
+     - order registers held in the west region
+     - `top-route <top-route.rst>`__
+   * - top-route-10
+     - vlsu
+     - detailed route (scratch)
+     - +1.6
+     - 0
+     - +1.9
+     - 296
+     - 0
+     - south strip 29.16 um
+     - `top-route <top-route.rst>`__
+   * - top-route-11
+     - vlsu
+     - global route (scratch)
+     - -66.7 (GR)
+     - -4.1
+     - +10.4 (GR)
+     - 4,895
+     -
+     - both strips 26.46 um
+     - `top-route <top-route.rst>`__
+   * - top-route-12
+     - vlsu
+     - ECO and GDS
+     - -1.0
+     - -0.001
+     - +10.6
+     - 296
+     - 0
+     - 6,054 hold cells
+     - `top-route <top-route.rst>`__
+   * - top-slack-4
+     - vlsu
+     - sign-off slack, equiv, crossings on top-route-12 (stopped)
+     - -12.6 (sign-off)
+     -
+     -
+     -
+     -
+     - equiv and crossings pass
+     - `top-route <top-route.rst>`__
+   * - top-route-13
+     - vlsu
+     - ECO (scratch)
+     - +12.9
+     - 0
+     - +12.3
+     - 365
+     - 0
+     - tree cells at most 60 um apart; 2,517 hold cells
+     - `top-route <top-route.rst>`__
+   * - top-route-14
+     - vlsu
+     - ECO (scratch)
+     - +0.4
+     - 0
+     - +10.4
+     - 367
+     - 0
+     - non-default rule on every tree level
+     - `top-route <top-route.rst>`__
