@@ -104,3 +104,38 @@ element run upward). A {0, 4, 8, 12} gather beside a scatter into the same
 four banks takes 283 cycles for 256 beats (293 with masked stores); the
 specification promises one beat a cycle only for conflict-free streams, so
 the bench prints no bound for it.
+
+Faults planted in the macro model (bank-mutants-3)
+--------------------------------------------------
+
+The bank survivors 2, 26 and control 106 need a failing macro to show, and
+the bench's macro model could not fail. The model now holds a table of
+faults that the bench plants: stuck-at, transition, coupling with the
+aggressor above or below the victim, and read-destructive cells. The mbist run
+adds a pass with one stuck data bit and a pass with faults in seven banks at
+once (bank 3 clean), each of which must end with done, fail and exactly the
+planted banks flagged, followed by loads and stores to every bank. On scratch
+copies of the RTL the run fails with the bank's fail gated off (STATUS 05,
+MBIST_STATUS 001 against 0C and 083), with either March element's direction
+lost (bank 6 or 7 missing from f73) and with the macro write held on during
+MBIST reads (bank 5 missing). The mbist run now takes 67,001 cycles of
+simulation, and the twelve runs stay under 32 s.
+
+Sign-off's mutant check of the bank on the unchanged bank layout (run
+bank-mutants-3) then passed:
+
+::
+
+  FAIL  mutants      2 of 3 items passed, 461 s
+          fail pending/*: nothing fails under the pending row vlsu_bank:mutants: remove the row
+          note: survivor 3 (all): rtl/vlsu_clock_gate.sv:9: g_macro[0].u_sram.u_clock_gate.test_enable stuck at 1 at pin SE of g_macro[2].u_sram.u_clock_gate.u_icg
+          note: survivor 4 (all): rtl/vlsu_bank.sv:350: '~macro_wanted[wq_index[e][1:0]]' stuck at 0, in the logic of preferred
+          note: survivor 9 (all): rtl/vlsu_bank.sv:129: load_store_same[12] stuck at 1 in 'load_valid[i] & load_store_same[i][0]', in the logic of head_blocked
+          note: survivor 94 (control): rtl/vlsu_bank.sv:164: drain_yield stuck at 0 as the condition of 'drain_yield <= ~grant_any;', in the logic of drain_yield
+
+The only failing item was the pending row, which was removed. In the release
+run the bank's mutants read 90% of all drawn (27 of 30) and 95% of the
+control set (19 of 20). Survivor 3 keeps the macro's clock gate open, which
+changes power and no value, so no functional test can catch it. Survivors 4
+and 9 and control 94 change only the drain order of the write queue or a wait
+in a conflict case that the specification does not bound.
