@@ -38,7 +38,10 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 
 ci-step-reset-x: ci-step-sources
 ci-step-design: ci-step-reset-x
-ci-step-bench ci-step-mutants ci-step-place ci-step-synth-top: ci-step-design
+ci-step-bench ci-step-mutants ci-step-place: ci-step-design
+# The top's synthesis takes the bank's timing view, so it carries the bank on
+# from its placement
+ci-step-synth-top: ci-step-place
 ci-step-placed: ci-step-place
 ci-step-equiv: ci-step-placed
 ci-step-floorplan: ci-step-equiv

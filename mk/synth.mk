@@ -20,13 +20,13 @@ $(eval $(call content_stamp,$(BANK_NETLIST),$(BANK_SYNTH_INPUTS)))
 $(BANK_NETLIST): $(BANK_NETLIST).sum
 	$(call synthesize,vlsu_bank,$(BANK_RTL_FILES),,$(SLOW_LIBS),$(FLOW_SDC_vlsu_bank),rst_n)
 
-# Top, with the banks as black boxes. Once the bank has timing views, its slow
-# view times the paths into and out of them; the view is no prerequisite, so
-# that the top can be synthesized before the bank is laid out.
+# Top, with the banks as black boxes that the bank's slow view times. The view is a
+# prerequisite: taken only where it happened to exist, it gave a clean build another
+# netlist (41,766 cells) than a build over a laid-out bank (42,350).
 TOP_NETLIST := build/vlsu/synth/vlsu.v
 BANK_VIEW_SLOW := build/vlsu_bank/abstract/vlsu_bank_slow.lib
-TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(wildcard $(BANK_VIEW_SLOW))
-TOP_SYNTH_INPUTS := $(SYNTH_COMMON) $(RTL_FILES) $(FLOW_SDC_vlsu) constraints/vlsu_common.sdc
+TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(BANK_VIEW_SLOW)
+TOP_SYNTH_INPUTS := $(SYNTH_COMMON) $(RTL_FILES) $(FLOW_SDC_vlsu) constraints/vlsu_common.sdc $(BANK_VIEW_SLOW)
 $(eval $(call content_stamp,$(TOP_NETLIST),$(TOP_SYNTH_INPUTS)))
 $(TOP_NETLIST): $(TOP_NETLIST).sum
 	$(call synthesize,vlsu,$(RTL_FILES),vlsu_bank,$(TOP_SYNTH_LIBS),$(FLOW_SDC_vlsu),rst_n trst_n)
