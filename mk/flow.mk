@@ -30,7 +30,7 @@ $(eval $(call flow_stage,vlsu_bank,pdn,2_pdn.odb,$(BANK)/1_floorplan.odb))
 $(eval $(call flow_stage,vlsu_bank,place,3_place.odb 3_place.def reports/scan_chains.rpt,$(BANK)/2_pdn.odb))
 $(eval $(call flow_stage,vlsu_bank,cts,4_cts.odb,$(BANK)/3_place.odb))
 $(eval $(call flow_stage,vlsu_bank,route,5_route.odb,$(BANK)/4_cts.odb))
-$(eval $(call flow_stage,vlsu_bank,finish,6_final.odb 6_final.def 6_final.gds,$(BANK)/5_route.odb))
+$(eval $(call flow_stage,vlsu_bank,finish,6_final.odb 6_final.def 6_final.gds 6_final.spef,$(BANK)/5_route.odb))
 $(eval $(call flow_stage,vlsu_bank,abstract,$(BANK_VIEWS),$(BANK)/6_final.odb $(VIEW_SDC_vlsu_bank)))
 
 # Top, which places the banks by their views, threads its chains through the banks'
@@ -45,7 +45,7 @@ $(eval $(call flow_stage,vlsu,route,5_route.odb,$(TOP)/4_cts.odb))
 # finishing then reads
 ROUTE_RESULT_vlsu := 5_route_eco
 $(eval $(call flow_stage,vlsu,eco,5_route_eco.odb,$(TOP)/5_route.odb))
-$(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds,$(TOP)/5_route_eco.odb $(BANK)/6_final.gds))
+$(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds 6_final.spef,$(TOP)/5_route_eco.odb $(BANK)/6_final.gds))
 TOP_VIEWS := abstract/vlsu.lef abstract/vlsu_slow.lib abstract/vlsu_typical.lib abstract/vlsu_fast.lib
 $(eval $(call flow_stage,vlsu,abstract,$(TOP_VIEWS),$(TOP)/6_final.odb $(VIEW_SDC_vlsu)))
 

@@ -36,4 +36,8 @@ signoff-top: signoff-bank $(TOP)/6_final.def $(TOP)/6_final.gds
 .PHONY: checks
 checks: gatesim flat-timing targets reset-tree
 
-signoff: signoff-top checks
+# The checks run after the top's sign-off, whose figures flat timing lists beside its
+# own, and also when that run fails.
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-top || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
