@@ -238,6 +238,10 @@ partition.
    * - ``vlsu/vlsu_capture.sdc``
      - capture
      - the same
+   * - ``vlsu/vlsu_views.sdc``
+     - timing views
+     - the layout's mode without port drivers, from which the Liberty views
+       were written
    * - ``vlsu/vlsu_scan_chains.rpt``
      - shift
      - every chain flop by flop, with lockup latches and bank segments
