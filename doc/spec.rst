@@ -1138,6 +1138,11 @@ completion path). From then on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason. The bench, the
 constraints and the layout scripts are not frozen.
 
+One change has been made since the freeze, at commit 4a287a0: the reset
+synchronizer lost its test-mode output mux (see Resets), because sign-off's
+crossing check traced ``rst_n`` through the mux's consensus term to every
+reset register of the clk domain.
+
 Open figures
 ------------
 
