@@ -139,14 +139,12 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold 8 -to [get_ports scan_out*]
 }
 
-# In test mode rst_n bypasses the reset synchronizer and is an ordinary input
+# In test mode rst_n passes the reset synchronizer through its flops' own clear
+# and set, which the timers do not follow as data paths; the tester holds rst_n
+# through a capture pattern. It is an ordinary input of the scan modes.
 if {$scan} {
   set_input_delay {*}$at_clk -max 5000 [get_ports rst_n]
   set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
-  # The readies, the acknowledge and its data are gated by the reset, which in
-  # test mode comes straight from rst_n. The tester holds rst_n through a
-  # capture pattern, so this port-to-port path carries no test data.
-  set_false_path -from [get_ports rst_n] -to [get_ports {ld_req_ready st_req_ready csr_ack csr_rdata*}]
   # In test mode the synchronizer flops follow rst_n through their clear and
   # set, which change together in opposite directions: the clear releases as
   # the set asserts, and the set releases as the clear asserts. Whichever pin
