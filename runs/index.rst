@@ -481,3 +481,43 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - non-default rule on every tree level
      - `top-route <top-route.rst>`__
+   * - top-route-15
+     - vlsu
+     - GDS (release 1.0)
+     - +12.9
+     - 0
+     - +12.3
+     - 365
+     - 0
+     - top-route-13 through make; 2,393 hold cells in the final layout
+     - `release <release.rst>`__
+   * - bank-signoff-4
+     - vlsu_bank
+     - whole sign-off, release 1.0 (PASS)
+     - +17.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     -
+     - 0
+     - 28 checks pass; mutants 27 of 30, 19 of 20; IR 0.149%
+     - `release <release.rst>`__
+   * - top-signoff-3
+     - vlsu
+     - whole sign-off, release 1.0 (PASS)
+     - +20.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - 29 checks pass; mutants 27 of 30, 17 of 20; IR 0.83%
+     - `release <release.rst>`__
+   * - checks-2
+     - both
+     - project checks, release 1.0
+     - +6.6 (flat, SS)
+     -
+     - +12.3 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 10,274 cycles and a planted fault read 403; targets met
+     - `release <release.rst>`__

@@ -2,29 +2,33 @@ name,figure,value
 vlsu,bench_gather_beside_stores_cycles,256
 vlsu,bench_gather_stream_cycles,256
 vlsu,bench_load_latency_cycles,7
+vlsu,bench_masked_scatter_stream_cycles,256
 vlsu,bench_masked_stream_cycles,1024
-vlsu,bench_mbist_cycles,10270
+vlsu,bench_mbist_cycles,10273
+vlsu,bench_scatter_stream_cycles,256
 vlsu,bench_seg4_cycles,16
 vlsu,bench_seg_store_mix_cycles,320
 vlsu,bench_stream_cycles,1024
-vlsu,cell_area_um2,8181.51
-vlsu,core_area_um2,101490
-vlsu,die_area_um2,103012
-vlsu,excepted_endpoints,5393
+vlsu,cell_area_um2,8247.56
+vlsu,core_area_um2,104182
+vlsu,die_area_um2,105715
+vlsu,excepted_endpoints,287
 vlsu,exceptions,23
-vlsu,hold_slack_ns,0.00619
+vlsu,hold_slack_ns,0.011957
 vlsu,max_delays_ns,1.0718
 vlsu,period_ns,1.0718
-vlsu,power_mw,88.895
-vlsu,setup_slack_ns,0.003751
-vlsu,synth_cells,41389
+vlsu,power_mw,88.2448
+vlsu,setup_slack_ns,0.020875
+vlsu,synth_cells,42342
 vlsu,timed_endpoints,96130
-vlsu,wire_length_um,997835
+vlsu,wire_length_um,864136
 vlsu_bank,bench_gather_beside_stores_cycles,256
 vlsu_bank,bench_gather_stream_cycles,256
 vlsu_bank,bench_load_latency_cycles,7
+vlsu_bank,bench_masked_scatter_stream_cycles,256
 vlsu_bank,bench_masked_stream_cycles,1024
-vlsu_bank,bench_mbist_cycles,10270
+vlsu_bank,bench_mbist_cycles,10273
+vlsu_bank,bench_scatter_stream_cycles,256
 vlsu_bank,bench_seg4_cycles,16
 vlsu_bank,bench_seg_store_mix_cycles,320
 vlsu_bank,bench_stream_cycles,1024

@@ -227,18 +227,18 @@ What the south strip carries was counted on the placement: about 1,050 to
 load path from the input buffers in the west region to dispatch and the order
 unit, which settle near x = 300 um, runs there beside the south banks' buses.
 
-==============  =====================================  ==========  ===========  =========
-run             change                                 overflow    setup, SS    hold, FF
-==============  =====================================  ==========  ===========  =========
-top-route-8     strips 23.76 um                        28,477      -175.1 (GR)  +10.2 (GR)
-top-route-9     the same, global route adjustment 0.1  7.7% of die -199.7 (GR)  +5.9 (GR)
-top-place-4     order registers in the west region     (placed)    -47.2 (pl.)
-top-route-10    south strip 29.16 um                   296         +1.6         +1.9
-top-route-11    both strips 26.46 um                   4,895       -66.7 (GR)   +10.4 (GR)
-top-route-12    as top-route-10, through the ECO       296         -1.0         +10.6
-top-route-13    top-route-12, tree cells 60 um apart   365         +12.9        +12.3
-top-route-14    top-route-12, rule on every tree level 367         +0.4         +10.4
-==============  =====================================  ==========  ===========  =========
+============  ======================================  ===========  ===========  ==========
+run           change                                  overflow     setup, SS    hold, FF
+============  ======================================  ===========  ===========  ==========
+top-route-8   strips 23.76 um                         28,477       -175.1 (GR)  +10.2 (GR)
+top-route-9   the same, global route adjustment 0.1   7.7% of die  -199.7 (GR)  +5.9 (GR)
+top-place-4   order registers in the west region      (placed)     -47.2 (pl.)
+top-route-10  south strip 29.16 um                    296          +1.6         +1.9
+top-route-11  both strips 26.46 um                    4,895        -66.7 (GR)   +10.4 (GR)
+top-route-12  as top-route-10, through the ECO        296          -1.0         +10.6
+top-route-13  top-route-12, tree cells 60 um apart    365          +12.9        +12.3
+top-route-14  top-route-12, rule on every tree level  367          +0.4         +10.4
+============  ======================================  ===========  ===========  ==========
 
 Setup and hold are the flow's extracted figures after detailed routing (after
 the ECO for top-route-12 to top-route-14) unless marked GR (after the

@@ -1,0 +1,158 @@
+Release 1.0
+===========
+
+Release 1.0 was built and signed off by one run (release-1) from a clean
+checkout of commit 9f9c206, with an empty build folder:
+
+::
+
+  make -k -j2 signoff SIGNOFF_FLAGS=--record
+  make handoff
+
+The first command synthesized and laid out both levels (the bank as
+bank-route-6 and the top as top-route-15, which reproduce the earlier runs
+byte for byte), ran the sign-off command on the bank (bank-signoff-4) and then
+on the top (top-signoff-3), wrote the figures of both to ``runs/signoff.csv``,
+and then ran the project's checks (checks-2). It ended with exit status 0
+after 7,610 s. ``make handoff`` then built the top's timing views and
+collected every hand-off view in 121 s.
+
+Bank (bank-signoff-4)
+---------------------
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 35 s
+  PASS  grid         7 of 7 items passed, 50 s
+  PASS  macros       7 of 7 items passed, 62 s
+  PASS  size         2 of 2 items passed, 71 s
+  PASS  structure    7 of 7 items passed, 77 s
+  PASS  design       14 of 14 items passed, 100 s
+  PASS  equiv        6 of 6 items passed, 268 s
+  PASS  electrical   25 of 25 items passed, 270 s
+  PASS  parasitics   3 of 3 items passed, 272 s
+  PASS  corners      17 of 17 items passed, 283 s
+  PASS  slack        72 of 72 items passed, 283 s
+  PASS  lvs          7 of 7 items passed, 316 s
+  PASS  crossings    6 of 6 items passed, 342 s
+  PASS  rtl          6 of 6 items passed, 494 s
+  PASS  routing      6 of 6 items passed, 583 s
+  PASS  coverage     3 of 3 items passed, 926 s
+  PASS  bench        15 of 15 items passed, 1014 s
+  PASS  gatesim      24 of 24 items passed, 1058 s
+  PASS  drc          3 of 3 items passed, 1103 s
+  PASS  exceptions   3 of 3 items passed, 1114 s
+  PASS  constrained  33 of 33 items passed, 1115 s
+  PASS  clocks       20 of 20 items passed, 1115 s
+  PASS  sdc          42 of 42 items passed, 1116 s
+  PASS  mutants      2 of 2 items passed, 1161 s
+  PASS  power        3 of 3 items passed, 1209 s
+  PASS  ir           2 of 2 items passed, 1264 s
+  N/A   levels       no macro is a hardened block with a gds a
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       22 figures were written to runs/signoff.c
+  figures: bench_stream_cycles=1024 bench_masked_stream_cycles
+  SIGNOFF PASS vlsu_bank: 28 passed; not applicable: frozen, a
+
+Setup slack +17.6 ps at SS and hold +10.4 ps at FF in every mode, static IR
+drop 0.149% of its 0.5% share, 7.9 mW at the sustained run. Mutants: 27 of
+30 drawn (90%) and 19 of 20 of the control set (95%); line and branch
+coverage 100%.
+
+Top (top-signoff-3)
+-------------------
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 81 s
+  PASS  size         2 of 2 items passed, 82 s
+  PASS  structure    7 of 7 items passed, 96 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 325 s
+  PASS  equiv        6 of 6 items passed, 332 s
+  PASS  coverage     3 of 3 items passed, 333 s
+  PASS  placement    4 of 4 items passed, 756 s
+  PASS  crossings    17 of 17 items passed, 774 s
+  PASS  rtl          6 of 6 items passed, 774 s
+  PASS  gatesim      24 of 24 items passed, 786 s
+  PASS  lvs          7 of 7 items passed, 1863 s
+  PASS  mutants      2 of 2 items passed, 2125 s
+  PASS  grid         7 of 7 items passed, 2165 s
+  PASS  power        4 of 4 items passed, 2262 s
+  PASS  macros       7 of 7 items passed, 2289 s
+  PASS  parasitics   3 of 3 items passed, 2597 s
+  PASS  electrical   31 of 31 items passed, 2598 s
+  PASS  slack        120 of 120 items passed, 2613 s
+  PASS  corners      20 of 20 items passed, 2619 s
+  PASS  ir           2 of 2 items passed, 2855 s
+  PASS  drc          3 of 3 items passed, 3079 s
+  PASS  routing      6 of 6 items passed, 4909 s
+  PASS  exceptions   3 of 3 items passed, 5894 s
+  PASS  constrained  40 of 40 items passed, 5897 s
+  PASS  clocks       40 of 40 items passed, 5897 s
+  PASS  sdc          53 of 53 items passed, 5901 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       23 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS vlsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack +20.9 ps at SS and hold +12.0 ps at FF in every mode (the shift
+and capture modes +523.9 ps setup at SS), static IR drop 0.83% of its 1.9%
+share at 88.2 mW, clock latency 574 ps, skew 57.6 ps, port-register skew
+21.2 ps, register clock slew 45.7 ps. Mutants: 27 of 30 drawn (90%) and 17 of
+20 of the control set (85%); line and branch coverage 100%. The crossing
+check finds 84 crossings, each under a listed scheme. The top holds 42,223
+logic cells and 181,055 with its eight banks.
+
+Project checks (checks-2)
+-------------------------
+
+::
+
+  flat func    slow setup      6.6 ps  hold     29.7 ps  endpoints 65098  unconstrained 0
+  flat func    fast setup    237.7 ps  hold     12.3 ps  endpoints 65098  unconstrained 0
+  flat shift   slow setup    492.2 ps  hold     29.7 ps  endpoints 64454  unconstrained 0
+  PASS every mode and corner
+  targets: all met
+  reset tree: rst_n clears the two synchronizer flops and sets them through the test-mode gate, and meets nothing else
+  scan: exit 0 in 8 s, BENCH PASS
+  mbist: exit 0 in 10 s, BENCH PASS
+  MBIST_STATUS 001: done 1, fail 0, aborted 0, running 0, failing banks 00000000
+  MBIST_STATUS 403: done 1, fail 1, aborted 0, running 0, failing banks 01000000
+
+Flat timing passes every mode at SS and FF. Its worst setup path, +6.6 ps at
+SS, runs inside each bank from ``load_index`` to ``wq_count``, which the bank
+alone times at +17.6 ps; the aim of +10 ps in flat timing is not reached
+there. The scan simulation shifted 4,404 cycles through all 16 chains (1,945
+and 1,946 flops, each one bank segment of 1,417 flops). The MBIST simulation
+read 12'h001 after 10,274 cycles, then 12'h403 with a parity bit planted
+stuck in bank 6. The target script met every rule: SLVT 6.6% of the block's
+cells, hold cells 0.68% of its cell area (2,513 recorded by the hold repairs,
+124 of them removed later), both outlines, pins, channels, chains and lockup
+latches.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote, under ``build/handoff/vlsu`` and
+``build/handoff/vlsu_bank``, the GDS (200 MB and 39 MB), the LEF abstracts,
+the Liberty views at SS, TT and FF, the final netlists, SPEF for SS, TT and
+FF, the SDC of every mode with the views' SDC, the scan chain reports and,
+for the top, the scan and interface documents. None of these is committed.
+
+What was not run
+----------------
+
+The release run made no gate-level simulation with delays and no capture
+simulation. CI's steps ran separately (a dry run at commit 711e40d passed 11
+of 12 steps; its early run of the top failed the exception that commit
+9f9c206 removes).
