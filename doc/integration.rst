@@ -19,7 +19,8 @@ level          outline (DEF DIEAREA)   pins
 ``vlsu_bank``  107.136 x 77.220 um     290 on the south edge, on M5
 =============  ======================  =====================================
 
-The figures are those of the final layouts (top-route-12 and bank-route-6). The
+The figures are those of the final layouts of release 1.0 (top-route-15 and
+bank-route-6). The
 views describe the block unrotated (R0), with the core's request side to the
 west and the vector register file to the east.
 
@@ -66,8 +67,8 @@ net        VDD where k + j is even, VSS where it is odd
 Sign-off's IR-drop check feeds the grid at these sites (``[power]`` of the
 top's sign-off configuration). The static drop limit at the sustained load
 and store run is 2.4% per rail, shared as 1.9% for the top and 0.5% inside a
-bank. The top reads 0.84% (top-signoff-2) at 88.9 mW, and a bank 0.149%
-(bank-signoff-3). Both figures rest on the SRAM macros' abstract power and
+bank. The top reads 0.83% (top-signoff-3) at 88.2 mW, and a bank 0.149%
+(bank-signoff-4). Both figures rest on the SRAM macros' abstract power and
 are estimates. A chip grid with another bump pattern must be checked again.
 
 Clocks
@@ -83,17 +84,21 @@ tck     20 ns     TAP clock, asynchronous to clk; ``tdo`` changes on its
 ======  ========  ======================================================
 
 Insertion delay from the pin to the registers, from the flat timing of both
-levels' final netlists with their parasitics (checks-1), rising edge:
+levels' final netlists with their parasitics (checks-2), rising edge:
 
 ==============================  ==================  ==================
 sinks                           SS                  FF
 ==============================  ==================  ==================
-clk, all registers              390.7 to 526.6 ps   245.4 to 342.2 ps
-clk, mean at the top's flops    451.1 ps            285.2 ps
-clk, mean at the banks' flops   452.9 ps            287.0 ps
-clk, bank clock pins            303.4 to 364.5 ps   192.4 to 239.8 ps
-tck, TAP flops                  180.4 to 208.2 ps   118.5 to 136.9 ps
+clk, all registers              496.7 to 640.2 ps   309.6 to 400.4 ps
+clk, mean at the top's flops    564.5 ps            348.1 ps
+clk, mean at the banks' flops   568.6 ps            354.1 ps
+clk, bank clock pins            436.6 to 474.0 ps   271.8 to 295.5 ps
+tck, TAP flops                  178.8 to 209.1 ps   111.9 to 130.2 ps
 ==============================  ==================  ==================
+
+The top's tree keeps its cells at most 60 um apart, which costs insertion
+delay but keeps the west region's input registers with the rest of the tree
+at both corners.
 
 The Liberty views are written from the routed layout, so their arcs from
 ``clk`` and ``tck`` include the block's own insertion delay.
@@ -101,8 +106,9 @@ The Liberty views are written from the routed layout, so their arcs from
 Port budgets
 ------------
 
-Budgets are the delay outside the block, counted from the mean clock arrival
-at the block's registers. Every input is driven by a ``BUFx2_ASAP7_75t_R``
+Budgets are the delay outside the block, counted from the register nearest
+the mean clock arrival at the top's own registers, as sign-off times the top
+with the banks by their views, one corner at a time. Every input is driven by a ``BUFx2_ASAP7_75t_R``
 and every output drives 10 fF.
 
 .. list-table::
@@ -169,8 +175,9 @@ five ``tms`` highs     Test-Logic-Reset with IDCODE        clk domain keeps runn
 =====================  ==================================  ======================================
 
 The full behaviour is in *Rockslide-VLSU interface* (Resets). In test mode
-(``test_mode`` 1) ``rst_n`` bypasses the synchronizer and reaches the flops
-directly, so the tester must hold it high through each capture.
+(``test_mode`` 1) the synchronizer's flops follow ``rst_n`` through their
+clear and set, so ``rst_n`` reaches the flops directly, and the tester must
+hold it high through each capture.
 
 Test
 ----
@@ -293,11 +300,17 @@ checkout on a machine that has the sign-off command.
 Open items
 ----------
 
-- The bank's mutant score is 25 of 30 against a goal of 26 (bank-mutants-2),
-  so the bank has not passed a whole sign-off run, and the top's check of the
-  levels stays open with it.
-- The top's crossing check takes two registers that ``rst_n`` reaches only
-  through the synchronizer's asynchronous clear for a synchronizer's first
-  stage in the mbist and tap modes. ``make reset-tree`` stands in and passes.
-- The top holds 41,397 synthesized cells against an estimate of 17,000
-  (see the specification, Top size).
+Release 1.0 is signed off at both levels (*runs: Release 1.0*). What stays
+open is listed here and in the README.
+
+- Flat timing across both levels reads +6.6 ps setup at SS, against an aim
+  of +10 ps. The binding path lies inside each bank (``load_index`` to
+  ``wq_count``), which the bank alone times at +17.6 ps; the top's own paths
+  have more.
+- Every gate-level simulation runs at zero delay, and capture is timed by
+  sign-off but not simulated (see *Rockslide-VLSU scan and TAP*, Not
+  checked).
+- The top holds 42,350 synthesized cells against an estimate of 17,000 (see
+  the specification, Top size after synthesis).
+- The SDC mode files read the sign-off command's helper for the port budgets'
+  reference, as described under Views.

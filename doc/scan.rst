@@ -16,8 +16,8 @@ port           dir  width  use in test
 =============  ===  =====  ================================================
 ``clk``        in   1      shift and capture clock, 100 MHz
 ``rst_n``      in   1      reaches the flops directly while ``test_mode`` is 1
-``test_mode``  in   1      1 through a whole test; bypasses the reset
-                           synchronizer
+``test_mode``  in   1      1 through a whole test; passes ``rst_n``
+                           through the reset synchronizer at once
 ``scan_en``    in   1      1 to shift, 0 to capture
 ``scan_in``    in   16     chain inputs, bit c starts chain c
 ``scan_out``   out  16     chain outputs, bit c ends chain c
@@ -41,7 +41,8 @@ capture. ``test_mode`` stays at 1 from the first shift to the last capture.
 =============  ==========  ==========  ============================================
 pin            shift       capture     notes
 =============  ==========  ==========  ============================================
-``test_mode``  1           1           bypasses the reset synchronizer
+``test_mode``  1           1           passes ``rst_n`` through the reset
+                                       synchronizer's clear and set
 ``scan_en``    1           0           0 selects the functional data at every flop
 ``rst_n``      1           held        reaches every flop's synchronous reset
                                        directly, so it must be stable through the
@@ -66,7 +67,7 @@ Synthesis wires each ``scan_in`` and ``scan_out`` port directly to its bank
 pin. The stitcher, which runs after the first global placement, breaks the
 connection between ``scan_in[c]`` and the bank and puts the top's flops and
 the latch in between. The lengths below are those of the final layout (run
-top-eco-2), with 8,459 scan flops at the top.
+top-route-15), with 8,459 scan flops at the top.
 
 =====  ============  =========  ================  ======
 chain  bank segment  top flops  lockup latch      length
@@ -191,9 +192,11 @@ logic                       flops  reason
 ==========================  =====  ============================================
 ``u_tap``                   66     reset asynchronously on ``trst_n`` and
                                    tested through the TAP's instructions
-``u_reset_sync``            2      clear asynchronously, and ``test_mode``
-                                   bypasses them, so ``rst_n`` reaches the
-                                   flops directly in test
+``u_reset_sync``            2      clear asynchronously, and with
+                                   ``test_mode`` 1 they follow ``rst_n``
+                                   through their clear and set, so
+                                   ``rst_n`` reaches the flops directly in
+                                   test
 SRAM macros                 none   tested by MBIST (March C-)
 ==========================  =====  ============================================
 
@@ -247,7 +250,7 @@ starting and ending in Run-Test/Idle:
    a few clk cycles later.
 #. Wait. March C- takes 10 x 256 x 4 = 10,240 clk cycles, and the whole run
    from the update to done took 10,274 clk cycles on the routed netlists
-   (checks-1) and 10,273 in the RTL bench. The limit is 11,000 clk cycles,
+   (checks-2) and 10,273 in the RTL bench. The limit is 11,000 clk cycles,
    which is 11.8 us or 590 ``tck`` cycles.
 #. Shift ``4'b1001`` (MBIST_STATUS) into the instruction register, then scan
    12 bits of data and read them. While the run goes on, bit 3 (running) is
