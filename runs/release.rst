@@ -153,6 +153,7 @@ What was not run
 ----------------
 
 The release run made no gate-level simulation with delays and no capture
-simulation. CI's steps ran separately (a dry run at commit 711e40d passed 11
-of 12 steps; its early run of the top failed the exception that commit
-9f9c206 removes).
+simulation. CI's steps ran separately: a dry run of ``.ci/run`` from a fresh
+clone with an empty HOME at commit 711e40d passed 11 of 12 steps (its early
+run of the top failed on the exception that 9f9c206 removes), and the same
+dry run at 9f9c206 passed all 12 in 1,068 s.
