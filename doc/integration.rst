@@ -5,8 +5,8 @@ The block is delivered as the hardened top ``vlsu``, with its eight bank
 partitions (``vlsu_bank``, ``u_bank0`` to ``u_bank7``) already merged into its
 GDS. The core connects to it through the ports of *Rockslide-VLSU interface*.
 This page gives what chip integration needs beyond that page: the outline,
-power, clocks, budgets, resets, test and the views. The release is not signed
-off (see Open items).
+power, clocks, budgets, resets, test and the views. Release 1.0 is signed off
+at both levels, and what stays open is listed under Open items.
 
 Outline and pins
 ----------------

@@ -103,7 +103,8 @@ port               dir  width  function
 =================  ===  =====  ============================================
 ``clk``            in   1      933 MHz core clock (100 MHz in scan)
 ``rst_n``          in   1      clk-domain reset, active low, asynchronous
-``test_mode``      in   1      1 in scan test; bypasses the reset synchronizer
+``test_mode``      in   1      1 in scan test; passes ``rst_n`` through the
+                               reset synchronizer at once
 ``scan_en``        in   1      1 during scan shift
 ``scan_in``        in   16     scan chain inputs
 ``scan_out``       out  16     scan chain outputs
@@ -365,17 +366,17 @@ Test access port
 The TAP follows IEEE 1149.1 with a four-bit instruction register. Capture-IR
 loads ``4'b0101``. After a TAP reset the instruction is IDCODE.
 
-===========  ========  ======  ==============================================
-instruction  code      length  data register
-===========  ========  ======  ==============================================
-IDCODE       0001      32      ``32'h0A57_C0DB``
-MBIST_CTRL   1000      1       Update-DR with 1 requests an MBIST start;
-                               Capture-DR loads 1 while a request has been
-                               raised and not yet acknowledged by clk
-MBIST_STATUS 1001      12      [0] done, [1] fail, [2] aborted, [3] running,
-                               [11:4] fail flag of banks 0 to 7; read only
-BYPASS       1111      1       others select BYPASS too
-===========  ========  ======  ==============================================
+============  ========  ======  ==============================================
+instruction   code      length  data register
+============  ========  ======  ==============================================
+IDCODE        0001      32      ``32'h0A57_C0DB``
+MBIST_CTRL    1000      1       Update-DR with 1 requests an MBIST start;
+                                Capture-DR loads 1 while a request has been
+                                raised and not yet acknowledged by clk
+MBIST_STATUS  1001      12      [0] done, [1] fail, [2] aborted, [3] running,
+                                [11:4] fail flag of banks 0 to 7; read only
+BYPASS        1111      1       others select BYPASS too
+============  ========  ======  ==============================================
 
 Shift-DR shifts from ``tdi`` toward ``tdo``, least significant bit first. An
 update takes effect at the rising edge of ``tck`` that leaves Update-IR or

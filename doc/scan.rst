@@ -176,11 +176,12 @@ Scan enable
 ``scan_en`` reaches every SE pin through a buffer tree that the stitcher
 builds at the top. It splits the pins in two along the longer side of their
 spread until a group has at most 16, gives each group a BUFx4, and groups
-those buffers the same way up to the port. In the current layout that is 586
-buffers in three levels. Placement repair then sizes them and adds repeaters
-on the long upper branches, so that each SE pin is at most 20 buffers from the
-port and the enable reaches the farthest one about 1.6 ns after the port at
-the slow corner. The eight bank ``scan_en`` pins are leaves of the same tree.
+those buffers the same way up to the port. Placement repair then sizes them
+and adds repeaters on the long upper branches. On the first placement with the
+chains stitched (run top-place-2) the tree had 586 buffers in three levels,
+and after repair each SE pin was at most 20 buffers from the port and the
+enable reached the farthest one about 1.6 ns after the port at the slow
+corner. The eight bank ``scan_en`` pins are leaves of the same tree.
 Inside a bank the enable drives the bank's own tree and the test enable of the
 four SRAM clock gates, so the macro clocks run during shift.
 
@@ -293,11 +294,12 @@ Checks
 The floorplan check reads the placed top and follows each chain from
 ``scan_in`` through buffers, latches and bank segments to ``scan_out``. It
 passes all 16 chains, of 1,945 and 1,946 flops, and a latch at each of the 16
-crossings. At placement, with ideal clocks and the layout's
-constraints at the 1,071.8 ps functional period, the bank ``scan_in`` pins
-hold by at least 601 ps at the fast corner, the latches' own inputs by at
-least 31 ps, and setup into the bank pins has 181 ps to spare at the slow
-corner. These are estimates before the clock tree.
+crossings. On the first placement with the chains stitched (run
+top-place-2), with ideal clocks and the layout's constraints at the
+1,071.8 ps functional period, the bank ``scan_in`` pins held by at least
+601 ps at the fast corner, the latches' own inputs by at least 31 ps, and
+setup into the bank pins had 181 ps to spare at the slow corner. These were
+estimates before the clock tree.
 
 The shift simulation (``make gatesim-scan``) runs the final netlists of both
 levels with the kit's cell models at zero delay. It holds ``test_mode`` and
@@ -310,8 +312,8 @@ reports, with no unknown value at ``scan_out`` after the flush. All 16
 chains pass on the final layout. ``make gatesim-faults`` shows that a swapped
 pair of scan connections and a wrong expected length both fail. Flat timing
 across the hierarchy (``make flat-timing``) passes shift and capture at SS and
-FF, with 56.7 ps of hold into the banks at FF. The zero-delay simulation
-itself checks no timing.
+FF on the release's layouts (run checks-2), shift with +492.2 ps of setup at
+SS. The zero-delay simulation itself checks no timing.
 
 The MBIST simulation (``make gatesim-mbist``) runs the same netlists at zero
 delay and follows the sequence above through the TAP. Its first pass must

@@ -19,7 +19,8 @@ What is seen at the ports and registers, and the outcome wherever requests
 meet, is specified in *Rockslide-VLSU interface*. This page explains how the
 design produces it, and derives the sizes and margins of the floorplan and
 clocking. Figures marked as estimates rest on counts and cell areas worked out
-here, not on synthesis. Nothing on this page has been measured yet.
+here, not on synthesis. Where a section gives what synthesis or layout
+measured, it says so. The results of release 1.0 are in the README.
 
 Units
 -----
@@ -467,7 +468,8 @@ Queue sizes
      - Four-cycle credit loop.
    * - write queue, each bank
      - ``WQ_DEPTH``
-     - 32 planned, 24 to 48 accepted, set at first synthesis.
+     - 48 (32 planned, 24 to 48 accepted), set at first synthesis (run
+       bank-synth-2).
 
 Store queue
 ~~~~~~~~~~~
@@ -1143,10 +1145,12 @@ synchronizer lost its test-mode output mux (see Resets), because sign-off's
 crossing check traced ``rst_n`` through the mux's consensus term to every
 reset register of the clk domain.
 
-Open figures
-------------
+Figures set by synthesis
+------------------------
 
-``WQ_DEPTH`` is set at first synthesis, within 24 to 48 entries, from the
-bank's utilization and the stream figures. The west region, the strip ends
-that hold the store data and the top's instance count are confirmed by the
-same synthesis.
+``WQ_DEPTH`` was set to 48 at first synthesis (run bank-synth-2), within the
+24 to 48 entries allowed, because that depth came nearest the 19,000
+instances planned for a bank. The top's instance count came out at 2.5 times
+the first estimate (Top size after synthesis), and the south strip needed more
+height than planned (Strips). On the layouts of release 1.0 the target script
+met every rule (run checks-2).

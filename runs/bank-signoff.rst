@@ -26,8 +26,9 @@ Antenna is not applicable, since the kit has no antenna rules.
 The bank is tested where it stands by the top's testbench, and its mutants
 show that the bench exercises the write queue's forwarding, merge and drain
 choices too little: most survivors sit in the write-queue entry choice, the
-forwarded byte enables and the drain's macro preference. The bench is being
-extended for them. The record row is written once the figures settle.
+forwarded byte enables and the drain's macro preference. The bench was then
+extended for them (*Bench, coverage and mutants*), and the bank's rows of
+``runs/signoff.csv`` were first written by bank-signoff-3.
 
 Runs bank-signoff-2 and bank-ir-3: IR drop
 ------------------------------------------

@@ -92,11 +92,11 @@ at 0 for the functional comparison instead, since a bank reads them only
 while ``scan_en`` shifts. The crossing check takes the MBIST hold register
 and the core's drained flag for a synchronizer's first stage in the mbist
 and tap modes, which rst_n reaches only through the synchronizer's
-asynchronous clear; func passes on the same netlist. The row stands in
+asynchronous clear; func passes on the same netlist. The row was entered in
 ``signoff/pending`` with a reason starting 'tool:', and ``make reset-tree``
-stands in for it. The mutants ran on the bench of that commit (24 of 30); the
-extended bench catches 27 (top-mutants-2). Levels stays open while the bank's
-mutants are one short.
+stood in for it until the trace below. The mutants ran on the bench of that
+commit (24 of 30); the extended bench catches 27 (top-mutants-2). Levels
+stayed open while the bank's mutants were one short.
 
 With the banks' scan inputs held, ``signoff run signoff/vlsu.toml --only
 equiv,rtl`` on the same layout (run top-equiv-3) passes both checks:
