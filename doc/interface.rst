@@ -348,12 +348,46 @@ address  name                type  contents
                                    set get both parity bits inverted
 0x0C     ``PARITY_COUNT``    RW    load words with a parity error; any write
                                    clears it; saturates at all ones
-0x10     ``PARITY_ADDR``     RO    byte address of the last such word
+0x10     ``PARITY_ADDR``     RO    byte address of the first such word since
+                                   ``PARITY_COUNT`` was last cleared (release
+                                   1.0: of the last such word)
 0x14     ``LOAD_BEATS``      RW    load beats accepted; any write clears it
 0x18     ``STORE_BEATS``     RW    store beats accepted; any write clears it
 0x1C     ``STALL_CYCLES``    RW    cycles in which a beat waited at dispatch;
                                    any write clears it
 =======  ==================  ====  =============================================
+
+Parity log
+~~~~~~~~~~
+
+``PARITY_COUNT`` and ``PARITY_ADDR`` are updated together when a load word with
+a parity error is logged. If the beat's ``ld_rsp_valid`` is first sampled high
+at edge ``M``, its last such word is logged at edge ``M + 1``, and each earlier
+one of the same beat, in lane order, one edge before the next. A write to
+``PARITY_COUNT`` takes effect at edge ``A - 1``, where its ``csr_ack`` is
+sampled high at edge ``A``, and a read returns the values held before that
+edge.
+
+From release 1.1, ``PARITY_ADDR`` takes a word's address only while the count
+is 0, so it holds the first error after a reset or a write to
+``PARITY_COUNT``. Later errors are counted and leave it unchanged. A write
+does not clear ``PARITY_ADDR``, which keeps the old address until the next
+error, so software reads it only while the count is not 0. In release 1.0 every
+logged error replaced the address.
+
+===============================================  =========================  ========================
+case                                             release 1.0                release 1.1
+===============================================  =========================  ========================
+error while the count is 0                       count 1, address taken     count 1, address taken
+error while the count is 1 to ``32'hFFFF_FFFE``  count + 1, address taken   count + 1, address kept
+error while the count is ``32'hFFFF_FFFF``       count kept, address taken  count kept, address kept
+error and write at the same edge                 count 0, address taken     count 0, address kept
+===============================================  =========================  ========================
+
+An error logged at the same edge as a write to ``PARITY_COUNT`` is treated as
+if it came before the write. It is not counted, and from release 1.1 it does
+not set the address, so the count and the address always describe the same
+errors. The count saturates at all ones.
 
 ``idle`` is 1 when no instruction is in flight anywhere in the unit and every
 bank's write queue is empty. The aborted flag is kept in the tck domain and
