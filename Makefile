@@ -13,6 +13,7 @@ include mk/design.mk
 include mk/kit.mk
 include mk/synth.mk
 include mk/flow.mk
+include mk/eco.mk
 include mk/sim.mk
 include mk/signoff.mk
 include mk/check.mk

@@ -8,18 +8,18 @@ FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLAT_LIBS_slow := $(SLOW_LIBS)
 FLAT_LIBS_fast := $(FAST_LIBS)
 # The kit has one set of extraction rules, so each level's final SPEF serves both corners.
-FLAT_INPUTS := $(TOP)/6_final.v $(BANK)/6_final.v $(TOP)/6_final.spef $(BANK)/6_final.spef
+FLAT_INPUTS := $(SHIP)/6_final.v $(BANK)/6_final.v $(SHIP)/6_final.spef $(BANK)/6_final.spef
 FLAT_SOURCES := flow/flat_timing.tcl constraints/vlsu_common.sdc
 FLAT_TIMEOUT := 1800
 
 # The top's sign-off output, whose figures the summary lists beside the flat ones
-FLAT_SIGNOFF ?= build/signoff/vlsu
+FLAT_SIGNOFF ?= $(SHIP_SIGNOFF)
 
 # $(call flat_session,mode,corner,report folder,extra settings)
 flat_session = mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
-  TOP_NETLIST=$(TOP)/6_final.v BANK_NETLIST=$(BANK)/6_final.v \
-  TOP_SPEF=$(TOP)/6_final.spef BANK_SPEF=$(BANK)/6_final.spef THREADS=$(THREADS) $(4) \
+  TOP_NETLIST=$(SHIP)/6_final.v BANK_NETLIST=$(BANK)/6_final.v \
+  TOP_SPEF=$(SHIP)/6_final.spef BANK_SPEF=$(BANK)/6_final.spef THREADS=$(THREADS) $(4) \
   timeout $(FLAT_TIMEOUT) $(PNR_RUN) flow/flat_timing.tcl > $(3)/flat.log 2>&1
 
 define flat_run
@@ -35,7 +35,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLA
 
 .PHONY: flat-timing
 flat-timing: $(addsuffix /summary.tsv,$(FLAT_RUNS)) scripts/flat_timing_summary.py
-	python3 scripts/flat_timing_summary.py --signoff $(FLAT_SIGNOFF) --layout $(TOP)/6_final.def \
+	python3 scripts/flat_timing_summary.py --signoff $(FLAT_SIGNOFF) --layout $(SHIP)/6_final.def \
 	  --output $(FLAT)/summary.rpt $(FLAT_RUNS)
 
 # Each check must fail on a bad input. One bank's parasitics left out must stop the

@@ -5,7 +5,7 @@ include tools/gatesim.mk
 
 GATESIM_DIR := build/gatesim
 GATESIM_SEED ?= 1
-GATE_NETLISTS := $(BANK)/6_final.v $(TOP)/6_final.v
+GATE_NETLISTS := $(BANK)/6_final.v $(SHIP)/6_final.v
 
 # Cell models
 # The kit models the RVT cells only. The netlists also use the LVT (_L) and SLVT
@@ -43,9 +43,9 @@ endef
 # Scan shift
 # Every chain's length and inversion come from the stitcher's reports of both
 # levels, which must agree with each other.
-$(GATESIM_DIR)/chains.txt: $(TOP)/reports/scan_chains.rpt $(BANK)/reports/scan_chains.rpt scripts/scan_chain_table.py
+$(GATESIM_DIR)/chains.txt: $(SHIP)/reports/scan_chains.rpt $(BANK)/reports/scan_chains.rpt scripts/scan_chain_table.py
 	@mkdir -p $(dir $@)
-	python3 scripts/scan_chain_table.py --top $(TOP)/reports/scan_chains.rpt \
+	python3 scripts/scan_chain_table.py --top $(SHIP)/reports/scan_chains.rpt \
 	  --bank $(BANK)/reports/scan_chains.rpt $@
 
 SCAN_BENCH := tb/gate/vlsu_scan_tb.sv
@@ -91,9 +91,9 @@ define gatesim_fault
 	fi
 endef
 
-$(FAULT_DIR)/vlsu_swapped.v: $(TOP)/6_final.v $(TOP)/reports/scan_chains.rpt scripts/swap_scan_inputs.py
+$(FAULT_DIR)/vlsu_swapped.v: $(SHIP)/6_final.v $(SHIP)/reports/scan_chains.rpt scripts/swap_scan_inputs.py
 	@mkdir -p $(dir $@)
-	python3 scripts/swap_scan_inputs.py --report $(TOP)/reports/scan_chains.rpt --chains 0 1 --position 100 $< $@
+	python3 scripts/swap_scan_inputs.py --report $(SHIP)/reports/scan_chains.rpt --chains 0 1 --position 100 $< $@
 
 $(FAULT_DIR)/chains_long.txt: $(GATESIM_DIR)/chains.txt
 	@mkdir -p $(dir $@)

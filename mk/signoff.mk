@@ -4,10 +4,11 @@ SIGNOFF := signoff
 SIGNOFF_BANK := signoff/vlsu_bank.toml
 SIGNOFF_TOP := signoff/vlsu.toml
 
-.PHONY: signoff signoff-bank signoff-top signoff-validate signoff-design
+.PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-validate signoff-design
 signoff-validate:
 	$(SIGNOFF) validate $(SIGNOFF_BANK)
 	$(SIGNOFF) validate $(SIGNOFF_TOP)
+	$(SIGNOFF) validate $(ECO1_SIGNOFF)
 
 # Sources only: the lock, both design descriptions and the testbench
 signoff-design: signoff-validate
@@ -30,14 +31,19 @@ signoff-bank: $(BANK)/6_final.def $(BANK)/6_final.gds $(addprefix $(BANK)/,$(BAN
 	$(SIGNOFF) run $(SIGNOFF_BANK) $(SIGNOFF_FLAGS)
 signoff-top: signoff-bank $(TOP)/6_final.def $(TOP)/6_final.gds
 	$(SIGNOFF) run $(SIGNOFF_TOP) $(SIGNOFF_FLAGS)
+
+# Release 1.1 ships the ECO's top, which starts from release 1.0's final layout
+signoff-eco1: signoff-bank eco1 $(TOP)/6_final.def
+	$(SIGNOFF) run $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS)
+
 # The project's own checks on the final layouts: gate-level scan shift and MBIST, flat
 # timing across the hierarchy, the targets that sign-off does not measure and the reset
 # structure
 .PHONY: checks
 checks: gatesim flat-timing targets reset-tree
 
-# The checks run after the top's sign-off, whose figures flat timing lists beside its
-# own, and also when that run fails.
+# The checks run on the top that ships, after its sign-off, whose figures flat timing
+# lists beside its own, and also when that run fails.
 signoff:
-	@status=0; $(MAKE) --no-print-directory signoff-top || status=1; \
+	@status=0; $(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status

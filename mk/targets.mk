@@ -3,16 +3,15 @@
 TARGETS_DIR := build/targets
 
 .PHONY: targets targets-selftest
-targets: $(BANK)/6_final.def $(TOP)/6_final.def $(BANK)/abstract/vlsu_bank.lef $(BANK)/reports/scan_chains.rpt \
-  $(TOP)/reports/scan_chains.rpt
+targets: $(BANK)/6_final.def $(SHIP)/6_final.def $(BANK)/abstract/vlsu_bank.lef $(BANK)/reports/scan_chains.rpt \
+  $(SHIP)/reports/scan_chains.rpt
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py \
 	  --bank-def $(BANK)/6_final.def --bank-settings flow/vlsu_bank/config.tcl \
 	  --bank-chains $(BANK)/reports/scan_chains.rpt \
-	  --top-def $(TOP)/6_final.def --top-settings flow/vlsu/config.tcl \
-	  --top-chains $(TOP)/reports/scan_chains.rpt \
+	  --top-def $(SHIP)/6_final.def --top-settings flow/vlsu/config.tcl \
+	  --top-chains $(SHIP)/reports/scan_chains.rpt \
 	  --bank-hold-records $(BANK)/reports/hold_cells_cts.tsv $(BANK)/reports/hold_cells_route.tsv \
-	  --top-hold-records $(TOP)/reports/hold_cells_cts.tsv $(TOP)/reports/hold_cells_route.tsv \
-	    $(TOP)/reports/hold_cells_eco.tsv \
+	  --top-hold-records $(SHIP_HOLD_RECORDS) \
 	  --lef $(BANK)/abstract/vlsu_bank.lef --out $(TARGETS_DIR)/targets.rpt
 
 # Every rule must miss on a bad case
@@ -26,13 +25,13 @@ targets-selftest:
 # to rst_n.
 RESET_TREE_DIR := build/reset_tree
 .PHONY: reset-tree reset-tree-selftest
-reset-tree: $(TOP)/6_final.v scripts/check_reset_tree.py
-	python3 scripts/check_reset_tree.py $(TOP)/6_final.v
+reset-tree: $(SHIP)/6_final.v scripts/check_reset_tree.py
+	python3 scripts/check_reset_tree.py $(SHIP)/6_final.v
 
-reset-tree-selftest: $(TOP)/6_final.v scripts/check_reset_tree.py
+reset-tree-selftest: $(SHIP)/6_final.v scripts/check_reset_tree.py
 	@mkdir -p $(RESET_TREE_DIR)
 	awk '/u_mbist.hold_q/ { held = 1 } held && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(rst_n)"); held = 0 } { print }' \
-	  $(TOP)/6_final.v > $(RESET_TREE_DIR)/bad_hold.v
+	  $(SHIP)/6_final.v > $(RESET_TREE_DIR)/bad_hold.v
 	@if python3 scripts/check_reset_tree.py $(RESET_TREE_DIR)/bad_hold.v > $(RESET_TREE_DIR)/bad_hold.log; then \
 	  cat $(RESET_TREE_DIR)/bad_hold.log; echo "the reset check passed a flop fed by rst_n"; exit 1; fi
 	grep "FAULT rst_n reaches u_mbist.hold_q" $(RESET_TREE_DIR)/bad_hold.log
