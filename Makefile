@@ -14,6 +14,7 @@ include mk/kit.mk
 include mk/synth.mk
 include mk/flow.mk
 include mk/eco.mk
+include mk/handoff.mk
 include mk/sim.mk
 include mk/signoff.mk
 include mk/check.mk

@@ -53,37 +53,6 @@ $(eval $(call flow_stage,vlsu,abstract,$(TOP_VIEWS),$(TOP)/6_final.odb $(VIEW_SD
 $(eval $(call flow_stage,vlsu_bank,netlist,6_final.v,$(BANK)/6_final.odb))
 $(eval $(call flow_stage,vlsu,netlist,6_final.v,$(TOP)/6_final.odb))
 
-# Hand-off views for core integration: GDS, LEF, Liberty for each corner,
-# netlist, parasitics, the constraints of every mode and the scan chain reports,
-# for both levels
-HANDOFF := build/handoff
-HANDOFF_FILES := $(BANK)/6_final.gds $(BANK)/6_final.v $(addprefix $(BANK)/,$(BANK_VIEWS)) \
-  $(TOP)/6_final.gds $(TOP)/6_final.v $(addprefix $(TOP)/,$(TOP_VIEWS)) \
-  $(TOP)/reports/scan_chains.rpt $(BANK)/reports/scan_chains.rpt
-# The views' stage extracts each corner's parasitics in its own session, beside its
-# Liberty view. The kit's extraction rules have one process corner, so the three files
-# hold the same wires.
-HANDOFF_CORNERS := slow:SS typical:TT fast:FF
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@mkdir -p $(HANDOFF)/vlsu_bank $(HANDOFF)/vlsu
-	cp $(BANK)/6_final.gds $(HANDOFF)/vlsu_bank/vlsu_bank.gds
-	cp $(BANK)/6_final.v $(HANDOFF)/vlsu_bank/vlsu_bank.v
-	for pair in $(HANDOFF_CORNERS); do \
-	  cp $(BANK)/6_final_$${pair%%:*}.spef $(HANDOFF)/vlsu_bank/vlsu_bank_$${pair##*:}.spef; done
-	cp $(addprefix $(BANK)/,$(BANK_VIEWS)) constraints/vlsu_bank_*.sdc $(HANDOFF)/vlsu_bank/
-	cp $(TOP)/6_final.gds $(HANDOFF)/vlsu/vlsu.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/vlsu/vlsu.v
-	for pair in $(HANDOFF_CORNERS); do \
-	  cp $(TOP)/6_final_$${pair%%:*}.spef $(HANDOFF)/vlsu/vlsu_$${pair##*:}.spef; done
-	cp $(addprefix $(TOP)/,$(TOP_VIEWS)) constraints/vlsu_common.sdc constraints/vlsu_func.sdc \
-	  constraints/vlsu_mbist.sdc constraints/vlsu_tap.sdc constraints/vlsu_shift.sdc \
-	  constraints/vlsu_capture.sdc constraints/vlsu_views.sdc $(HANDOFF)/vlsu/
-	cp doc/scan.rst doc/interface.rst $(HANDOFF)/vlsu/
-	cp $(TOP)/reports/scan_chains.rpt $(HANDOFF)/vlsu/vlsu_scan_chains.rpt
-	cp $(BANK)/reports/scan_chains.rpt $(HANDOFF)/vlsu_bank/vlsu_bank_scan_chains.rpt
-	@echo "hand-off views in $(HANDOFF)"
-
 STAGES := floorplan pdn place cts route finish
 .PHONY: $(addsuffix -bank,$(STAGES) abstract) $(addsuffix -top,$(STAGES) eco)
 floorplan-bank: $(BANK)/1_floorplan.odb
