@@ -251,12 +251,14 @@ found six more cases, F1 to F6, each entered below with its fix.
        corner, and sign-off's extraction puts the clock pins 9.3 ps later on
        average. The tree's cells are now at most 60 um apart, which took the
        routed top to +12.9 ps in the flow and +20.9 ps in sign-off (the
-       release run, top-signoff-3), and the hold cells from 6,054 to 2,517. A taller south strip had cleared the
-       global-route overflow behind the first misses. Flat timing reads
+       release run, top-signoff-3), and the cells added by the top's hold
+       repairs from 6,054 to 2,517, of which 2,393 stay in the release's
+       final layout. A taller south strip had cleared the global-route
+       overflow behind the first misses. Flat timing reads
        +6.6 ps, where a path inside each bank (``load_index`` to
        ``wq_count``) binds: the bank alone reads it at +17.6 ps.
-     - runs top-route-8 to top-route-14 and top-slack-4; top-signoff-3 and
-       checks-2 of release 1.0
+     - runs top-route-8 to top-route-14 and top-slack-4; top-route-15,
+       top-signoff-3 and checks-2 of release 1.0
 
 .. list-table:: F4, hold buffers found by name
    :header-rows: 1
@@ -292,8 +294,8 @@ found six more cases, F1 to F6, each entered below with its fix.
      - The region is derived by query: from the banks' east edge to the
        die's, over the height of the ``cpl_*`` pins and one row more at each
        end.
-     - the placement stage's log (region 470.880 0.786 500.688 45.230 um,
-       48 registers) on the release's taller outline
+     - the placement stage's log (region 470.880 0.786 500.688 46.446 um,
+       48 registers) on the release's taller outline (top-route-15)
 
 .. list-table:: F6, the top's size against its estimate
    :header-rows: 1

@@ -15,15 +15,15 @@ each bank's read with ``read_spef -path``, sign-off's 5% OCV, its uncertainty
 and its memory derate, one mode and corner per session (about 30 s and
 1.4 GB each).
 
-=======  ===========  ==========  =========  ==============  ================
-mode     setup at SS  hold at FF  endpoints  into banks s/h  out of banks s/h
-=======  ===========  ==========  =========  ==============  ================
-func     +1.7 ps      +8.1 ps     65,098     +23.9 / +56.7   +68.1 / +26.2
-mbist    +1.7 ps      +8.1 ps     67,020     +23.9 / +56.7   +68.1 / +51.2
-tap      +1.7 ps      +8.1 ps     64,502     +23.9 / +56.7   +68.1 / +51.2
-shift    +872.8 ps    +8.1 ps     64,469     +3974.7 / +56.7 +3622.8 / +51.2
-capture  +872.8 ps    +8.1 ps     64,469     +3974.7 / +56.7 +3622.8 / +51.2
-=======  ===========  ==========  =========  ==============  ================
+=======  ===========  ==========  =========  ===============  ================
+mode     setup at SS  hold at FF  endpoints  into banks s/h   out of banks s/h
+=======  ===========  ==========  =========  ===============  ================
+func     +1.7 ps      +8.1 ps     65,098     +23.9 / +56.7    +68.1 / +26.2
+mbist    +1.7 ps      +8.1 ps     67,020     +23.9 / +56.7    +68.1 / +51.2
+tap      +1.7 ps      +8.1 ps     64,502     +23.9 / +56.7    +68.1 / +51.2
+shift    +872.8 ps    +8.1 ps     64,469     +3974.7 / +56.7  +3622.8 / +51.2
+capture  +872.8 ps    +8.1 ps     64,469     +3974.7 / +56.7  +3622.8 / +51.2
+=======  ===========  ==========  =========  ===============  ================
 
 Crossing setup is the slow-corner figure and crossing hold the fast one. No
 endpoint is unconstrained; the 33 unused register-port inputs
@@ -76,5 +76,5 @@ Targets
   block      lockup_latches     every crossing         16 of 16                       pass
 
 Not checked by these runs: timing in the gate-level simulations (zero
-delay), scan capture, and the typical corner in flat timing. Hold buffers are
-recognized by the repair's instance names only.
+delay), scan capture, and the typical corner in flat timing. In this run hold
+buffers were recognized by the repair's instance names only.

@@ -449,7 +449,7 @@ sign-off run of each level, written by ``signoff run --record``.
      - +10.6
      - 296
      - 0
-     - 6,054 hold cells
+     - hold repairs added 6,054 cells
      - `top-route <top-route.rst>`__
    * - top-slack-4
      - vlsu
@@ -469,7 +469,7 @@ sign-off run of each level, written by ``signoff run --record``.
      - +12.3
      - 365
      - 0
-     - tree cells at most 60 um apart; 2,517 hold cells
+     - tree cells at most 60 um apart; hold repairs added 2,517 cells
      - `top-route <top-route.rst>`__
    * - top-route-14
      - vlsu
@@ -489,7 +489,7 @@ sign-off run of each level, written by ``signoff run --record``.
      - +12.3
      - 365
      - 0
-     - top-route-13 through make; 2,393 hold cells in the final layout
+     - top-route-13 through make; hold repairs added 2,517 cells, 2,393 of them in the final layout
      - `release <release.rst>`__
    * - bank-signoff-4
      - vlsu_bank

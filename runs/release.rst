@@ -110,8 +110,12 @@ and capture modes +523.9 ps setup at SS), static IR drop 0.83% of its 1.9%
 share at 88.2 mW, clock latency 574 ps, skew 57.6 ps, port-register skew
 21.2 ps, register clock slew 45.7 ps. Mutants: 27 of 30 drawn (90%) and 17 of
 20 of the control set (85%); line and branch coverage 100%. The crossing
-check finds 84 crossings, each under a listed scheme. The top holds 42,223
-logic cells and 181,055 with its eight banks.
+check finds 84 crossings, each under a listed scheme. Its size check counts
+the standard cells of the synthesized netlists other than buffers and tie
+cells: 42,223 at the top and 17,354 in a bank, 181,055 with the eight banks.
+The final netlists, without fill, taps and decaps, hold 58,675 standard cells
+at the top and 19,571 in a bank, 215,243 in all, and these are the cells that
+flat timing and the gate-level simulations read.
 
 Project checks (checks-2)
 -------------------------
@@ -136,9 +140,28 @@ there. The scan simulation shifted 4,404 cycles through all 16 chains (1,945
 and 1,946 flops, each one bank segment of 1,417 flops). The MBIST simulation
 read 12'h001 after 10,274 cycles, then 12'h403 with a parity bit planted
 stuck in bank 6. The target script met every rule: SLVT 6.6% of the block's
-cells, hold cells 0.68% of its cell area (2,513 recorded by the hold repairs,
-124 of them removed later), both outlines, pins, channels, chains and lockup
-latches.
+cells, hold cells 0.68% of its cell area, both outlines, pins, channels,
+chains and lockup latches. Its report was not kept. The same script, run
+again on the rebuilt layouts of this release (which the flow reproduces
+exactly), reads:
+
+::
+
+  vlsu_bank  utilization  54.8% of 7879.5 um2 core, cells and macros
+  vlsu_bank  aspect       107.14 x 77.22 um, 1.39:1
+  vlsu_bank  hold_share   0.04% (15 recorded hold cells, 1.2 of 2770.5 um2; 0 recorded but since removed, 15 named hold<N>)
+  vlsu       aspect       500.69 x 211.14 um, 2.37:1
+  vlsu       channels     6.05 to 6.05 um in the rows, 3.78 um between them
+  vlsu       hold_share   2.39% (2393 recorded hold cells, 197.5 of 8247.6 um2; 124 recorded but since removed, 2465 named hold<N>)
+  block      slvt_share   6.6% (14227 of 215243; R 185009, L 16007, SL 14227)
+  block      hold_share   0.68% (2513 recorded hold cells, 206.7 of 30411.3 um2; 124 recorded but since removed, 2585 named hold<N>)
+
+The block's 2,513 hold cells are the top's 2,393 and 15 in each bank. The
+top's hold repairs added 2,517 cells (1,387 after the tree, 953 in the
+routing stage and 177 in the ECO), and later repairs removed 124 of them.
+The other 72 cells named ``hold<N>`` in the top come from the hold passes
+inside the setup repairs, which the records do not list, so the hold share
+leaves them out.
 
 Hand-off views
 --------------

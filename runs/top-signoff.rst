@@ -48,10 +48,10 @@ slack, hold   the flow's fixes in top-route-3 (extraction-based estimates,
               no crosstalk buffering, completion registers at the east edge)
 bench         the hazard compare now covers all 20 store-queue entries and a
               commit bug it exposed is fixed: 548 to 358 cycles, still over
-              the bound of 328 and listed as pending
+              the bound of 328 and listed as pending (320 cycles at release 1.0)
 ============  ===================================================================
 
-None of these fixes has yet been seen through a second whole run of the top.
+Run top-signoff-2 below is the first whole run of the top with these fixes.
 
 Run top-signoff-2
 -----------------
