@@ -6,7 +6,7 @@
 
 ECO1 := build/vlsu_eco1
 ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := eco/eco1/rtl.patch
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 ECO1_JSON := $(ECO1_SRC)/design.json
 ECO1_SIGNOFF := signoff/vlsu_eco1.toml
 
@@ -35,6 +35,45 @@ ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/patched.txt
+
+# Unit bench of the parity log
+# The register file alone, with an error on every edge until the count saturates:
+# 2^32 cycles, about six minutes, which the top's bench cannot reach.
+ECO1_UNIT := $(ECO1)/unit_bench
+ECO1_UNIT_FILES := rtl/vlsu_pkg.sv rtl/vlsu_csr.sv tb/vlsu_csr_tb.sv
+
+# $(call eco1_unit_run,copy folder,log)
+eco1_unit_run = printf '$(1)/%s\n' $(ECO1_UNIT_FILES) > $(2).f; \
+  $(call SIM_RUN,vlsu_csr_tb,$(2).f,1) > $(2) 2>&1 < /dev/null; status=$$?; \
+  tail -n 2 $(2); [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ]
+
+$(eval $(call content_stamp,$(ECO1_UNIT)/pass.log,$(ECO1_SRC)/patched.txt tools/tools.mk mk/eco.mk))
+$(ECO1_UNIT)/pass.log: $(ECO1_UNIT)/pass.log.sum
+	@mkdir -p $(ECO1_UNIT)
+	@echo "unit bench of the parity log, log in $(ECO1_UNIT)/run.log"
+	@$(call eco1_unit_run,$(ECO1_SRC),$(ECO1_UNIT)/run.log) && cp $(ECO1_UNIT)/run.log $@
+
+.PHONY: eco1-unit-bench eco1-bench-selftest
+eco1-unit-bench: $(ECO1_UNIT)/pass.log
+
+# The ECO's tests on the released RTL: the bench patch alone, on which the top's
+# parity run and the unit bench must both fail
+ECO1_UNPATCHED := $(ECO1)/unpatched
+eco1-bench-selftest:
+	@rm -rf $(ECO1_UNPATCHED) && mkdir -p $(ECO1_UNPATCHED)
+	cp -r rtl tb $(ECO1_UNPATCHED)/
+	patch -d $(ECO1_UNPATCHED) -p1 --no-backup-if-mismatch < eco/eco1/bench.patch
+	printf '%s\n' $(KIT_MODELS) $(addprefix $(ECO1_UNPATCHED)/,$(RTL_FILES)) $(MACRO_MODELS) \
+	  $(addprefix $(ECO1_UNPATCHED)/,$(BENCH_FILES)) > $(ECO1_UNPATCHED)/top.f
+	@echo "top bench, parity run, on the released RTL"
+	@if $(call SIM_RUN,$(BENCH_TOP),$(ECO1_UNPATCHED)/top.f,1) +test=parity +period_ns=$(PERIOD_NS) \
+	  > $(ECO1_UNPATCHED)/parity.log 2>&1 < /dev/null && [ "$$(tail -n 1 $(ECO1_UNPATCHED)/parity.log)" = "BENCH PASS" ]; \
+	  then echo "FAIL: the parity run passes on the released RTL"; exit 1; fi
+	@grep -c "PARITY_ADDR" $(ECO1_UNPATCHED)/parity.log | sed 's/^/lines on PARITY_ADDR: /'
+	@echo "unit bench on the released RTL"
+	@if $(call eco1_unit_run,$(ECO1_UNPATCHED),$(ECO1_UNPATCHED)/unit.log); \
+	  then echo "FAIL: the unit bench passes on the released RTL"; exit 1; fi
+	@echo "PASS: both benches fail on the released RTL"
 
 # Synthesis of the patched RTL, with the same script, settings and bank view as the
 # released top
@@ -100,9 +139,11 @@ ifeq ($(SHIP),$(TOP))
 SHIP_HOLD_RECORDS := $(addprefix $(TOP)/reports/hold_cells_,cts.tsv route.tsv eco.tsv)
 SHIP_SIGNOFF := build/signoff/vlsu
 SHIP_CONFIG = $(SIGNOFF_TOP)
+SHIP_CHECKS :=
 else
 SHIP_HOLD_RECORDS := $(addprefix $(ECO1)/reports/release_hold_cells_,cts.tsv route.tsv eco.tsv) \
   $(ECO1)/reports/hold_cells_eco.tsv
 SHIP_SIGNOFF := build/signoff/vlsu_eco1
 SHIP_CONFIG := $(ECO1_SIGNOFF)
+SHIP_CHECKS := eco1-unit-bench
 endif

@@ -38,9 +38,9 @@ signoff-eco1: signoff-bank eco1 $(TOP)/6_final.def
 
 # The project's own checks on the final layouts: gate-level scan shift and MBIST, flat
 # timing across the hierarchy, the targets that sign-off does not measure and the reset
-# structure
+# structure, and the unit bench of the parity log when the ECO ships
 .PHONY: checks
-checks: gatesim flat-timing targets reset-tree
+checks: gatesim flat-timing targets reset-tree $(SHIP_CHECKS)
 
 # The checks run on the top that ships, after its sign-off, whose figures flat timing
 # lists beside its own, and also when that run fails.
