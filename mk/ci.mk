@@ -15,7 +15,7 @@ CI_JOBS ?= 3
 # Each step is a target ci-NAME that can be made alone. make ci runs each one
 # as ci-step-NAME, with its output in $(CI_LOGS)/NAME.log, and starts the long
 # ones only once sources, reset_x and design have passed.
-CI_STEPS := sources reset-x design bench mutants place placed equiv floorplan early-bank synth-top early-top
+CI_STEPS := sources reset-x design bench eco1 mutants place placed equiv floorplan early-bank synth-top early-top
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -38,7 +38,7 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 
 ci-step-reset-x: ci-step-sources
 ci-step-design: ci-step-reset-x
-ci-step-bench ci-step-mutants ci-step-place: ci-step-design
+ci-step-bench ci-step-eco1 ci-step-mutants ci-step-place: ci-step-design
 # The top's synthesis takes the bank's timing view, so it carries the bank on
 # from its placement
 ci-step-synth-top: ci-step-place
@@ -70,6 +70,12 @@ ci-design:
 
 ci-bench:
 	$(call ci_signoff,$(SIGNOFF_TOP),$(CI_SIGNOFF)/vlsu.bench,--only $(CI_BENCH_GROUPS))
+
+# ECO 1 on its patched copy of the sources: the lock, the design description and the
+# bench with the ECO's tests, which fail on the released RTL, and the unit bench that
+# takes the parity count to saturation
+ci-eco1: eco1-src eco1-unit-bench
+	$(call ci_signoff,$(ECO1_SIGNOFF),$(CI_SIGNOFF)/vlsu_eco1.bench,--only lock,design,bench)
 
 # Mutants take the longest of all steps, so they get the cores that the other
 # two lanes leave.
