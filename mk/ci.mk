@@ -74,8 +74,9 @@ ci-bench:
 # ECO 1 on its patched copy of the sources: the lock, the design description and the
 # bench with the ECO's tests, which fail on the released RTL, and the unit bench that
 # takes the parity count to saturation
+CI_ECO1_GROUPS := lock,design,bench
 ci-eco1: eco1-src eco1-unit-bench
-	$(call ci_signoff,$(ECO1_SIGNOFF),$(CI_SIGNOFF)/vlsu_eco1.bench,--only lock,design,bench)
+	$(call ci_signoff,$(ECO1_SIGNOFF),$(CI_SIGNOFF)/vlsu_eco1.bench,--only $(CI_ECO1_GROUPS))
 
 # Mutants take the longest of all steps, so they get the cores that the other
 # two lanes leave.
