@@ -515,7 +515,8 @@ Each write to a macro, from a store or a drain, writes even parity for each
 halfword. Each read checks both halfwords. A load whose word fails the check
 returns the data as read with ``rsp_error`` set, and the top sets
 ``cpl_error`` on the load's completion and logs the error in ``PARITY_COUNT``
-and ``PARITY_ADDR``. A read-modify-write that finds a bad halfword writes the
+and ``PARITY_ADDR`` (from release 1.1 the address of the first error since
+the count was cleared). A read-modify-write that finds a bad halfword writes the
 merged word with that halfword's parity inverted. While ``CONTROL[0]`` is set,
 both parity bits of each word written from a store are inverted, which is how
 the testbench injects errors. The outcomes are those of *Rockslide-VLSU
@@ -1144,6 +1145,12 @@ One change has been made since the freeze, at commit 4a287a0: the reset
 synchronizer lost its test-mode output mux (see Resets), because sign-off's
 crossing check traced ``rst_n`` through the mux's consensus term to every
 reset register of the clk domain.
+
+Release 1.1 changes the RTL once more, as functional ECO 1 on the released
+layout: ``PARITY_ADDR`` keeps the first parity error since ``PARITY_COUNT``
+was cleared (*Rockslide-VLSU interface*, Parity log). The change is a patch in
+``eco/eco1`` that make applies to a copy of ``rtl/``, so ``rtl/`` itself stays
+as release 1.0 froze it.
 
 Figures set by synthesis
 ------------------------
