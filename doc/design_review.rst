@@ -311,3 +311,64 @@ found six more cases, F1 to F6, each entered below with its fix.
      - The specification gives the synthesized cells by unit (Top size after
        synthesis). Nothing is cut or padded.
      - ``make unit-cells``, ``make unit-cells-selftest``
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed as integration would receive it. Two findings, G1
+and G2, are entered below. Both are closed in release 1.1.
+
+.. list-table:: G1, hand-off constraints that load only in a checkout
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Read the hand-off netlist, Liberty, SPEF and ``vlsu_func.sdc`` in a
+       fresh timer session started inside ``build/handoff/vlsu`` on a machine
+       without the sign-off command. The mode file sources
+       ``constraints/vlsu_common.sdc`` by its path in the repository, and
+       that file sources the sign-off command's SDC helper to find the port
+       budgets' reference register, so the first ``source`` fails and no
+       mode can be timed.
+     - serious
+     - ``make handoff`` writes one self-contained SDC for each mode and
+       level. Each mode's constraints are read on the final database and
+       written out with every object by name: the reference register, the
+       case analysis, clocks, budgets, derates and exceptions, with no
+       ``source`` and no call into the sign-off command. A check then loads
+       each file alone in a fresh timer session with only the hand-off
+       netlist, Liberty and SPEF, and fails on an unmatched object, an
+       unconstrained endpoint, a file that runs anything but constraint
+       commands, or a worst setup or hold slack more than 1 ps away from the
+       repository's own constraints on the same layout. The repository's own
+       constraints keep the helper.
+     - ``make handoff`` (``handoff-sdc-check``, nine modes of both levels,
+       run release-3); ``handoff-sdc-selftest``, in which a renamed port, a
+       dropped derate and a mode file that sources the common file must each
+       fail
+
+.. list-table:: G2, documents that the release made untrue
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The first paragraph of the integration notes said that the release
+       was not signed off, while their Open items and the README said that
+       it was. Other pages still spoke of the work before the release in the
+       future tense or with its earlier figures.
+     - medium
+     - Every document was read again against the release record and
+       corrected: the integration notes' first paragraph, the interface's
+       ``test_mode`` row and TAP instruction table, the specification's
+       opening, queue sizes and synthesized figures, the dates of the scan
+       figures, the tense of the sign-off records, the hold-cell and
+       cell-count figures (each now says what it counts), the run cited for
+       the partition outline and the completion region of F5.
+     - a second reading of README, every page of ``doc/`` and every record
+       of ``runs/`` for release 1.1
