@@ -5,8 +5,10 @@ The block is delivered as the hardened top ``vlsu``, with its eight bank
 partitions (``vlsu_bank``, ``u_bank0`` to ``u_bank7``) already merged into its
 GDS. The core connects to it through the ports of *Rockslide-VLSU interface*.
 This page gives what chip integration needs beyond that page: the outline,
-power, clocks, budgets, resets, test and the views. Release 1.0 is signed off
-at both levels, and what stays open is listed under Open items.
+power, clocks, budgets, resets, test and the views. Release 1.1 is the
+layout of release 1.0 with functional ECO 1 (``PARITY_ADDR`` keeps the first
+parity error), and is signed off at both levels. What stays open is listed
+under Open items.
 
 Outline and pins
 ----------------
@@ -20,8 +22,8 @@ level          outline (DEF DIEAREA)   pins
 =============  ======================  =====================================
 
 The figures are those of the final layouts of release 1.0 (top-route-15 and
-bank-route-6). The
-views describe the block unrotated (R0), with the core's request side to the
+bank-route-6), which ECO 1 keeps: it changes no port, pin, outline or bank.
+The views describe the block unrotated (R0), with the core's request side to the
 west and the vector register file to the east.
 
 On the west edge ``clk`` sits in the middle. South of it, from the south
@@ -67,8 +69,8 @@ net        VDD where k + j is even, VSS where it is odd
 Sign-off's IR-drop check feeds the grid at these sites (``[power]`` of the
 top's sign-off configuration). The static drop limit at the sustained load
 and store run is 2.4% per rail, shared as 1.9% for the top and 0.5% inside a
-bank. The top reads 0.83% (top-signoff-3) at 88.2 mW, and a bank 0.149%
-(bank-signoff-4). Both figures rest on the SRAM macros' abstract power and
+bank. The top reads 0.83% (eco1-signoff-3) at 88.3 mW, and a bank 0.149%
+(bank-signoff-6). Both figures rest on the SRAM macros' abstract power and
 are estimates. A chip grid with another bump pattern must be checked again.
 
 Clocks
@@ -84,15 +86,15 @@ tck     20 ns     TAP clock, asynchronous to clk; ``tdo`` changes on its
 ======  ========  ======================================================
 
 Insertion delay from the pin to the registers, from the flat timing of both
-levels' final netlists with their parasitics (checks-2), rising edge:
+levels' final netlists with their parasitics (checks-4), rising edge:
 
 ==============================  ==================  ==================
 sinks                           SS                  FF
 ==============================  ==================  ==================
-clk, all registers              496.7 to 640.2 ps   309.6 to 400.4 ps
-clk, mean at the top's flops    564.5 ps            348.1 ps
-clk, mean at the banks' flops   568.6 ps            354.1 ps
-clk, bank clock pins            436.6 to 474.0 ps   271.8 to 295.5 ps
+clk, all registers              496.7 to 640.3 ps   309.6 to 400.5 ps
+clk, mean at the top's flops    564.6 ps            348.1 ps
+clk, mean at the banks' flops   568.7 ps            354.1 ps
+clk, bank clock pins            436.6 to 474.2 ps   271.8 to 295.6 ps
 tck, TAP flops                  178.8 to 209.1 ps   111.9 to 130.2 ps
 ==============================  ==================  ==================
 
@@ -227,12 +229,10 @@ partition.
    * - ``vlsu/vlsu_SS.spef``, ``vlsu_TT.spef``, ``vlsu_FF.spef``
      - SS, TT, FF
      - parasitics of the final layout
-   * - ``vlsu/vlsu_common.sdc``
-     - every mode
-     - clocks, budgets and exceptions
    * - ``vlsu/vlsu_func.sdc``
      - func
-     - sets the mode and reads the common file
+     - the mode's constraints, self-contained: case analysis, clocks,
+       budgets, drivers, loads, derates and exceptions
    * - ``vlsu/vlsu_mbist.sdc``
      - mbist
      - the same
@@ -245,10 +245,6 @@ partition.
    * - ``vlsu/vlsu_capture.sdc``
      - capture
      - the same
-   * - ``vlsu/vlsu_views.sdc``
-     - timing views
-     - the layout's mode without port drivers, from which the Liberty views
-       were written
    * - ``vlsu/vlsu_scan_chains.rpt``
      - shift
      - every chain flop by flop, with lockup latches and bank segments
@@ -273,35 +269,45 @@ partition.
    * - ``vlsu_bank/vlsu_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - SS, TT, FF
      - bank parasitics
-   * - ``vlsu_bank/vlsu_bank_common.sdc``
-     - every mode
-     - the bank's clock, budgets and derates
    * - ``vlsu_bank/vlsu_bank_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - func, mbist, shift, capture
-     - one file a mode (the bank has no TAP)
-   * - ``vlsu_bank/vlsu_bank_views.sdc``
-     - layout
-     - the layout's mode without port drivers, from which the views are written
+     - one self-contained file a mode (the bank has no TAP)
    * - ``vlsu_bank/vlsu_bank_scan_chains.rpt``
      - shift
      - order inside the two bank segments
 
 The kit's extraction rules have one process corner, so the three SPEF files
 of a level hold the same wires. The timing views are written one corner a
-session, from the layout's constraints without port drivers (mode files
-``vlsu_views.sdc`` and ``vlsu_bank_views.sdc``, in which ``test_mode`` and
-``scan_en`` are free), so that the fast view keeps its own clock-to-output.
+session, from the layout's constraints without port drivers (in which
+``test_mode`` and ``scan_en`` are free), so that the fast view keeps its own
+clock-to-output.
 
-The mode files read the common file by its path in the repository
-(``constraints/``), and the common file reads the sign-off command's SDC
-helper for ``at_mean_arrival``. They are therefore read from the root of a
-checkout on a machine that has the sign-off command.
+Each SDC file holds one mode and needs nothing else: it is read alone, with
+the level's netlist, the cell and bank Liberty files and the SPEF, in a timer
+session started anywhere. ``make handoff`` writes it from the repository's
+own constraints as they resolve on the final database, so every object is
+named and the port budgets count from a named register
+(``u_core.u_order.store_record[35]$_DFFE_PP_/CLK`` for clk at the top). The
+same step loads each file alone in a fresh session and compares it with the
+repository's constraints on the same layout. Every mode of both levels
+matches within 1 ps in worst setup and hold slack, at each corner alone and
+with both loaded, with no unmatched object and no unconstrained endpoint.
+
+The repository's constraints pick the reference register again in each
+session, from the clock arrivals of the corners loaded, and sign-off times
+one corner at a time. With one corner alone they can therefore name another
+register than the hand-off file, which was resolved with both corners
+loaded. The worst slacks still agree within 1 ps, but single port slacks
+differ by up to 29 ps at the top in the fast corner (``cpl_address[0]`` hold
++66.9 ps with the hand-off file, +52.2 ps with the repository's) and by 7 ps
+in the bank at SS (``ld_credit``, less with the hand-off file). A chip that
+budgets its own paths from these slacks should take the smaller figure.
 
 Open items
 ----------
 
-Release 1.0 is signed off at both levels (*runs: Release 1.0*). What stays
-open is listed here and in the README.
+Release 1.1 is signed off at the bank and at the ECO's top (*runs: Release
+1.1*). What stays open is listed here and in the README.
 
 - Flat timing across both levels reads +6.6 ps setup at SS, against an aim
   of +10 ps. The binding path lies inside each bank (``load_index`` to
@@ -312,5 +318,5 @@ open is listed here and in the README.
   checked).
 - The top holds 42,350 synthesized cells against an estimate of 17,000 (see
   the specification, Top size after synthesis).
-- The SDC mode files read the sign-off command's helper for the port budgets'
-  reference, as described under Views.
+- The hand-off SDC names one reference register for both corners, where
+  sign-off picks one per corner, as described under Views.
