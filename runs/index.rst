@@ -521,3 +521,63 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - 16 chains; MBIST 10,274 cycles and a planted fault read 403; targets met
      - `release <release.rst>`__
+   * - eco1-route-1
+     - vlsu
+     - GDS (functional ECO 1)
+     - +12.0
+     - 0
+     - +12.3
+     -
+     - 0
+     - 54 cells in, 58 out, 165 nets routed again; 6 slew and 11 hold buffers
+     - `eco1 <eco1.rst>`__
+   * - eco1-signoff-1
+     - vlsu
+     - sign-off of ECO 1 in two parts (goals lacked the bench figures)
+     - +20.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - frozen 71 added, 58 removed, 4 resized, 0 moved, 392 nets; mutants 27 of 30, 17 of 20
+     - `eco1 <eco1.rst>`__
+   * - release-2
+     - both
+     - whole sign-off at 97d72ab (PASS, PASS)
+     - +20.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - bank-signoff-5, eco1-signoff-2 and checks-3, the figures of release-3; CI's ECO step then failed
+     - `release 1.1 <release-1.1.rst>`__
+   * - bank-signoff-6
+     - vlsu_bank
+     - whole sign-off, release 1.1 (PASS)
+     - +17.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     -
+     - 0
+     - 28 checks pass; mutants 27 of 30, 19 of 20; IR 0.149%
+     - `release 1.1 <release-1.1.rst>`__
+   * - eco1-signoff-3
+     - vlsu
+     - whole sign-off of ECO 1, release 1.1 (PASS)
+     - +20.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - 30 checks pass; frozen 71, 58, 4, 0, 392; mutants 27 of 30, 17 of 20; IR 0.83%
+     - `release 1.1 <release-1.1.rst>`__
+   * - checks-4
+     - both
+     - project checks, release 1.1
+     - +6.6 (flat, SS)
+     -
+     - +12.3 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 10,274 cycles and 403 with a planted fault; targets met; unit bench
+     - `release 1.1 <release-1.1.rst>`__
