@@ -44,3 +44,26 @@ vlsu_bank,setup_slack_ns,0.017598
 vlsu_bank,synth_cells,17357
 vlsu_bank,timed_endpoints,23555
 vlsu_bank,wire_length_um,144972
+vlsu_eco1,bench_gather_beside_stores_cycles,256
+vlsu_eco1,bench_gather_stream_cycles,256
+vlsu_eco1,bench_load_latency_cycles,7
+vlsu_eco1,bench_masked_scatter_stream_cycles,256
+vlsu_eco1,bench_masked_stream_cycles,1024
+vlsu_eco1,bench_mbist_cycles,10273
+vlsu_eco1,bench_scatter_stream_cycles,256
+vlsu_eco1,bench_seg4_cycles,16
+vlsu_eco1,bench_seg_store_mix_cycles,320
+vlsu_eco1,bench_stream_cycles,1024
+vlsu_eco1,cell_area_um2,8249.32
+vlsu_eco1,core_area_um2,104182
+vlsu_eco1,die_area_um2,105715
+vlsu_eco1,excepted_endpoints,287
+vlsu_eco1,exceptions,23
+vlsu_eco1,hold_slack_ns,0.011957
+vlsu_eco1,max_delays_ns,1.0718
+vlsu_eco1,period_ns,1.0718
+vlsu_eco1,power_mw,88.2542
+vlsu_eco1,setup_slack_ns,0.020441
+vlsu_eco1,synth_cells,41951
+vlsu_eco1,timed_endpoints,96130
+vlsu_eco1,wire_length_um,866532
