@@ -10,6 +10,7 @@ all: synth
 include tools/tools.mk
 include mk/content.mk
 include mk/design.mk
+include mk/grade.mk
 include mk/kit.mk
 include mk/synth.mk
 include mk/flow.mk
@@ -34,4 +35,4 @@ versions:
 
 .PHONY: clean
 clean:
-	rm -rf build/vlsu build/vlsu_bank build/sim build/signoff
+	rm -rf build/vlsu build/vlsu_bank build/vlsu_1066 build/vlsu_bank_1066 build/sim build/signoff

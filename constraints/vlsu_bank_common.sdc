@@ -10,7 +10,8 @@ if {![info exists views]} {
 set scan [expr {$mode in {shift capture}}]
 
 # clk
-set clk_period [expr {$scan ? 10000.0 : 1071.8}]
+# The speed grade's own file sets the functional period and the port budgets.
+set clk_period [expr {$scan ? 10000.0 : $func_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -72,28 +73,20 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x34]
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 
-# Request lanes, store data and controls from the top's dispatch registers.
-# Cycle 3 of the load pipeline carries them along the row into this bank. The
-# farthest bank sits about 360 um from the dispatch registers, which takes some
-# 300 ps of clock-to-output and repeated wire at SS, so the strip gets 550 ps
-# and the bank keeps the rest for its slot allocation.
+# Request lanes, store data and controls from the top's dispatch registers
 set requests [get_ports {ld_valid* ld_index* ld_tag* st_valid* st_index* st_data* st_be* st_older parity_inject mbist_run scan_in*}]
-set request_delay [expr {$scan ? 5000 : 550}]
+set request_delay [expr {$scan ? 5000 : $request_budget}]
 set_input_delay {*}$at_clk -max $request_delay $requests
 set_input_delay {*}$at_clk -min 0 $requests
 
-# Responses, credits and status to the top, all from registers. Cycle 6
-# carries the response word up to 400 um to the return crossbar, and the
-# credits go straight into the next dispatch decision in the west region, so
-# the top gets 700 ps.
+# Responses, credits and status to the top, all from registers
 set responses [get_ports {rsp_valid rsp_tag* rsp_lane* rsp_data* rsp_error ld_credit st_credit wq_empty mbist_done mbist_fail scan_out*}]
-set response_delay [expr {$scan ? 5000 : 700}]
+set response_delay [expr {$scan ? 5000 : $response_budget}]
 set_output_delay {*}$at_clk -max $response_delay $responses
 set_output_delay {*}$at_clk -min 0 $responses
 
-# Synchronous reset from the top's reset synchronizer, which fans out to every
-# flop here, so it gets more of the cycle inside the bank
-set reset_delay [expr {$scan ? 5000 : 500}]
+# Synchronous reset from the top's reset synchronizer
+set reset_delay [expr {$scan ? 5000 : $reset_budget}]
 set_input_delay {*}$at_clk -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
 

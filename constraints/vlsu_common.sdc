@@ -7,7 +7,8 @@
 set scan [expr {$mode in {shift capture}}]
 
 # clk
-set clk_period [expr {$scan ? 10000.0 : 1071.8}]
+# The speed grade's own file sets the functional period and the port budgets.
+set clk_period [expr {$scan ? 10000.0 : $func_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -85,7 +86,7 @@ set at_tck [at_mean_arrival tck]
 # West edge: load and store beats, flush
 set request_in [get_ports {ld_req_valid ld_req_seq* ld_req_beat* ld_req_last ld_req_mode* ld_req_eew* ld_req_vd* ld_req_base* ld_req_offset* ld_req_be* st_req_valid st_req_seq* st_req_beat* st_req_last st_req_mode* st_req_eew* st_req_base* st_req_offset* st_req_be* st_req_data* req_flush}]
 set request_out [get_ports {ld_req_ready st_req_ready}]
-set request_delay [expr {$scan ? 5000 : 480}]
+set request_delay [expr {$scan ? 5000 : $request_budget}]
 set_input_delay {*}$at_clk -max $request_delay $request_in
 set_input_delay {*}$at_clk -min 0 $request_in
 set_output_delay {*}$at_clk -max $request_delay $request_out
@@ -94,7 +95,7 @@ set_output_delay {*}$at_clk -min 0 $request_out
 # West edge: register port
 set csr_in [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
 set csr_out [get_ports {csr_ack csr_rdata*}]
-set csr_delay [expr {$scan ? 5000 : 430}]
+set csr_delay [expr {$scan ? 5000 : $csr_budget}]
 set_input_delay {*}$at_clk -max $csr_delay $csr_in
 set_input_delay {*}$at_clk -min 0 $csr_in
 set_output_delay {*}$at_clk -max $csr_delay $csr_out
@@ -102,7 +103,7 @@ set_output_delay {*}$at_clk -min 0 $csr_out
 
 # East edge: load data and completion
 set east_out [get_ports {ld_rsp_* cpl_*}]
-set east_delay [expr {$scan ? 5000 : 535}]
+set east_delay [expr {$scan ? 5000 : $east_budget}]
 set_output_delay {*}$at_clk -max $east_delay $east_out
 set_output_delay {*}$at_clk -min 0 $east_out
 
@@ -130,9 +131,9 @@ if {$mode eq "flow"} {
   set_input_delay {*}$at_clk -max 0 [get_ports test_mode]
   set_input_delay {*}$at_clk -min 0 [get_ports test_mode]
   # The layout runs at the functional period, but scan_en and the chain pins
-  # only switch in shift, at 100 MHz. Nine functional cycles (9.6 ns) stand for
-  # the shift period, so that repair builds their trees without chasing a
-  # 933 MHz budget that no mode has. Hold stays at the same edge.
+  # only switch in shift, at 100 MHz. Nine functional cycles (8.4 ns or more)
+  # stand for the shift period, so that repair builds their trees without
+  # chasing a functional budget that no mode has. Hold stays at the same edge.
   set_multicycle_path -setup 9 -from [get_ports {scan_en scan_in*}]
   set_multicycle_path -hold 8 -from [get_ports {scan_en scan_in*}]
   set_multicycle_path -setup 9 -to [get_ports scan_out*]
@@ -170,7 +171,7 @@ set_output_delay {*}$at_tck -clock_fall -min 0 [get_ports tdo]
 
 # Crossings between clk and tck. Both directions go through synchronizers, so
 # each path only needs to settle within one clk period and has no hold check.
-set max_delay 1071.8
+set max_delay $func_period
 set_max_delay $max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # tck to clk: synchronized, no hold relation between the clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

@@ -46,7 +46,7 @@ if {$source_stage in {5_route 6_final}} {
 }
 
 # Views
-write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $level.lef]
-write_timing_model -corner $::env(CORNER) -library_name ${level}_$::env(CORNER) \
-  [file join $abstract_dir ${level}_$::env(CORNER).lib]
+write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $design.lef]
+write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER) \
+  [file join $abstract_dir ${design}_$::env(CORNER).lib]
 puts "Views of $level from $source_stage at the $::env(CORNER) corner in $abstract_dir"

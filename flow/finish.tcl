@@ -112,7 +112,7 @@ foreach macro $macro_masters {
   if {[file exists $kit_lef]} {
     lappend lef_files $kit_lef
   } else {
-    set macro_build [file join [file dirname $build_dir] $macro]
+    set macro_build [partition_build $macro]
     lappend lef_files [file join $macro_build abstract $macro.lef]
     lappend block_gds [file join $macro_build 6_final.gds]
   }
@@ -124,7 +124,7 @@ if {[info exists ::env(PYTHON_EXE)]} {
 }
 set merge [list $python [file join $flow_dir gds_merge.py] \
   --def $final_def \
-  --top $level \
+  --top $design \
   --lyt [file join $platform_dir KLayout asap7.lyt] \
   --lef {*}$lef_files \
   --cells {*}$cell_gds \

@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # Netlist and constraints
 read_verilog $::env(NETLIST)
-link_design $level
+link_design $design
 read_constraints
 
 # Die, core and rows

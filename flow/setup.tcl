@@ -1,7 +1,13 @@
 # Technology, libraries and parasitics shared by every stage
 
 set flow_dir [file dirname [file normalize [info script]]]
+# A level is one layout of a design: release 1.1's levels carry their design's name, and
+# a speed grade's levels add the grade to it, with settings and a build folder of their own.
 set level $::env(LEVEL)
+set design $level
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
+  set design $::env(DESIGN)
+}
 set level_dir [file join $flow_dir $level]
 set build_dir $::env(BUILD_DIR)
 set report_dir [file join $build_dir reports]
@@ -26,6 +32,15 @@ foreach flavour {R L SL} {
   read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
 }
 
+# Build folder of a hardened partition, from the level's own list where it has one
+proc partition_build {macro} {
+  set partition $macro
+  if {[info exists ::partition_levels] && [dict exists $::partition_levels $macro]} {
+    set partition [dict get $::partition_levels $macro]
+  }
+  file join [file dirname $::build_dir] $partition
+}
+
 # A kit memory has one typical view, used at every corner. A hardened level brings its own
 # abstract, with a view for each corner.
 set macro_views [dict create]
@@ -35,7 +50,7 @@ foreach macro $macro_masters {
     read_lef $kit_lef
     dict set macro_views $macro [file join $lib_dir $macro.lib]
   } else {
-    set abstract_dir [file join [file dirname $build_dir] $macro abstract]
+    set abstract_dir [file join [partition_build $macro] abstract]
     read_lef [file join $abstract_dir $macro.lef]
     dict set macro_views $macro [file join $abstract_dir ${macro}_CORNER.lib]
   }

@@ -10,10 +10,3 @@ BANK_RTL_FILES := $(call json_list,$(BANK_JSON),files)
 BENCH_FILES := $(call json_list,$(DESIGN_JSON),bench files)
 MACRO_MODELS := $(call json_list,$(DESIGN_JSON),macros)
 BENCH_TOP := vlsu_tb
-
-# Constraints for the layout, with scan_en and test_mode free, and for the
-# bank's timing views
-FLOW_SDC_vlsu_bank := constraints/vlsu_bank.sdc
-FLOW_SDC_vlsu := constraints/vlsu.sdc
-VIEW_SDC_vlsu_bank := constraints/vlsu_bank_views.sdc
-VIEW_SDC_vlsu := constraints/vlsu_views.sdc

@@ -2,13 +2,16 @@
 #
 # The released top (build/vlsu) stays as make builds it. The ECO's RTL and bench are
 # the release's with the patches of eco/eco1 applied to a copy, and its layout is the
-# released top's final database with the changed registers' cones swapped in.
+# released top's final database with the changed registers' cones swapped in. ECO 1
+# belongs to the 933 MHz grade. The 1066 MHz grade builds its RTL into a new layout.
 
 ECO1 := build/vlsu_eco1
+ECO1_SIGNOFF := signoff/vlsu_eco1.toml
+
+ifeq ($(GRADE),933)
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 ECO1_JSON := $(ECO1_SRC)/design.json
-ECO1_SIGNOFF := signoff/vlsu_eco1.toml
 
 # Patched copy of the sources
 # patched.txt holds the checksums of the copy and rtl.txt those of its RTL, so that
@@ -78,8 +81,8 @@ eco1-bench-selftest:
 # Synthesis of the patched RTL, with the same script, settings and bank view as the
 # released top
 ECO1_NETLIST := $(ECO1)/synth/vlsu.v
-$(eval $(call content_stamp,$(ECO1_NETLIST),$(SYNTH_COMMON) $(ECO1_SRC)/rtl.txt $(FLOW_SDC_vlsu) \
-  constraints/vlsu_common.sdc $(BANK_VIEW_SLOW)))
+$(eval $(call content_stamp,$(ECO1_NETLIST),$(SYNTH_COMMON) $(ECO1_SRC)/rtl.txt $(call level_constraints,vlsu) \
+  $(BANK_VIEW_SLOW)))
 $(ECO1_NETLIST): $(ECO1_NETLIST).sum
 	@mkdir -p $(ECO1)/synth $(ECO1)/logs
 	@echo "synthesis of the patched top, log in $(ECO1)/logs/synth.log"
@@ -100,7 +103,7 @@ $(ECO1_CONE): $(ECO1_NETLIST) eco/eco1/registers.txt scripts/eco_cone.py $(BANK)
 # $(call eco_stage,stage script,outputs,inputs,settings)
 define eco_stage
 $$(eval $$(call content_stamp,$(ECO1)/$(firstword $(2)),flow/$(1).tcl flow/setup.tcl $(PNR_HOOK) \
-  $(wildcard flow/vlsu/*.tcl) $(FLOW_SOURCES_$(1)) $(FLOW_SDC_vlsu) constraints/vlsu_common.sdc $(3)))
+  $(wildcard flow/vlsu/*.tcl) $(FLOW_SOURCES_$(1)) $(call level_constraints,vlsu) $(3)))
 $(addprefix $(ECO1)/,$(2)) &: $(ECO1)/$(firstword $(2)).sum
 	@mkdir -p $(ECO1)/logs $(ECO1)/reports
 	@echo "$(1) of the ECO, log in $(ECO1)/logs/$(1).log"
@@ -131,15 +134,22 @@ $(ECO1)/reports/scan_chains.rpt: $(TOP)/reports/scan_chains.rpt $(ECO1)/6_final.
 eco1-route: $(ECO1)/5_route.odb
 eco1: $(ECO1)/6_final.def $(ECO1)/6_final.gds $(ECO1)/6_final.v $(ECO1)/reports/scan_chains.rpt
 
+endif
+
 # The top that ships
-# The project's checks and the hand-off run on it: release 1.1 is the ECO's layout,
-# and SHIP=build/vlsu takes them back to release 1.0.
+# The project's checks and the hand-off run on it: in the 933 MHz grade release 1.1 is
+# the ECO's layout, and SHIP=build/vlsu takes them back to release 1.0. The 1066 MHz grade
+# ships its own top.
+ifeq ($(GRADE),933)
 SHIP ?= $(ECO1)
+else
+SHIP := $(TOP)
+endif
 ifeq ($(SHIP),$(TOP))
 SHIP_HOLD_RECORDS := $(addprefix $(TOP)/reports/hold_cells_,cts.tsv route.tsv eco.tsv)
-SHIP_SIGNOFF := build/signoff/vlsu
+SHIP_SIGNOFF := build/signoff/$(TOP_LEVEL)
 SHIP_CONFIG = $(SIGNOFF_TOP)
-SHIP_CHECKS :=
+SHIP_CHECKS := $(if $(GRADE_SUFFIX),top-pins top-pins-selftest)
 else
 SHIP_HOLD_RECORDS := $(addprefix $(ECO1)/reports/release_hold_cells_,cts.tsv route.tsv eco.tsv) \
   $(ECO1)/reports/hold_cells_eco.tsv

@@ -1,6 +1,6 @@
 # Flat timing of the whole block, each bank expanded from its own netlist and parasitics
 
-FLAT := build/flat
+FLAT := build/flat$(GRADE_SUFFIX)
 FLAT_MODES := func mbist tap shift capture
 FLAT_CORNERS := slow fast
 FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -9,21 +9,21 @@ FLAT_LIBS_slow := $(SLOW_LIBS)
 FLAT_LIBS_fast := $(FAST_LIBS)
 # The kit has one set of extraction rules, so each level's final SPEF serves both corners.
 FLAT_INPUTS := $(SHIP)/6_final.v $(BANK)/6_final.v $(SHIP)/6_final.spef $(BANK)/6_final.spef
-FLAT_SOURCES := flow/flat_timing.tcl constraints/vlsu_common.sdc
+FLAT_SOURCES := flow/flat_timing.tcl constraints/vlsu_common.sdc constraints/$(TOP_LEVEL)_grade.sdc
 FLAT_TIMEOUT := 1800
 
 # The top's sign-off output, whose figures the summary lists beside the flat ones
 FLAT_SIGNOFF ?= $(SHIP_SIGNOFF)
 
 # $(call flat_session,mode,corner,report folder,extra settings)
-flat_session = mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+flat_session = mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=constraints/$(TOP_LEVEL)_$(1).sdc \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
   TOP_NETLIST=$(SHIP)/6_final.v BANK_NETLIST=$(BANK)/6_final.v \
   TOP_SPEF=$(SHIP)/6_final.spef BANK_SPEF=$(BANK)/6_final.spef THREADS=$(THREADS) $(4) \
   timeout $(FLAT_TIMEOUT) $(PNR_RUN) flow/flat_timing.tcl > $(3)/flat.log 2>&1
 
 define flat_run
-$(FLAT)/$(1)_$(2)/summary.tsv: $(FLAT_SOURCES) constraints/vlsu_$(1).sdc $(FLAT_INPUTS)
+$(FLAT)/$(1)_$(2)/summary.tsv: $(FLAT_SOURCES) constraints/$(TOP_LEVEL)_$(1).sdc $(FLAT_INPUTS)
 	@echo "flat timing of $(1) at $(2), log in $(FLAT)/$(1)_$(2)/flat.log"
 	@rm -f $$@ $(FLAT)/summary.rpt
 	@$$(call flat_session,$(1),$(2),$(FLAT)/$(1)_$(2)) || { tail -5 $(FLAT)/$(1)_$(2)/flat.log; exit 1; }
@@ -44,7 +44,7 @@ flat-timing: $(addsuffix /summary.tsv,$(FLAT_RUNS)) scripts/flat_timing_summary.
 # endpoints and on setup. A path report cut short must fail as unreadable.
 FLAT_SELFTEST := $(FLAT)/selftest
 .PHONY: flat-timing-selftest
-flat-timing-selftest: $(FLAT_SOURCES) constraints/vlsu_func.sdc $(FLAT_INPUTS) scripts/flat_timing_summary.py
+flat-timing-selftest: $(FLAT_SOURCES) constraints/$(TOP_LEVEL)_func.sdc $(FLAT_INPUTS) scripts/flat_timing_summary.py
 	@rm -rf $(FLAT_SELFTEST)
 	@echo "flat timing without the parasitics of u_bank3"
 	@status=0; $(call flat_session,func,slow,$(FLAT_SELFTEST)/no_bank_spef,FLAT_LEAVE_OUT=u_bank3) || status=$$?; \
@@ -52,7 +52,8 @@ flat-timing-selftest: $(FLAT_SOURCES) constraints/vlsu_func.sdc $(FLAT_INPUTS) s
 	grep "FLAT CANNOT RUN: .* have no parasitics, first u_bank3/" $(FLAT_SELFTEST)/no_bank_spef/flat.log
 	@echo "flat timing without output delays on the east edge"
 	@sed '/ \$$east_out$$/d' constraints/vlsu_common.sdc > $(FLAT_SELFTEST)/open_outputs_common.sdc
-	@printf 'set mode func\nsource $(FLAT_SELFTEST)/open_outputs_common.sdc\n' > $(FLAT_SELFTEST)/open_outputs.sdc
+	@printf 'set mode func\nsource constraints/$(TOP_LEVEL)_grade.sdc\nsource $(FLAT_SELFTEST)/open_outputs_common.sdc\n' \
+	  > $(FLAT_SELFTEST)/open_outputs.sdc
 	@$(call flat_session,func,slow,$(FLAT_SELFTEST)/open_outputs,FLAT_SDC=$(FLAT_SELFTEST)/open_outputs.sdc) \
 	  || { echo "the run without output delays did not finish"; exit 1; }
 	@if python3 scripts/flat_timing_summary.py $(FLAT_SELFTEST)/open_outputs > $(FLAT_SELFTEST)/open_outputs.rpt; then \

@@ -8,8 +8,8 @@ FLOW_SOURCES_cts := flow/hold.tcl
 FLOW_SOURCES_route := flow/hold.tcl
 FLOW_SOURCES_eco := flow/hold.tcl
 
-flow_inputs = flow/$(2).tcl flow/setup.tcl $(PNR_HOOK) $(wildcard flow/$(1)/*.tcl) $(FLOW_SOURCES_$(2)) \
-  $(FLOW_SDC_$(1)) constraints/$(1)_common.sdc
+flow_inputs = flow/$(2).tcl flow/setup.tcl $(PNR_HOOK) $(call level_settings,$(1)) $(FLOW_SOURCES_$(2)) \
+  $(call level_constraints,$(1))
 
 # $(call flow_stage,level,stage,outputs,previous results)
 define flow_stage
@@ -17,41 +17,39 @@ $$(eval $$(call content_stamp,build/$(1)/$(firstword $(3)),$$(call flow_inputs,$
 $(addprefix build/$(1)/,$(3)) &: build/$(1)/$(firstword $(3)).sum
 	@mkdir -p build/$(1)/logs
 	@echo "$(2) of $(1), log in build/$(1)/logs/$(2).log"
-	@LEVEL=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v SDC=$(FLOW_SDC_$(1)) \
-	  VIEW_SDC=$(VIEW_SDC_$(1)) ROUTE_RESULT=$(ROUTE_RESULT_$(1)) FLOW_HOOK=$(PNR_HOOK) THREADS=$(THREADS) \
-	  $(PNR_RUN) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
+	@LEVEL=$(1) DESIGN=$(DESIGN_$(1)) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(DESIGN_$(1)).v \
+	  SDC=$(FLOW_SDC_$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) ROUTE_RESULT=$(ROUTE_RESULT_$(1)) FLOW_HOOK=$(PNR_HOOK) \
+	  THREADS=$(THREADS) $(PNR_RUN) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
 # Bank partition
-BANK := build/vlsu_bank
 BANK_VIEWS := abstract/vlsu_bank.lef abstract/vlsu_bank_slow.lib abstract/vlsu_bank_typical.lib abstract/vlsu_bank_fast.lib
-$(eval $(call flow_stage,vlsu_bank,floorplan,1_floorplan.odb,$(BANK_NETLIST)))
-$(eval $(call flow_stage,vlsu_bank,pdn,2_pdn.odb,$(BANK)/1_floorplan.odb))
-$(eval $(call flow_stage,vlsu_bank,place,3_place.odb 3_place.def reports/scan_chains.rpt,$(BANK)/2_pdn.odb))
-$(eval $(call flow_stage,vlsu_bank,cts,4_cts.odb,$(BANK)/3_place.odb))
-$(eval $(call flow_stage,vlsu_bank,route,5_route.odb,$(BANK)/4_cts.odb))
-$(eval $(call flow_stage,vlsu_bank,finish,6_final.odb 6_final.def 6_final.gds 6_final.spef,$(BANK)/5_route.odb))
-$(eval $(call flow_stage,vlsu_bank,abstract,$(BANK_VIEWS),$(BANK)/6_final.odb $(VIEW_SDC_vlsu_bank)))
+$(eval $(call flow_stage,$(BANK_LEVEL),floorplan,1_floorplan.odb,$(BANK_NETLIST)))
+$(eval $(call flow_stage,$(BANK_LEVEL),pdn,2_pdn.odb,$(BANK)/1_floorplan.odb))
+$(eval $(call flow_stage,$(BANK_LEVEL),place,3_place.odb 3_place.def reports/scan_chains.rpt,$(BANK)/2_pdn.odb))
+$(eval $(call flow_stage,$(BANK_LEVEL),cts,4_cts.odb,$(BANK)/3_place.odb))
+$(eval $(call flow_stage,$(BANK_LEVEL),route,5_route.odb,$(BANK)/4_cts.odb))
+$(eval $(call flow_stage,$(BANK_LEVEL),finish,6_final.odb 6_final.def 6_final.gds 6_final.spef,$(BANK)/5_route.odb))
+$(eval $(call flow_stage,$(BANK_LEVEL),abstract,$(BANK_VIEWS),$(BANK)/6_final.odb $(VIEW_SDC_$(BANK_LEVEL))))
 
 # Top, which places the banks by their views, threads its chains through the banks'
 # segments and merges their GDS
-TOP := build/vlsu
-$(eval $(call flow_stage,vlsu,floorplan,1_floorplan.odb,$(TOP_NETLIST) $(addprefix $(BANK)/,$(BANK_VIEWS))))
-$(eval $(call flow_stage,vlsu,pdn,2_pdn.odb power_sources.toml,$(TOP)/1_floorplan.odb))
-$(eval $(call flow_stage,vlsu,place,3_place.odb 3_place.def reports/scan_chains.rpt,$(TOP)/2_pdn.odb $(BANK)/reports/scan_chains.rpt))
-$(eval $(call flow_stage,vlsu,cts,4_cts.odb,$(TOP)/3_place.odb))
-$(eval $(call flow_stage,vlsu,route,5_route.odb,$(TOP)/4_cts.odb))
+$(eval $(call flow_stage,$(TOP_LEVEL),floorplan,1_floorplan.odb,$(TOP_NETLIST) $(addprefix $(BANK)/,$(BANK_VIEWS))))
+$(eval $(call flow_stage,$(TOP_LEVEL),pdn,2_pdn.odb power_sources.toml,$(TOP)/1_floorplan.odb))
+$(eval $(call flow_stage,$(TOP_LEVEL),place,3_place.odb 3_place.def reports/scan_chains.rpt,$(TOP)/2_pdn.odb $(BANK)/reports/scan_chains.rpt))
+$(eval $(call flow_stage,$(TOP_LEVEL),cts,4_cts.odb,$(TOP)/3_place.odb))
+$(eval $(call flow_stage,$(TOP_LEVEL),route,5_route.odb,$(TOP)/4_cts.odb))
 # The top's last setup misses are mended by a timing ECO on the routed database, which
 # finishing then reads
-ROUTE_RESULT_vlsu := 5_route_eco
-$(eval $(call flow_stage,vlsu,eco,5_route_eco.odb,$(TOP)/5_route.odb))
-$(eval $(call flow_stage,vlsu,finish,6_final.odb 6_final.def 6_final.gds 6_final.spef,$(TOP)/5_route_eco.odb $(BANK)/6_final.gds))
+ROUTE_RESULT_$(TOP_LEVEL) := 5_route_eco
+$(eval $(call flow_stage,$(TOP_LEVEL),eco,5_route_eco.odb,$(TOP)/5_route.odb))
+$(eval $(call flow_stage,$(TOP_LEVEL),finish,6_final.odb 6_final.def 6_final.gds 6_final.spef,$(TOP)/5_route_eco.odb $(BANK)/6_final.gds))
 TOP_VIEWS := abstract/vlsu.lef abstract/vlsu_slow.lib abstract/vlsu_typical.lib abstract/vlsu_fast.lib
-$(eval $(call flow_stage,vlsu,abstract,$(TOP_VIEWS),$(TOP)/6_final.odb $(VIEW_SDC_vlsu)))
+$(eval $(call flow_stage,$(TOP_LEVEL),abstract,$(TOP_VIEWS),$(TOP)/6_final.odb $(VIEW_SDC_$(TOP_LEVEL))))
 
 # Final netlists
-$(eval $(call flow_stage,vlsu_bank,netlist,6_final.v,$(BANK)/6_final.odb))
-$(eval $(call flow_stage,vlsu,netlist,6_final.v,$(TOP)/6_final.odb))
+$(eval $(call flow_stage,$(BANK_LEVEL),netlist,6_final.v,$(BANK)/6_final.odb))
+$(eval $(call flow_stage,$(TOP_LEVEL),netlist,6_final.v,$(TOP)/6_final.odb))
 
 STAGES := floorplan pdn place cts route finish
 .PHONY: $(addsuffix -bank,$(STAGES) abstract) $(addsuffix -top,$(STAGES) eco)
@@ -74,10 +72,10 @@ finish-top: $(TOP)/6_final.gds
 # rule can miss.
 .PHONY: check-floorplan-bank check-floorplan-top
 check-floorplan-bank: $(BANK)/3_place.def
-	python3 scripts/check_floorplan.py --settings flow/vlsu_bank/config.tcl $(BANK)/3_place.def
+	python3 scripts/check_floorplan.py $(call settings_options,$(BANK_LEVEL),--settings) $(BANK)/3_place.def
 	python3 scripts/check_floorplan.py --cases tests/cases/floorplan
 
 check-floorplan-top: $(TOP)/3_place.def $(TOP)/power_sources.toml $(BANK)/reports/scan_chains.rpt
-	python3 scripts/check_top_floorplan.py --settings flow/vlsu/config.tcl \
+	python3 scripts/check_top_floorplan.py $(call settings_options,$(TOP_LEVEL),--settings) \
 	  --lef $(BANK)/abstract/vlsu_bank.lef --sources $(TOP)/power_sources.toml \
 	  --bank-chains $(BANK)/reports/scan_chains.rpt $(TOP)/3_place.def

@@ -3,7 +3,7 @@
 
 include tools/gatesim.mk
 
-GATESIM_DIR := build/gatesim
+GATESIM_DIR := build/gatesim$(GRADE_SUFFIX)
 GATESIM_SEED ?= 1
 GATE_NETLISTS := $(BANK)/6_final.v $(SHIP)/6_final.v
 

@@ -1,27 +1,27 @@
 # Sign-off, one level at a time, the bank first
 
 SIGNOFF := signoff
-SIGNOFF_BANK := signoff/vlsu_bank.toml
-SIGNOFF_TOP := signoff/vlsu.toml
+SIGNOFF_BANK := signoff/$(BANK_LEVEL).toml
+SIGNOFF_TOP := signoff/$(TOP_LEVEL).toml
+SIGNOFF_CONFIGS := signoff/vlsu_bank.toml signoff/vlsu.toml $(ECO1_SIGNOFF) signoff/vlsu_bank_1066.toml \
+  signoff/vlsu_1066.toml
 
-.PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-validate signoff-design
+.PHONY: signoff signoff-grade signoff-bank signoff-top signoff-eco1 signoff-validate signoff-design
 signoff-validate:
-	$(SIGNOFF) validate $(SIGNOFF_BANK)
-	$(SIGNOFF) validate $(SIGNOFF_TOP)
-	$(SIGNOFF) validate $(ECO1_SIGNOFF)
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) validate $$config || exit 1; done
 
 # Sources only: the lock, both design descriptions and the testbench
 signoff-design: signoff-validate
-	$(SIGNOFF) run $(SIGNOFF_BANK) --only lock,design --out build/signoff/vlsu_bank.design
-	$(SIGNOFF) run $(SIGNOFF_TOP) --only lock,design,bench --out build/signoff/vlsu.design
+	$(SIGNOFF) run $(SIGNOFF_BANK) --only lock,design --out build/signoff/$(BANK_LEVEL).design
+	$(SIGNOFF) run $(SIGNOFF_TOP) --only lock,design,bench --out build/signoff/$(TOP_LEVEL).design
 
 # Constraints and taps before routing: the bank on its placed DEF, the top on
 # its netlist
 .PHONY: signoff-early signoff-early-bank signoff-early-top
 signoff-early-bank: $(BANK)/3_place.def
-	$(SIGNOFF) run $(SIGNOFF_BANK) --early $(BANK)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_BANK) --early $(BANK)/3_place.def --out build/signoff/$(BANK_LEVEL).early
 signoff-early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run $(SIGNOFF_TOP) --early $(TOP_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_TOP) --early $(TOP_NETLIST) --out build/signoff/$(TOP_LEVEL).early
 signoff-early: signoff-early-bank signoff-early-top
 
 # Whole runs on the final layouts
@@ -37,13 +37,22 @@ signoff-eco1: signoff-bank eco1 $(TOP)/6_final.def
 	$(SIGNOFF) run $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the final layouts: gate-level scan shift and MBIST, flat
-# timing across the hierarchy, the targets that sign-off does not measure and the reset
-# structure, and the unit bench of the parity log when the ECO ships
+# timing across the hierarchy, the targets that sign-off does not measure, the reset
+# structure, the top's pins against release 1.1's in the 1066 MHz grade, and the unit
+# bench of the parity log when the ECO ships
 .PHONY: checks
 checks: gatesim flat-timing targets reset-tree $(SHIP_CHECKS)
 
-# The checks run on the top that ships, after its sign-off, whose figures flat timing
-# lists beside its own, and also when that run fails.
-signoff:
-	@status=0; $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+# One grade: its levels' sign-off, then the checks on the top that ships, whose sign-off
+# figures flat timing lists beside its own, also when that run fails
+SIGNOFF_SHIP_TARGET := $(if $(filter $(SHIP),$(TOP)),signoff-top,signoff-eco1)
+signoff-grade:
+	@status=0; $(MAKE) --no-print-directory $(SIGNOFF_SHIP_TARGET) || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Every level that ships, one grade after the other, so that one sign-off runs at a time
+signoff:
+	@status=0; for grade in $(GRADES); do \
+	  echo "==== $$grade MHz grade"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; exit $$status

@@ -1,14 +1,14 @@
 # Targets of the final layouts that sign-off does not measure
 
-TARGETS_DIR := build/targets
+TARGETS_DIR := build/targets$(GRADE_SUFFIX)
 
 .PHONY: targets targets-selftest
 targets: $(BANK)/6_final.def $(SHIP)/6_final.def $(BANK)/abstract/vlsu_bank.lef $(BANK)/reports/scan_chains.rpt \
   $(SHIP)/reports/scan_chains.rpt
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py \
-	  --bank-def $(BANK)/6_final.def --bank-settings flow/vlsu_bank/config.tcl \
+	  --bank-def $(BANK)/6_final.def $(call settings_options,$(BANK_LEVEL),--bank-settings) \
 	  --bank-chains $(BANK)/reports/scan_chains.rpt \
-	  --top-def $(SHIP)/6_final.def --top-settings flow/vlsu/config.tcl \
+	  --top-def $(SHIP)/6_final.def $(call settings_options,$(TOP_LEVEL),--top-settings) \
 	  --top-chains $(SHIP)/reports/scan_chains.rpt \
 	  --bank-hold-records $(BANK)/reports/hold_cells_cts.tsv $(BANK)/reports/hold_cells_route.tsv \
 	  --top-hold-records $(SHIP_HOLD_RECORDS) \
@@ -23,7 +23,7 @@ targets-selftest:
 # rst_n must clear the two synchronizer flops, set them through a gate with test_mode,
 # and meet nothing else. The failing case wires the D input of the MBIST hold register
 # to rst_n.
-RESET_TREE_DIR := build/reset_tree
+RESET_TREE_DIR := build/reset_tree$(GRADE_SUFFIX)
 .PHONY: reset-tree reset-tree-selftest
 reset-tree: $(SHIP)/6_final.v scripts/check_reset_tree.py
 	python3 scripts/check_reset_tree.py $(SHIP)/6_final.v
@@ -49,3 +49,18 @@ unit-cells-selftest: $(TOP_NETLIST) scripts/unit_cells.py
 	@if python3 scripts/unit_cells.py $(UNIT_CELLS_DIR)/renamed.v > $(UNIT_CELLS_DIR)/renamed.log 2>&1; then \
 	  echo "the unit table passed a register of no unit"; exit 1; fi
 	@tail -n 1 $(UNIT_CELLS_DIR)/renamed.log
+
+# Pins of the 1066 MHz grade's top against release 1.1's, whose slot it takes
+# The failing case moves one west request pin by one M4 track.
+TOP_PINS_REFERENCE := build/vlsu_eco1/abstract/vlsu.lef
+TOP_PINS_DIR := build/top_pins
+.PHONY: top-pins top-pins-reference top-pins-selftest
+top-pins-reference:
+	$(MAKE) --no-print-directory GRADE=933 $(TOP_PINS_REFERENCE)
+
+top-pins: $(TOP)/abstract/vlsu.lef scripts/check_top_pins.py top-pins-reference
+	python3 scripts/check_top_pins.py --reference $(TOP_PINS_REFERENCE) $(TOP)/abstract/vlsu.lef
+
+top-pins-selftest: scripts/check_top_pins.py top-pins-reference
+	python3 scripts/check_top_pins.py --reference $(TOP_PINS_REFERENCE) --work $(TOP_PINS_DIR) \
+	  $(addprefix --case ,$(sort $(wildcard tests/cases/top_pins/*.toml)))

@@ -8,6 +8,34 @@ synth = "build/vlsu_eco1/synth/vlsu.v"
 def = "build/vlsu_eco1/6_final.def"
 gds = "build/vlsu_eco1/6_final.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/vlsu_mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/vlsu_tap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlsu_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vlsu_capture.sdc"]
+
+# The hardened banks
+[[macro]]
+name = "vlsu_bank"
+lef = "build/vlsu_bank/abstract/vlsu_bank.lef"
+gds = "build/vlsu_bank/6_final.gds"
+lib = { slow = "build/vlsu_bank/abstract/vlsu_bank_slow.lib", typical = "build/vlsu_bank/abstract/vlsu_bank_typical.lib", fast = "build/vlsu_bank/abstract/vlsu_bank_fast.lib" }
+
 # The start is release 1.0's top as make rebuilds it. The cells that the ECO removes
 # are the old fan-in cones of PARITY_ADDR's registers, which flow/functional_eco.tcl
 # lists with their registers in reports/functional_eco_removed.tsv.

@@ -1,34 +1,14 @@
-# Rockslide-VLSU top level: modes, ports, power, macros, scan and crossings of every
-# release's configuration
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/vlsu_func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/vlsu_mbist.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["constraints/vlsu_tap.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vlsu_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/vlsu_capture.sdc"]
+# Rockslide-VLSU top level: ports, power, macros, scan and crossings of every
+# release's and grade's configuration
 
 # Scan pins outside the scan modes, at half the clk period like the other test
-# pins; the chains carry no function there
+# pins, since the chains carry no function there. The entry follows each grade's
+# period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist", "tap"]
-input_ns = [0.0, 0.5359]
-output_ns = [0.0, 0.5359]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 # Power: each bump on its 50 um pitch feeds the M9 straps of its net under its
 # 16 um pad, at points 2 um apart, as the grid stage writes them
@@ -518,16 +498,10 @@ sources.VSS = [
   ["M9", 430.344, 187.570]
 ]
 
-# Macros: the SRAMs inside the banks, and the hardened banks
+# Macros: the SRAMs inside the banks. Each configuration names its own hardened banks.
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
-
-[[macro]]
-name = "vlsu_bank"
-lef = "build/vlsu_bank/abstract/vlsu_bank.lef"
-gds = "build/vlsu_bank/6_final.gds"
-lib = { slow = "build/vlsu_bank/abstract/vlsu_bank_slow.lib", typical = "build/vlsu_bank/abstract/vlsu_bank_typical.lib", fast = "build/vlsu_bank/abstract/vlsu_bank_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -1,0 +1,6 @@
+# Top level, 1066 MHz grade, timing views: the layout's mode without port
+# drivers
+set mode flow
+set views 1
+source constraints/vlsu_1066_grade.sdc
+source constraints/vlsu_common.sdc

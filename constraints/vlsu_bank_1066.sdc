@@ -1,0 +1,5 @@
+# Bank partition, 1066 MHz grade, layout: functional clock with scan_en and
+# test_mode free
+set mode flow
+source constraints/vlsu_bank_1066_grade.sdc
+source constraints/vlsu_bank_common.sdc

@@ -1,0 +1,3 @@
+# Top clock tree, as in the 933 MHz grade
+
+source [file join $flow_dir vlsu cts.tcl]

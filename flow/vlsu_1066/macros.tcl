@@ -1,0 +1,3 @@
+# Top bank placement, as in the 933 MHz grade
+
+source [file join $flow_dir vlsu macros.tcl]

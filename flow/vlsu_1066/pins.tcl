@@ -1,0 +1,3 @@
+# Top pin placement, as in the 933 MHz grade
+
+source [file join $flow_dir vlsu pins.tcl]

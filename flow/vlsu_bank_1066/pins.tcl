@@ -1,0 +1,3 @@
+# Bank pin placement, as in the 933 MHz grade
+
+source [file join $flow_dir vlsu_bank pins.tcl]

@@ -1,0 +1,87 @@
+# Speed grades
+#
+# Each make run builds one speed grade: release 1.1's 933 MHz grade unless GRADE=1066
+# names the 1066 MHz grade. A grade's levels are its sign-off levels, each with its own
+# build folder, settings folder (flow/LEVEL), constraints and sign-off configuration. The
+# 933 MHz grade's levels carry their design's name. The grades share the flow's scripts.
+
+GRADE ?= 933
+GRADES := 933 1066
+ifeq ($(GRADE),933)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1066)
+GRADE_SUFFIX := _1066
+else
+$(error GRADE is one of $(GRADES), not $(GRADE))
+endif
+
+BANK_LEVEL := vlsu_bank$(GRADE_SUFFIX)
+TOP_LEVEL := vlsu$(GRADE_SUFFIX)
+BANK := build/$(BANK_LEVEL)
+TOP := build/$(TOP_LEVEL)
+DESIGN_$(BANK_LEVEL) := vlsu_bank
+DESIGN_$(TOP_LEVEL) := vlsu
+
+# Settings of a level: the 933 MHz grade's of its design, then its own
+level_settings = $(sort $(wildcard flow/$(DESIGN_$(1))/*.tcl flow/$(1)/*.tcl))
+level_config = flow/$(DESIGN_$(1))/config.tcl $(filter-out flow/$(DESIGN_$(1))/config.tcl,flow/$(1)/config.tcl)
+# $(call settings_options,level,option): the option before each of the level's settings files
+settings_options = $(foreach file,$(call level_config,$(1)),$(2) $(file))
+
+# Constraints of a level: the layout's and the views' files, the grade's periods and
+# budgets, and the design's common file
+FLOW_SDC_$(BANK_LEVEL) := constraints/$(BANK_LEVEL).sdc
+FLOW_SDC_$(TOP_LEVEL) := constraints/$(TOP_LEVEL).sdc
+VIEW_SDC_$(BANK_LEVEL) := constraints/$(BANK_LEVEL)_views.sdc
+VIEW_SDC_$(TOP_LEVEL) := constraints/$(TOP_LEVEL)_views.sdc
+level_constraints = $(FLOW_SDC_$(1)) constraints/$(1)_grade.sdc constraints/$(DESIGN_$(1))_common.sdc
+
+# Sources
+# The 933 MHz grade builds from the checkout. The 1066 MHz grade builds release 1.1's
+# RTL and bench, which are release 1.0's with ECO 1's patches, from a copy, with the
+# grade's own patches (grade/1066/*.patch) on top and its period in the copy's design
+# descriptions.
+ifeq ($(GRADE),933)
+GRADE_SRC :=
+GRADE_DESIGN_JSON := $(DESIGN_JSON)
+GRADE_BANK_JSON := $(BANK_JSON)
+GRADE_RTL_FILES := $(RTL_FILES)
+GRADE_BANK_RTL_FILES := $(BANK_RTL_FILES)
+GRADE_RTL_STAMP = $(RTL_FILES)
+else
+GRADE_SRC := build/$(TOP_LEVEL)/src
+GRADE_PERIOD_NS := 0.9381
+GRADE_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_DESIGN_JSON := $(GRADE_SRC)/design.json
+GRADE_BANK_JSON := $(GRADE_SRC)/designs/vlsu_bank.json
+GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_BANK_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(BANK_RTL_FILES))
+GRADE_RTL_STAMP = $(GRADE_SRC)/rtl.txt
+
+# patched.txt holds the checksums of the whole copy and rtl.txt those of its RTL, so that
+# a change to the bench alone leaves the synthesis as it is.
+$(eval $(call content_stamp,$(GRADE_SRC)/patched.txt,$(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) \
+  $(wildcard tb/*.sv tb/*/*) $(GRADE_PATCHES) $(DESIGN_JSON) $(BANK_JSON) mk/grade.mk))
+$(GRADE_SRC)/patched.txt: $(GRADE_SRC)/patched.txt.sum
+	@rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/designs
+	@mkdir -p $(GRADE_SRC)/designs
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	for entry in $(DESIGN_JSON):$(GRADE_DESIGN_JSON):$(TOP_LEVEL) $(BANK_JSON):$(GRADE_BANK_JSON):$(BANK_LEVEL); do \
+	  IFS=: read -r original copy level <<< "$$entry"; \
+	  python3 -c 'import json, sys; original, prefix, period, copy, level = sys.argv[1:]; design = json.load(open(original)); \
+	    design["files"] = [prefix + path for path in design["files"]]; \
+	    design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
+	    [macro.update(model=prefix + macro["model"]) for macro in design.get("macros", []) if "model" in macro]; \
+	    [clock.update(period_ns=float(period), target_ns=float(period)) for clock in design["clocks"] if clock["port"] == "clk"]; \
+	    design["flow"] = {"config": f"flow/{level}/config.tcl", "sdc": [f"constraints/{level}.sdc"]}; \
+	    json.dump(design, open(copy, "w"), indent=2)' $$original $(GRADE_SRC)/ $(GRADE_PERIOD_NS) $$copy $$level || exit 1; \
+	done
+	cd $(GRADE_SRC) && find rtl -type f | sort | xargs md5sum > rtl.txt
+	cd $(GRADE_SRC) && find rtl tb designs design.json -type f | sort | xargs md5sum > patched.txt.new && mv patched.txt.new patched.txt
+
+$(GRADE_SRC)/rtl.txt: $(GRADE_SRC)/patched.txt
+
+.PHONY: grade-src
+grade-src: $(GRADE_SRC)/patched.txt
+endif
