@@ -1,17 +1,25 @@
 # Self-contained constraints of a level for the hand-off, one file for each sign-off mode
+# and corner
 
 set script [file normalize [info script]]
 set level $::env(LEVEL)
+set design $level
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
+  set design $::env(DESIGN)
+}
+foreach name {SIGNOFF_CONFIG HANDOFF_SDC_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set config $::env(SIGNOFF_CONFIG)
+set out_dir $::env(HANDOFF_SDC_DIR)
 if {![info exists ::env(BUILD_DIR)]} {
   set ::env(BUILD_DIR) [file join build $level]
 }
 set final_odb [file join $::env(BUILD_DIR) 6_final.odb]
 if {[info exists ::env(FINAL_ODB)] && $::env(FINAL_ODB) ne ""} {
   set final_odb $::env(FINAL_ODB)
-}
-set out_dir [file join build handoff $level]
-if {[info exists ::env(HANDOFF_SDC_DIR)] && $::env(HANDOFF_SDC_DIR) ne ""} {
-  set out_dir $::env(HANDOFF_SDC_DIR)
 }
 
 # Modes and their files, as sign-off reads them, from the level's configuration and
@@ -40,9 +48,12 @@ proc read_modes {config} {
   close $handle
   return $modes
 }
-set modes [read_modes [file join signoff $level.toml]]
+if {![file readable $config]} {
+  error "$config is missing"
+}
+set modes [read_modes $config]
 if {[dict size $modes] == 0} {
-  error "signoff/$level.toml names no mode"
+  error "$config names no mode"
 }
 dict for {mode files} $modes {
   if {[llength $files] == 0} {
@@ -58,22 +69,29 @@ if {[info exists ::env(HANDOFF_MODES)] && $::env(HANDOFF_MODES) ne ""} {
   set modes [dict filter $modes script {mode files} {expr {$mode in $::env(HANDOFF_MODES)}}]
 }
 
-# One session for each mode
+# One session for each mode and corner
 # A second SDC read into a session adds to the first, so each mode gets a session of
-# its own, started by this script with the same number of threads.
+# its own. The port budgets' reference register is picked from the corners loaded, and
+# sign-off loads one corner at a time, so each corner gets a session and a file too.
+set handoff_corners {slow typical fast}
 if {![info exists ::env(HANDOFF_MODE)]} {
   file mkdir $out_dir
   if {![info exists ::env(THREADS)]} {
     set ::env(THREADS) [thread_count]
   }
   dict for {mode files} $modes {
-    exec env HANDOFF_MODE=$mode [info nameofexecutable] -exit -no_init $script >@ stdout 2>@ stderr
+    foreach corner $handoff_corners {
+      exec env HANDOFF_MODE=$mode HANDOFF_CORNER=$corner [info nameofexecutable] -exit -no_init $script \
+        >@ stdout 2>@ stderr
+    }
   }
   exit
 }
 
 set mode $::env(HANDOFF_MODE)
+set corners [list $::env(HANDOFF_CORNER)]
 source [file join [file dirname $script] setup.tcl]
+set corner_name [dict get $corner_code $::env(HANDOFF_CORNER)]
 
 # Final layout and its parasitics
 # Finishing extracts the final database once, with the kit's one set of rules, and
@@ -133,7 +151,7 @@ foreach command $sdc_commands {
 }
 
 # The same constraints, every object by name
-set sdc_file [file join $out_dir ${level}_$mode.sdc]
+set sdc_file [file join $out_dir ${design}_${mode}_$corner_name.sdc]
 set written_file $sdc_file.written
 write_sdc -digits 4 $written_file
 set handle [open $written_file]
@@ -195,11 +213,10 @@ foreach call $calls {
 }
 
 # Hand-off file
-# A driving cell goes without its library, as the mode's files give it, because
-# write_sdc names the slow corner's library, which a session of the fast corner alone
-# does not hold.
+# A driving cell goes without its library, as the mode's files give it, so that the
+# file does not name one corner's library.
 set handle [open $sdc_file w]
-puts $handle "# $level, $mode mode: constraints of the final layout, every object by name"
+puts $handle "# $design, $mode mode, $corner_name corner: constraints of the final layout, every object by name"
 foreach line $written {
   if {[string match set_driving_cell* $line]} {
     regsub { -library \S+} $line {} line
@@ -226,5 +243,5 @@ foreach name [concat source $sdc_procs] {
   }
 }
 set left_out_commands [lsort -unique $left_out_commands]
-puts "Hand-off constraints of $level, mode $mode: $sdc_file ([llength $calls] constraint commands read,\
+puts "Hand-off constraints of $level, mode $mode, corner $corner_name: $sdc_file ([llength $calls] constraint commands read,\
   [llength $left_out] added after write_sdc[expr {[llength $left_out] ? ": $left_out_commands" : ""}])"

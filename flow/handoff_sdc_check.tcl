@@ -1,4 +1,5 @@
-# Timing of one level under one mode's constraints, from netlist, Liberty and SPEF alone
+# Timing of one level under one mode's constraints at one corner, from netlist, Liberty
+# and SPEF alone
 
 set started [clock milliseconds]
 
@@ -9,7 +10,7 @@ proc cannot_run {message} {
   exit 2
 }
 
-foreach name {CHECK_SOURCE CHECK_SDC CHECK_TOP CHECK_NETLIST CHECK_CORNERS CHECK_OUT} {
+foreach name {CHECK_SOURCE CHECK_SDC CHECK_TOP CHECK_NETLIST CHECK_CORNER CHECK_LIBS CHECK_SPEF CHECK_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     cannot_run "$name is not set"
   }
@@ -18,7 +19,7 @@ set source $::env(CHECK_SOURCE)
 if {$source ni {handoff repository}} {
   cannot_run "CHECK_SOURCE is $source, not handoff or repository"
 }
-set corners $::env(CHECK_CORNERS)
+set corner $::env(CHECK_CORNER)
 set out_dir $::env(CHECK_OUT)
 file mkdir $out_dir
 
@@ -27,15 +28,7 @@ if {[info exists ::env(CHECK_LEFS)]} {
   set lefs $::env(CHECK_LEFS)
 }
 set sdc_files $::env(CHECK_SDC)
-set inputs [concat $lefs $sdc_files [list $::env(CHECK_NETLIST)]]
-foreach corner $corners {
-  foreach name [list CHECK_LIBS_$corner CHECK_SPEF_$corner] {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      cannot_run "$name is not set"
-    }
-  }
-  set inputs [concat $inputs $::env(CHECK_LIBS_$corner) [list $::env(CHECK_SPEF_$corner)]]
-}
+set inputs [concat $lefs $sdc_files $::env(CHECK_LIBS) [list $::env(CHECK_NETLIST) $::env(CHECK_SPEF)]]
 foreach file $inputs {
   if {![file readable $file]} {
     cannot_run "$file is missing"
@@ -51,11 +44,9 @@ if {[info exists ::env(THREADS)]} {
 foreach lef $lefs {
   read_lef $lef
 }
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(CHECK_LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
+define_corners $corner
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty -corner $corner $lib
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
@@ -76,9 +67,7 @@ if {[llength $unlinked] > 0} {
 }
 
 proc read_parasitics {} {
-  foreach corner $::corners {
-    read_spef -corner $corner $::env(CHECK_SPEF_$corner)
-  }
+  read_spef -corner $::corner $::env(CHECK_SPEF)
 }
 read_parasitics
 
@@ -183,29 +172,38 @@ if {$unannotated eq ""} {
   cannot_run "cannot read $annotation_report"
 }
 
-# Worst slack of every endpoint, each corner and side
-set summary [list source $source sdc $sdc_files cells $cells endpoints [sta::endpoint_count] \
+# Worst slack of every endpoint and every port, each side
+# With one corner loaded, a port's slack is the worst of the paths that start or end
+# there at that corner.
+set summary [list source $source sdc $sdc_files corner $corner cells $cells endpoints [sta::endpoint_count] \
   unannotated_drivers $unannotated unused_inputs $unused_inputs]
-foreach corner $corners {
-  foreach side {max min} {
-    set worst [dict create]
-    foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000000 \
-        -endpoint_path_count 1] {
-      set pin [get_full_name [get_property $end endpoint]]
-      set slack [get_property $end slack]
-      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-        dict set worst $pin $slack
-      }
+foreach side {max min} {
+  set worst [dict create]
+  foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000000 \
+      -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+      dict set worst $pin $slack
     }
-    set handle [open [file join $out_dir endpoints_${corner}_$side.tsv] w]
-    dict for {pin slack} $worst {
-      puts $handle "$pin\t$slack"
-    }
-    close $handle
-    set values [dict values $worst]
-    lappend summary timed_${corner}_$side [llength $values]
-    lappend summary worst_${corner}_$side [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
   }
+  set handle [open [file join $out_dir endpoints_$side.tsv] w]
+  dict for {pin slack} $worst {
+    puts $handle "$pin\t$slack"
+  }
+  close $handle
+  set values [dict values $worst]
+  lappend summary timed_$side [llength $values]
+  lappend summary worst_$side [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
+
+  set ports 0
+  set handle [open [file join $out_dir ports_$side.tsv] w]
+  foreach port [get_ports *] {
+    puts $handle "[get_full_name $port]\t[get_property $port direction]\t[get_property $port slack_$side]"
+    incr ports
+  }
+  close $handle
+  lappend summary ports_$side $ports
 }
 
 # Summary

@@ -11,16 +11,14 @@ import sys
 import time
 import tomllib
 
-CORNERS = {"slow": "SS", "fast": "FF"}
-# Both corners in one session, as the flow's stages and the resolved files' writer time
-# them, and then each corner alone, with only its own libraries. The repository's files
-# pick the port budgets' reference register from the corners loaded, and another register
-# shares another length of clock tree with each port's register, so its port slacks can
-# move by several ps. Where the two sessions name different registers, only the worst
-# slacks are held to the tolerance.
-CORNER_SETS = [("slow", "fast"), ("slow",), ("fast",)]
+# Each corner is timed alone, with only its own libraries, as sign-off times it. The
+# repository's files pick the port budgets' reference register from the corners loaded,
+# and another register shares another length of clock tree with each port's register,
+# so every hand-off file holds one corner.
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SIDES = {"max": "setup", "min": "hold"}
 TOLERANCE_PS = 1.0
+PORTS_LISTED = 5
 SESSION_TIMEOUT_S = 900
 CHECK_SCRIPT = "flow/handoff_sdc_check.tcl"
 CELL_LEFS = ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -49,10 +47,10 @@ class CannotRun(Exception):
     pass
 
 
-def sign_off_modes(repo, level):
+def sign_off_modes(repo, config_path):
     """Modes of a level and their SDC files, as sign-off reads them."""
     modes = {}
-    pending = [repo / "signoff" / f"{level}.toml"]
+    pending = [repo / config_path]
     while pending:
         path = pending.pop(0)
         if not path.is_file():
@@ -63,25 +61,28 @@ def sign_off_modes(repo, level):
         for mode in config.get("mode", []):
             modes[mode["name"]] = mode["sdc"]
     if not modes:
-        raise CannotRun(f"signoff/{level}.toml names no mode")
+        raise CannotRun(f"{config_path} names no mode")
     return modes
 
 
-def macro_masters(repo, level):
-    path = repo / "flow" / level / "config.tcl"
-    match = re.search(r"^set macro_masters \{([^}]*)\}", path.read_text(), re.M) if path.is_file() else None
-    if match is None:
-        raise CannotRun(f"{path} sets no macro_masters")
-    return match.group(1).split()
+def macro_masters(repo, level, design):
+    """Macros of a level, from its own settings or else its design's."""
+    for name in dict.fromkeys([level, design]):
+        path = repo / "flow" / name / "config.tcl"
+        match = re.search(r"^set macro_masters \{([^}]*)\}", path.read_text(), re.M) if path.is_file() else None
+        if match:
+            return match.group(1).split()
+    raise CannotRun(f"neither flow/{level} nor flow/{design} sets macro_masters")
 
 
 def session_inputs(args, repo):
-    """Libraries, LEF, netlist and parasitics of the level, as the integrator gets them."""
+    """Libraries, LEF, netlist and parasitics of the level at each corner, as the integrator gets them."""
     platform = args.platform
     lib_dir = platform / "lib" / "NLDM"
     lefs = [platform / "lef" / name for name in CELL_LEFS]
     libs = {}
-    for corner, code in CORNERS.items():
+    for corner in args.corners:
+        code = CORNERS[corner]
         given = getattr(args, f"libs_{corner}")
         if given:
             libs[corner] = [pathlib.Path(name) for name in given.split()]
@@ -94,40 +95,44 @@ def session_inputs(args, repo):
         libs[corner] = [path for path in found if not path.name.endswith("_250407.lib.gz")]
         if not libs[corner]:
             raise CannotRun(f"no {code} cell libraries in {lib_dir}")
-    for macro in macro_masters(repo, args.level):
+    for macro in macro_masters(repo, args.level, args.design):
         kit_lib = lib_dir / f"{macro}.lib"
         if kit_lib.is_file():
             lefs.append(platform / "lef" / f"{macro}.lef")
-            for corner in CORNERS:
+            for corner in args.corners:
                 libs[corner].append(kit_lib)
         else:
             macro_dir = args.handoff.parent / macro
             lefs.append(macro_dir / f"{macro}.lef")
-            for corner in CORNERS:
+            for corner in args.corners:
                 libs[corner].append(macro_dir / f"{macro}_{corner}.lib")
-    env = {
-        "CHECK_TOP": args.level,
-        "CHECK_NETLIST": str(args.handoff / f"{args.level}.v"),
-        "CHECK_LEFS": " ".join(str(path) for path in lefs),
-    }
-    for corner, code in CORNERS.items():
-        env[f"CHECK_LIBS_{corner}"] = " ".join(str(path) for path in libs[corner])
-        env[f"CHECK_SPEF_{corner}"] = str(args.handoff / f"{args.level}_{code}.spef")
-    needed = lefs + libs["slow"] + libs["fast"] + [pathlib.Path(env["CHECK_NETLIST"])]
-    needed += [pathlib.Path(env[f"CHECK_SPEF_{corner}"]) for corner in CORNERS]
+    netlist = args.handoff / f"{args.design}.v"
+    inputs = {}
+    needed = lefs + [netlist]
+    for corner in args.corners:
+        spef = args.handoff / f"{args.design}_{CORNERS[corner]}.spef"
+        inputs[corner] = {
+            "CHECK_TOP": args.design,
+            "CHECK_NETLIST": str(netlist),
+            "CHECK_LEFS": " ".join(str(path) for path in lefs),
+            "CHECK_CORNER": corner,
+            "CHECK_LIBS": " ".join(str(path) for path in libs[corner]),
+            "CHECK_SPEF": str(spef),
+        }
+        needed += libs[corner] + [spef]
     for path in needed:
         if not path.is_file():
             raise CannotRun(f"{path} is missing")
-    return env
+    return inputs
 
 
-def run_session(args, repo, inputs, source, sdc_files, corners, out_dir, cwd):
-    """One timer session; returns its summary, endpoint slacks and messages met while the SDC was read."""
+def run_session(args, repo, inputs, source, sdc_files, out_dir, cwd):
+    """One timer session; returns its summary, endpoint and port slacks and messages met while the SDC was read."""
     out_dir.mkdir(parents=True, exist_ok=True)
     for stale in list(out_dir.glob("*.tsv")) + list(out_dir.glob("*.rpt")) + list(out_dir.glob("*.sdc")):
         stale.unlink()
     log = out_dir / "session.log"
-    env = dict(os.environ, **inputs, CHECK_SOURCE=source, CHECK_OUT=str(out_dir), CHECK_CORNERS=" ".join(corners),
+    env = dict(os.environ, **inputs, CHECK_SOURCE=source, CHECK_OUT=str(out_dir),
                CHECK_SDC=" ".join(str(path) for path in sdc_files))
     command = shlex.split(args.run) + [str(repo / CHECK_SCRIPT)]
     started = time.monotonic()
@@ -154,14 +159,14 @@ def run_session(args, repo, inputs, source, sdc_files, corners, out_dir, cwd):
         raise CannotRun(f"{log} does not show the constraints being read")
     messages = [line.strip() for line in text[begin:end].splitlines() if TOOL_MESSAGE.search(line.strip())]
 
-    summary = read_summary(out_dir / "summary.tsv", corners)
-    endpoints = {}
-    for corner in corners:
-        for side in SIDES:
-            endpoints[corner, side] = read_endpoints(out_dir / f"endpoints_{corner}_{side}.tsv")
+    summary = read_summary(out_dir / "summary.tsv")
+    endpoints, ports = {}, {}
+    for side in SIDES:
+        endpoints[side] = read_endpoints(out_dir / f"endpoints_{side}.tsv")
+        ports[side] = read_ports(out_dir / f"ports_{side}.tsv", int(summary[f"ports_{side}"]))
     summary["wall_seconds"] = seconds
     summary["references"] = references(out_dir / "resolved.sdc")
-    return summary, endpoints, messages
+    return summary, endpoints, ports, messages
 
 
 def references(path):
@@ -172,7 +177,7 @@ def references(path):
     return sorted({braced or bare for braced, bare in found})
 
 
-def read_summary(path, corners):
+def read_summary(path):
     if not path.is_file():
         raise CannotRun(f"{path} is missing")
     values = {"unmatched": [], "gap": [], "unconstrained": [], "sdc_error": []}
@@ -187,7 +192,7 @@ def read_summary(path, corners):
     if values.get("complete") != "1":
         raise CannotRun(f"{path} is cut short")
     numbers = ["cells", "endpoints", "unannotated_drivers", "unused_inputs", "seconds"]
-    numbers += [f"{kind}_{corner}_{side}" for kind in ("timed", "worst") for corner in corners for side in SIDES]
+    numbers += [f"{kind}_{side}" for kind in ("timed", "worst", "ports") for side in SIDES]
     for key in numbers:
         if key not in values:
             raise CannotRun(f"{path}: no {key}")
@@ -213,6 +218,28 @@ def read_endpoints(path):
             raise CannotRun(f"{path}:{number}: cannot read {line!r}") from None
         if not tab:
             raise CannotRun(f"{path}:{number}: cannot read {line!r}")
+    return slacks
+
+
+def read_ports(path, count):
+    """Worst slack of each port in ps; None where no path starts or ends at it."""
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    slacks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("input", "output", "bidirect"):
+            raise CannotRun(f"{path}:{number}: cannot read {line!r}")
+        name, direction, value = fields
+        if value == "INF":
+            slacks[name] = None
+            continue
+        try:
+            slacks[name] = float(value)
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: cannot read {line!r}") from None
+    if not slacks or len(slacks) != count:
+        raise CannotRun(f"{path} holds {len(slacks)} ports, the session counted {count}")
     return slacks
 
 
@@ -265,37 +292,46 @@ def describe(value, digits=1):
     return "none" if value is None else f"{value:+.{digits}f}"
 
 
-def compare_mode(args, repo, inputs, mode, handoff_sdc, repo_sdcs, out_dir):
-    """Findings of one mode, one row of figures for each session and corner, and the sessions' times."""
-    findings, notes, rows, seconds = [], [], [], []
-    if not handoff_sdc.is_file():
-        raise CannotRun(f"{handoff_sdc} is missing")
-    faults = self_contained(handoff_sdc)
-    if faults:
-        findings.append(f"not self-contained: {len(faults)} calls, first {', '.join(faults[:3])}")
+def differences(ours, theirs, tolerance):
+    """Names whose slacks differ by over the tolerance, the largest difference first, and the largest."""
+    moved, largest = [], 0.0
+    for name in set(ours) & set(theirs):
+        our_slack, their_slack = ours[name], theirs[name]
+        if our_slack is None or their_slack is None:
+            difference = 0.0 if our_slack is their_slack else float("inf")
+        else:
+            difference = abs(our_slack - their_slack)
+        largest = max(largest, difference)
+        if difference > tolerance:
+            moved.append((difference, name))
+    return sorted(moved, key=lambda item: (-item[0], item[1])), largest
 
-    for corners in CORNER_SETS:
-        label = "_".join(corners)
-        handoff, handoff_ends, handoff_messages = run_session(
-            args, repo, inputs, "handoff", [handoff_sdc.resolve()], corners, out_dir / label / "handoff",
-            args.handoff)
-        reference, reference_ends, reference_messages = run_session(
-            args, repo, inputs, "repository", [repo / name for name in repo_sdcs], corners,
-            out_dir / label / "repository", repo)
-        seconds.append((label, handoff["wall_seconds"], reference["wall_seconds"]))
-        session = " and ".join(corners) + (" in one session" if len(corners) > 1 else " alone")
+
+def compare_mode(args, repo, inputs, mode, handoff_sdcs, repo_sdcs, out_dir):
+    """Findings of one mode, one row of figures for each corner, notes and the sessions' times."""
+    findings, notes, rows, seconds = [], [], [], []
+    for corner in args.corners:
+        handoff_sdc = handoff_sdcs[corner]
+        if not handoff_sdc.is_file():
+            raise CannotRun(f"{handoff_sdc} is missing")
         found = []
-        same_reference = handoff["references"] == reference["references"]
-        if not same_reference:
+        faults = self_contained(handoff_sdc)
+        if faults:
+            found.append(f"not self-contained: {len(faults)} calls, first {', '.join(faults[:3])}")
+
+        handoff, handoff_ends, handoff_ports, handoff_messages = run_session(
+            args, repo, inputs[corner], "handoff", [handoff_sdc.resolve()], out_dir / corner / "handoff",
+            args.handoff)
+        reference, reference_ends, reference_ports, reference_messages = run_session(
+            args, repo, inputs[corner], "repository", [repo / name for name in repo_sdcs],
+            out_dir / corner / "repository", repo)
+        seconds.append((corner, handoff["wall_seconds"], reference["wall_seconds"]))
+
+        if handoff["references"] != reference["references"]:
             their_registers = ", ".join(reference["references"]) or "no register"
             our_registers = ", ".join(handoff["references"]) or "no register"
-            picked = f"the repository's files count port budgets from {their_registers}, " \
-                     f"the hand-off file from {our_registers}"
-            if len(corners) == len(CORNERS):
-                found.append(picked)
-            else:
-                notes.append(f"{session}: {picked}")
-
+            found.append(f"the repository's files count port budgets from {their_registers}, "
+                         f"the hand-off file from {our_registers}")
         for error in handoff["sdc_error"]:
             found.append(f"SDC error: {error}")
         for search in dict.fromkeys(handoff["unmatched"]):
@@ -310,49 +346,58 @@ def compare_mode(args, repo, inputs, mode, handoff_sdc, repo_sdcs, out_dir):
             if gap not in reference_gaps or new_items:
                 found.append(f"check_setup: {gap}" + (f" {listing(new_items)}" if new_items else ""))
 
-        for corner in corners:
-            row = {"session": label, "corner": corner}
-            for side, check in SIDES.items():
-                ours, theirs = handoff[f"worst_{corner}_{side}"], reference[f"worst_{corner}_{side}"]
-                row[check] = (ours, theirs)
-                if ours is None or theirs is None:
-                    if ours is not theirs:
-                        found.append(f"{corner} {check}: worst slack {describe(ours)} ps "
-                                     f"against {describe(theirs)} ps")
-                elif abs(ours - theirs) > args.tolerance:
-                    found.append(f"{corner} {check}: worst slack {ours:+.3f} ps against {theirs:+.3f} ps")
-                ends, reference_side = handoff_ends[corner, side], reference_ends[corner, side]
-                untimed = sorted(set(reference_side) - set(ends))
-                extra = sorted(set(ends) - set(reference_side))
-                shared = set(ends) & set(reference_side)
-                moved = sorted(pin for pin in shared if abs(ends[pin] - reference_side[pin]) > args.tolerance)
-                if untimed:
-                    found.append(f"{corner} {check}: {len(untimed)} endpoints untimed, first {untimed[0]}")
-                if extra:
-                    found.append(f"{corner} {check}: {len(extra)} endpoints timed only here, first {extra[0]}")
-                if moved:
-                    pin = moved[0]
-                    text = f"{corner} {check}: {len(moved)} endpoint slacks differ by over {args.tolerance} ps, " \
-                           f"first {pin} at {ends[pin]:+.3f} against {reference_side[pin]:+.3f}"
-                    if same_reference:
-                        found.append(text)
-                    else:
-                        notes.append(f"{session}: {text}")
-                row[f"{check}_endpoints"] = len(ends)
-                differences = [abs(ends[pin] - reference_side[pin]) for pin in shared]
-                row[f"{check}_difference"] = max(differences, default=0.0)
-            rows.append(row)
+        row = {"corner": corner}
+        for side, check in SIDES.items():
+            ours, theirs = handoff[f"worst_{side}"], reference[f"worst_{side}"]
+            row[check] = (ours, theirs)
+            if ours is None or theirs is None:
+                if ours is not theirs:
+                    found.append(f"{corner} {check}: worst slack {describe(ours)} ps against {describe(theirs)} ps")
+            elif abs(ours - theirs) > args.tolerance:
+                found.append(f"{corner} {check}: worst slack {ours:+.3f} ps against {theirs:+.3f} ps")
 
-        findings += [f"{session}: {finding}" for finding in found]
-        notes += [f"{session}: repository's files: {message}" for message in dict.fromkeys(reference_messages)]
+            ends, reference_ends_side = handoff_ends[side], reference_ends[side]
+            untimed = sorted(set(reference_ends_side) - set(ends))
+            extra = sorted(set(ends) - set(reference_ends_side))
+            if untimed:
+                found.append(f"{corner} {check}: {len(untimed)} endpoints untimed, first {untimed[0]}")
+            if extra:
+                found.append(f"{corner} {check}: {len(extra)} endpoints timed only here, first {extra[0]}")
+            moved, row[f"{check}_endpoint_difference"] = differences(ends, reference_ends_side, args.tolerance)
+            if moved:
+                pin = moved[0][1]
+                found.append(f"{corner} {check}: {len(moved)} endpoint slacks differ by over {args.tolerance} ps, "
+                             f"largest at {pin}: {describe(ends[pin], 3)} against "
+                             f"{describe(reference_ends_side[pin], 3)}")
+            row[f"{check}_endpoints"] = len(ends)
+
+            ports, reference_ports_side = handoff_ports[side], reference_ports[side]
+            if set(ports) != set(reference_ports_side):
+                found.append(f"{corner} {check}: the sessions list different ports, "
+                             f"{listing(sorted(set(ports) ^ set(reference_ports_side)))}")
+            moved, row[f"{check}_port_difference"] = differences(ports, reference_ports_side, args.tolerance)
+            if moved:
+                worst = ", ".join(f"{name} {describe(ports[name], 3)} against "
+                                  f"{describe(reference_ports_side[name], 3)}"
+                                  for difference, name in moved[:PORTS_LISTED])
+                found.append(f"{corner} {check}: {len(moved)} ports differ by over {args.tolerance} ps, "
+                             f"worst {worst}")
+        rows.append(row)
+
+        findings += [f"{corner}: {finding}" for finding in found]
+        notes += [f"{corner}: repository's files: {message}" for message in dict.fromkeys(reference_messages)]
         if reference["unconstrained"]:
-            notes.append(f"{session}: repository's files leave endpoints unconstrained: "
+            notes.append(f"{corner}: repository's files leave endpoints unconstrained: "
                          f"{listing(reference['unconstrained'])}")
     return findings, rows, notes, seconds
 
 
-def apply_case(case, repo, good_sdc, bad_sdc):
-    """The bad file of a self-test case, made from the level's good one."""
+def statements(text):
+    return [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def apply_case(case, repo, good_sdc, bad_sdc, own_sdc):
+    """The bad file of a self-test case, made from a good one of the level."""
     if not good_sdc.is_file():
         raise CannotRun(f"{good_sdc} is missing")
     text = good_sdc.read_text()
@@ -364,21 +409,42 @@ def apply_case(case, repo, good_sdc, bad_sdc):
     elif "drop" in case:
         pattern = re.compile(case["drop"])
         changed = "".join(line for line in text.splitlines(keepends=True) if not pattern.search(line))
+    elif "move" in case:
+        port, shift = case["move"]
+        target = f"[get_ports {{{port}}}]"
+        lines = []
+        for line in text.splitlines(keepends=True):
+            words = line.split()
+            if words and words[0] in ("set_input_delay", "set_output_delay") and line.rstrip().endswith(target):
+                line = f"{words[0]} {float(words[1]) + shift:.4f} {line.split(maxsplit=2)[2]}"
+            lines.append(line)
+        changed = "".join(lines)
+    elif "file_of" in case:
+        changed = text
     else:
-        raise CannotRun("the case neither copies, renames nor drops anything")
-    if changed == text:
-        raise CannotRun(f"the case changes nothing in {good_sdc}")
+        raise CannotRun("the case neither copies, renames, drops, moves nor swaps anything")
+    if not own_sdc.is_file():
+        raise CannotRun(f"{own_sdc} is missing")
+    if statements(changed) == statements(own_sdc.read_text()):
+        raise CannotRun(f"the case changes nothing in {own_sdc}")
     bad_sdc.parent.mkdir(parents=True, exist_ok=True)
     bad_sdc.write_text(changed)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["vlsu_bank", "vlsu"])
-    parser.add_argument("--handoff", type=pathlib.Path, help="the level's hand-off folder")
+    parser.add_argument("--level", required=True, help="the level, whose settings are in flow/LEVEL")
+    parser.add_argument("--design", default=os.environ.get("DESIGN"),
+                        help="the level's module, which names its hand-off files; default $DESIGN or the level")
+    parser.add_argument("--config", default=os.environ.get("SIGNOFF_CONFIG"),
+                        help="the level's sign-off configuration, default $SIGNOFF_CONFIG")
+    parser.add_argument("--handoff", type=pathlib.Path, required=True,
+                        help="the level's hand-off folder; a partition's views are in its neighbour named "
+                             "after the partition")
     parser.add_argument("--sdc-dir", type=pathlib.Path,
                         help="folder of the resolved files, default the hand-off folder")
     parser.add_argument("--modes", nargs="+", help="default: every sign-off mode of the level")
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--case", type=pathlib.Path, help="self-test: a bad file made by this case must fail")
     parser.add_argument("--out", type=pathlib.Path,
                         help="folder of the reports, one for each level; default $HANDOFF_SDC_CHECK_DIR "
@@ -386,8 +452,9 @@ def main():
     parser.add_argument("--platform", type=pathlib.Path,
                         default=os.environ.get("PLATFORM_DIR")
                         or pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
-    parser.add_argument("--libs-slow", help="cell libraries of the slow corner, default the kit's SS files")
-    parser.add_argument("--libs-fast", help="cell libraries of the fast corner, default the kit's FF files")
+    for corner, code in CORNERS.items():
+        parser.add_argument(f"--libs-{corner}", help=f"cell libraries of the {corner} corner, default the kit's "
+                                                      f"{code} files")
     parser.add_argument("--run", default=os.environ.get("PNR_RUN"),
                         help="command that runs a Tcl script in the timer, default $PNR_RUN")
     parser.add_argument("--timeout", type=float, default=SESSION_TIMEOUT_S, help="seconds for each session")
@@ -395,7 +462,8 @@ def main():
     args = parser.parse_args()
 
     repo = pathlib.Path.cwd().resolve()
-    args.handoff = (args.handoff or repo / "build" / "handoff" / args.level).resolve()
+    args.design = args.design or args.level
+    args.handoff = args.handoff.resolve()
     sdc_dir = (args.sdc_dir or args.handoff).resolve()
     out_root = args.out or pathlib.Path(os.environ.get("HANDOFF_SDC_CHECK_DIR", "build/handoff_sdc_check"))
     out_root = (out_root / args.level).resolve()
@@ -407,7 +475,9 @@ def main():
     try:
         if not args.run:
             raise CannotRun("no timer command: give --run or set PNR_RUN")
-        modes = sign_off_modes(repo, args.level)
+        if not args.config:
+            raise CannotRun("no sign-off configuration: give --config or set SIGNOFF_CONFIG")
+        modes = sign_off_modes(repo, args.config)
         if args.case:
             try:
                 case = tomllib.loads(args.case.read_text())
@@ -417,21 +487,28 @@ def main():
                 raise CannotRun(f"{args.case} needs level, mode and expect")
             if case["level"] != args.level:
                 raise CannotRun(f"{args.case} is a case of {case.get('level')}, not {args.level}")
+            unknown = [corner for corner in case.get("corners", []) + [case.get("file_of", "slow")]
+                       if corner not in CORNERS]
+            if unknown:
+                raise CannotRun(f"{args.case} names no corner {unknown[0]}")
             args.modes = [case["mode"]]
+            args.corners = case.get("corners", args.corners)
         for mode in args.modes or []:
             if mode not in modes:
                 raise CannotRun(f"{args.level} has no mode {mode}")
         inputs = session_inputs(args, repo)
         for mode in args.modes or list(modes):
-            handoff_sdc = sdc_dir / f"{args.level}_{mode}.sdc"
+            handoff_sdcs = {corner: sdc_dir / f"{args.design}_{mode}_{CORNERS[corner]}.sdc" for corner in args.corners}
             out_dir = out_root / mode
             if case:
                 out_dir = out_root / "cases" / args.case.stem
-                bad_sdc = out_dir / f"{args.level}_{mode}.sdc"
-                apply_case(case, repo, handoff_sdc, bad_sdc)
-                handoff_sdc = bad_sdc
+                for corner, own_sdc in handoff_sdcs.items():
+                    good_sdc = sdc_dir / f"{args.design}_{mode}_{CORNERS[case.get('file_of', corner)]}.sdc"
+                    bad_sdc = out_dir / corner / own_sdc.name
+                    apply_case(case, repo, good_sdc, bad_sdc, own_sdc)
+                    handoff_sdcs[corner] = bad_sdc
             mode_findings, rows, mode_notes, seconds = compare_mode(
-                args, repo, inputs, mode, handoff_sdc, modes[mode], out_dir)
+                args, repo, inputs, mode, handoff_sdcs, modes[mode], out_dir)
             checked += 1
             failed += bool(mode_findings)
             findings += [f"FAIL {args.level} {mode}: {finding}" for finding in mode_findings]
@@ -442,18 +519,19 @@ def main():
     except CannotRun as error:
         cannot_run = str(error)
 
-    # Worst slacks in ps, and the largest difference at any one endpoint
-    lines = [f"{'mode':8} {'session':10} {'corner':6} {'setup hand-off':>15} {'setup repo':>11} "
-             f"{'hold hand-off':>14} {'hold repo':>10} {'endpoints':>10} {'largest difference':>19}"]
+    # Worst slacks in ps, and the largest difference at any one endpoint and at any one port
+    lines = [f"{'mode':8} {'corner':7} {'setup hand-off':>15} {'setup repo':>11} {'hold hand-off':>14} "
+             f"{'hold repo':>10} {'endpoints':>10} {'endpoint difference':>20} {'port difference':>16}"]
     for mode, row in table:
         setup, hold = row["setup"], row["hold"]
-        difference = max(row["setup_difference"], row["hold_difference"])
-        lines.append(f"{mode:8} {row['session']:10} {row['corner']:6} {describe(setup[0], 3):>15} "
-                     f"{describe(setup[1], 3):>11} {describe(hold[0], 3):>14} {describe(hold[1], 3):>10} "
-                     f"{row['setup_endpoints']:>10} {difference:>19.4f}")
+        endpoint_difference = max(row["setup_endpoint_difference"], row["hold_endpoint_difference"])
+        port_difference = max(row["setup_port_difference"], row["hold_port_difference"])
+        lines.append(f"{mode:8} {row['corner']:7} {describe(setup[0], 3):>15} {describe(setup[1], 3):>11} "
+                     f"{describe(hold[0], 3):>14} {describe(hold[1], 3):>10} {row['setup_endpoints']:>10} "
+                     f"{endpoint_difference:>20.4f} {port_difference:>16.4f}")
     for mode, mode_seconds in sessions:
         lines.append(f"sessions of {mode}: " + ", ".join(
-            f"{label} {ours:.0f} s and {theirs:.0f} s" for label, ours, theirs in mode_seconds))
+            f"{corner} {ours:.0f} s and {theirs:.0f} s" for corner, ours, theirs in mode_seconds))
     lines += notes + findings
     total = time.monotonic() - started
     if cannot_run:
@@ -461,8 +539,8 @@ def main():
     elif findings:
         lines.append(f"HANDOFF SDC CHECK FAIL: {args.level}, {failed} of {checked} modes, in {total:.0f} s")
     else:
-        lines.append(f"HANDOFF SDC CHECK PASS: {args.level}, {checked} modes within {args.tolerance} ps, "
-                     f"in {total:.0f} s")
+        lines.append(f"HANDOFF SDC CHECK PASS: {args.level}, {checked} modes at {', '.join(args.corners)}, "
+                     f"every port and endpoint within {args.tolerance} ps, in {total:.0f} s")
 
     if args.case:
         match = None
