@@ -15,7 +15,8 @@ CI_JOBS ?= 3
 # Each step is a target ci-NAME that can be made alone. make ci runs each one
 # as ci-step-NAME, with its output in $(CI_LOGS)/NAME.log, and starts the long
 # ones only once sources, reset_x and design have passed.
-CI_STEPS := sources reset-x design bench eco1 mutants place placed equiv floorplan early-bank synth-top early-top
+CI_STEPS := sources reset-x design bench eco1 mutants place placed equiv floorplan early-bank synth-top early-top \
+  grade-lock grade-place grade-early-bank grade-synth-top grade-early-top
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -47,6 +48,9 @@ ci-step-equiv: ci-step-placed
 ci-step-floorplan: ci-step-equiv
 ci-step-early-bank: ci-step-floorplan
 ci-step-early-top: ci-step-synth-top
+ci-step-grade-lock ci-step-grade-place: ci-step-design
+ci-step-grade-early-bank ci-step-grade-synth-top: ci-step-grade-place
+ci-step-grade-early-top: ci-step-grade-synth-top
 
 $(CI_DIR):
 	mkdir -p $@
@@ -128,7 +132,7 @@ PLACED_SDC_CASES := unmatched:unmatched unconstrained:constraints
 PLACED_DEF_CASES := macro_overlap:placement macro_off_grid:macros unpowered:supply_pins grid_cut:power_grid
 
 # $(call placed_check,DEF,SDC,log)
-placed_check = LEVEL=vlsu_bank BUILD_DIR=$(PLACED_DIR)/level DEF=$(1) SDC=$(2) \
+placed_check = LEVEL=$(BANK_LEVEL) DESIGN=vlsu_bank BUILD_DIR=$(PLACED_DIR)/level DEF=$(1) SDC=$(2) \
   $(PNR_RUN) $(CI_DIR)/placed_check.tcl > $(3) 2>&1
 
 define CI_PLACED_TCL
@@ -232,13 +236,13 @@ $(CI_DIR)/placed_check.tcl: mk/ci.mk | $(CI_DIR)
 ci-placed: $(BANK)/3_place.def $(CI_DIR)/placed_check.tcl
 	@rm -rf $(PLACED_DIR) && mkdir -p $(PLACED_DIR)/level
 	python3 $(PLACED_CASES)/break_def.py $(BANK)/3_place.def $(PLACED_DIR)/cases --macro $(MACRO)
-	@$(call placed_check,$(BANK)/3_place.def,$(FLOW_SDC_vlsu_bank),$(PLACED_DIR)/placed.log); status=$$?; \
+	@$(call placed_check,$(BANK)/3_place.def,$(FLOW_SDC_$(BANK_LEVEL)),$(PLACED_DIR)/placed.log); status=$$?; \
 	  grep -h '^FAULT' $(PLACED_DIR)/placed.log > $(PLACED_DIR)/placed.faults; \
 	  failed=0; \
 	  for entry in $(addprefix sdc:,$(PLACED_SDC_CASES)) $(addprefix def:,$(PLACED_DEF_CASES)); do \
 	    IFS=: read -r kind name expected <<< "$$entry"; \
 	    if [ $$kind = sdc ]; then def=$(BANK)/3_place.def; sdc=$(PLACED_CASES)/$$name.sdc; \
-	    else def=$(PLACED_DIR)/cases/$$name.def; sdc=$(FLOW_SDC_vlsu_bank); fi; \
+	    else def=$(PLACED_DIR)/cases/$$name.def; sdc=$(FLOW_SDC_$(BANK_LEVEL)); fi; \
 	    log=$(PLACED_DIR)/cases/$$name.log; \
 	    $(call placed_check,$$def,$$sdc,$$log); case_status=$$?; \
 	    found=$$(grep -h "^FAULT $$expected:" $$log | grep -vxF -f $(PLACED_DIR)/placed.faults | head -n 1); \
@@ -291,9 +295,20 @@ ci-floorplan: $(BANK)/3_place.def
 
 # Early sign-off: the bank on its placed DEF, the top on its netlist
 ci-early-bank: $(BANK)/3_place.def
-	$(call ci_signoff,$(SIGNOFF_BANK),$(CI_SIGNOFF)/vlsu_bank.early,--early $(BANK)/3_place.def)
+	$(call ci_signoff,$(SIGNOFF_BANK),$(CI_SIGNOFF)/$(BANK_LEVEL).early,--early $(BANK)/3_place.def)
 
 ci-synth-top: synth-top
 
 ci-early-top: $(TOP_NETLIST)
-	$(call ci_signoff,$(SIGNOFF_TOP),$(CI_SIGNOFF)/vlsu.early,--early $(TOP_NETLIST))
+	$(call ci_signoff,$(SIGNOFF_TOP),$(CI_SIGNOFF)/$(TOP_LEVEL).early,--early $(TOP_NETLIST))
+
+# The 1066 MHz grade
+# The lock with the grade's configurations, which include its locked limits, then the
+# grade's bank through placement, its views and the top's synthesis, with --early at
+# both levels, as above
+ci-grade-lock:
+	$(call ci_signoff,signoff/vlsu_bank_1066.toml,$(CI_SIGNOFF)/vlsu_bank_1066.lock,--only lock)
+	$(call ci_signoff,signoff/vlsu_1066.toml,$(CI_SIGNOFF)/vlsu_1066.lock,--only lock)
+
+ci-grade-place ci-grade-early-bank ci-grade-synth-top ci-grade-early-top: ci-grade-%:
+	$(MAKE) --no-print-directory GRADE=1066 ci-$*
