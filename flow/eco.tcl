@@ -5,16 +5,17 @@ set stage eco
 source [file join $flow_dir hold.tcl]
 
 load_stage 5_route.odb
-set hold_margin 10
+
+# Margins, which a level's settings may raise
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 10
+}
 
 # Extracted wires
-# One set of extraction rules serves both corners, and each corner reads it by name.
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir 5_route_eco_before.spef]
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+extract_stage 5_route_eco_before
 
 # Repairs
 # Only new and resized cells may move, so every other cell is locked around the
@@ -26,18 +27,43 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Port buffers stand fixed beside their pins. A level that sets eco_size_port_buffers lets
+# the repairs give them another size where they stand.
+set port_buffers {}
+if {[info exists eco_size_port_buffers] && $eco_size_port_buffers} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setPlacementStatus PLACED
+        lappend port_buffers $inst
+        lappend locked $inst
+      }
+    }
+  }
+  puts "Port buffers open to sizing: [llength $port_buffers]"
+}
+
 # Slews are repaired first, on extracted wires: detailed routing took three top nets
 # from within the global-route margin to 7% over the 320 ps limit.
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 0
-repair_hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_hold -hold_margin $eco_hold_margin -setup_margin 0
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
 }
 global_route -end_incremental
 
@@ -63,12 +89,7 @@ if {$violations > 0} {
 write_stage 5_route_eco
 
 # Timing after the ECO
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir 5_route_eco.spef]
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+extract_stage 5_route_eco
 set summary {}
 foreach corner $corners {
   lappend summary [format "%-5s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f ps" $corner \

@@ -48,13 +48,7 @@ set final_def [file join $build_dir 6_final.def]
 write_def $final_def
 
 # Timing on extracted wires
-# One set of extraction rules serves both corners, and each corner reads it by name.
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir 6_final.spef]
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+extract_stage 6_final
 
 set timing_report [file join $report_dir 6_final_timing.rpt]
 file delete $timing_report

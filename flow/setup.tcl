@@ -44,16 +44,20 @@ proc partition_build {macro} {
 # A kit memory has one typical view, used at every corner. A hardened level brings its own
 # abstract, with a view for each corner.
 set macro_views [dict create]
+set macro_lefs {}
 foreach macro $macro_masters {
   set kit_lef [file join $platform_dir lef $macro.lef]
   if {[file exists $kit_lef]} {
-    read_lef $kit_lef
+    lappend macro_lefs $kit_lef
     dict set macro_views $macro [file join $lib_dir $macro.lib]
   } else {
     set abstract_dir [file join [partition_build $macro] abstract]
-    read_lef [file join $abstract_dir $macro.lef]
+    lappend macro_lefs [file join $abstract_dir $macro.lef]
     dict set macro_views $macro [file join $abstract_dir ${macro}_CORNER.lib]
   }
+}
+foreach lef $macro_lefs {
+  read_lef $lef
 }
 
 # A picture needs the layout alone.
@@ -123,4 +127,25 @@ proc load_stage {odb} {
 
 proc write_stage {name} {
   write_db [file join $::build_dir $name.odb]
+}
+
+# Extracted wires of a routed stage, written as NAME.spef and read for every corner
+# The kit has one set of extraction rules, which serves both corners. A level that sets
+# open_extraction takes them through OpenROAD's extractor on the stage's DEF, as sign-off
+# does.
+proc extract_stage {name} {
+  set spef [file join $::build_dir $name.spef]
+  if {[info exists ::open_extraction] && $::open_extraction} {
+    set def [file join $::build_dir ${name}_extract.def]
+    write_def $def
+    exec env PLATFORM_DIR=$::platform_dir EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_LEFS=$::macro_lefs \
+      openroad -no_init -no_splash -exit [file join $::flow_dir extract_open.tcl] >@ stdout 2>@ stderr
+    file delete $def
+  } else {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }
