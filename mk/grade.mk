@@ -35,6 +35,9 @@ FLOW_SDC_$(TOP_LEVEL) := constraints/$(TOP_LEVEL).sdc
 VIEW_SDC_$(BANK_LEVEL) := constraints/$(BANK_LEVEL)_views.sdc
 VIEW_SDC_$(TOP_LEVEL) := constraints/$(TOP_LEVEL)_views.sdc
 level_constraints = $(FLOW_SDC_$(1)) constraints/$(1)_grade.sdc constraints/$(DESIGN_$(1))_common.sdc
+# A level may give synthesis constraints of its own (constraints/LEVEL_synth.sdc).
+synth_sdc = $(or $(wildcard constraints/$(1)_synth.sdc),$(FLOW_SDC_$(1)))
+synth_constraints = $(call level_constraints,$(1)) $(filter-out $(FLOW_SDC_$(1)),$(call synth_sdc,$(1)))
 
 # Sources
 # The 933 MHz grade builds from the checkout. The 1066 MHz grade builds release 1.1's

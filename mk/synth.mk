@@ -16,10 +16,10 @@ endef
 # Bank partition, with its four macros
 BANK_NETLIST := $(BANK)/synth/vlsu_bank.v
 BANK_SYNTH_INPUTS := $(SYNTH_COMMON) $(if $(GRADE_SRC),$(GRADE_RTL_STAMP),$(BANK_RTL_FILES)) \
-  $(call level_constraints,$(BANK_LEVEL))
+  $(call synth_constraints,$(BANK_LEVEL))
 $(eval $(call content_stamp,$(BANK_NETLIST),$(BANK_SYNTH_INPUTS)))
 $(BANK_NETLIST): $(BANK_NETLIST).sum
-	$(call synthesize,$(BANK_LEVEL),vlsu_bank,$(GRADE_BANK_RTL_FILES),,$(SLOW_LIBS),$(FLOW_SDC_$(BANK_LEVEL)),rst_n)
+	$(call synthesize,$(BANK_LEVEL),vlsu_bank,$(GRADE_BANK_RTL_FILES),,$(SLOW_LIBS),$(call synth_sdc,$(BANK_LEVEL)),rst_n)
 
 # Top, with the banks as black boxes that the bank's slow view times. The view is a
 # prerequisite: taken only where it happened to exist, it gave a clean build another
@@ -28,10 +28,10 @@ TOP_NETLIST := $(TOP)/synth/vlsu.v
 BANK_VIEW_SLOW := $(BANK)/abstract/vlsu_bank_slow.lib
 TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(BANK_VIEW_SLOW)
 TOP_SYNTH_INPUTS := $(SYNTH_COMMON) $(if $(GRADE_SRC),$(GRADE_RTL_STAMP),$(RTL_FILES)) \
-  $(call level_constraints,$(TOP_LEVEL)) $(BANK_VIEW_SLOW)
+  $(call synth_constraints,$(TOP_LEVEL)) $(BANK_VIEW_SLOW)
 $(eval $(call content_stamp,$(TOP_NETLIST),$(TOP_SYNTH_INPUTS)))
 $(TOP_NETLIST): $(TOP_NETLIST).sum
-	$(call synthesize,$(TOP_LEVEL),vlsu,$(GRADE_RTL_FILES),vlsu_bank,$(TOP_SYNTH_LIBS),$(FLOW_SDC_$(TOP_LEVEL)),rst_n trst_n)
+	$(call synthesize,$(TOP_LEVEL),vlsu,$(GRADE_RTL_FILES),vlsu_bank,$(TOP_SYNTH_LIBS),$(call synth_sdc,$(TOP_LEVEL)),rst_n trst_n)
 
 .PHONY: synth synth-bank synth-top
 synth-bank: $(BANK_NETLIST)
