@@ -36,7 +36,11 @@ if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
 load_stage $source_stage.odb
 
 # Parasitics of the stage
-if {$source_stage in {5_route 6_final}} {
+# A level that sets open_extraction takes OpenROAD's extractor here too, so that its
+# views and hand-off parasitics are those that sign-off times.
+if {$source_stage in {5_route 6_final} && [info exists open_extraction] && $open_extraction} {
+  extract_stage ${source_stage}_$::env(CORNER)
+} elseif {$source_stage in {5_route 6_final}} {
   extract_parasitics -ext_model_file $rcx_rules
   set spef [file join $build_dir ${source_stage}_$::env(CORNER).spef]
   write_spef $spef

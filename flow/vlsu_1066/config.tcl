@@ -11,8 +11,9 @@ set partition_levels {vlsu_bank vlsu_bank_1066}
 # The layout tool's extraction put the clock trunks up to 32 ps earlier than sign-off's,
 # so sign-off read the routed top 13.3 ps short of setup where the flow read +0.1 ps
 # (run top1066-2), and repairs to a margin of 20 ps on those wires still left -6.7 ps
-# (top1066-3). The grade's routed stages therefore take OpenROAD's extractor, as sign-off
-# does. With both corners loaded, the flow's port budgets count from another reference
+# (top1066-3). The top's routed stages and views therefore take OpenROAD's extractor, as
+# sign-off does. The bank has no such trunks, and its own extraction read within 1 ps of
+# sign-off. With both corners loaded, the flow's port budgets count from another reference
 # register than sign-off's, one corner at a time, which moved single port paths by
 # about 10 ps at SS and 12 ps at FF (top1066-2 and top1066-6), so the ECO repairs to
 # 20 ps of setup and 15 ps of hold.

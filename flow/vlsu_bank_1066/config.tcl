@@ -14,8 +14,3 @@ set die_size {107.136 77.220}
 # 128 ps of the crossing from the top, whose share does not shrink with the period. The
 # repairs may size the port buffers before they are fixed in place.
 set size_port_buffers 1
-
-# Extraction
-# The routed bank is extracted by OpenROAD's extractor, as sign-off does and as the
-# grade's top is.
-set open_extraction 1
