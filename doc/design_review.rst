@@ -372,3 +372,122 @@ and G2, are entered below. Both are closed in release 1.1.
        the partition outline and the completion region of F5.
      - a second reading of README, every page of ``doc/`` and every record
        of ``runs/`` for release 1.1
+
+Review of release 1.1
+---------------------
+
+Release 1.1's hand-off was read again as integration times it, one corner at
+a time. Finding G3 is entered below and closed in release 1.2.
+
+.. list-table:: G3, hand-off constraints with one reference register for both corners
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Time the top at FF alone with the hand-off ``vlsu_func.sdc`` of
+       release 1.1. ``cpl_address[0]`` reads +66.9 ps of hold where the
+       repository's constraints give +52.2 ps, and 270 endpoints differ by
+       over 1 ps. The port budgets count from a reference register, and
+       the hand-off writer picked one register with both corners loaded,
+       while sign-off and the repository's constraints pick one for each
+       corner. The check compared only the worst slacks, which agreed.
+     - medium
+     - ``make handoff`` writes one file for each mode and corner
+       (``vlsu_func_SS.sdc``, ``_TT``, ``_FF``), each resolved in a session
+       with only that corner's libraries and parasitics, so each names its
+       own corner's reference register. The check times each file alone at
+       its corner and compares every port's worst setup and hold slack and
+       every endpoint with the repository's constraints, within 1 ps, and
+       fails on a different reference register or port set.
+     - ``make handoff`` (``handoff-sdc-check``, both levels of both grades,
+       every mode at SS, TT and FF); ``handoff-sdc-selftest``, whose new
+       cases (the top's SS file timed at FF, and one bank port's delay
+       moved by 2 ps with the worst slacks unchanged) must fail
+
+Review of the 1066 MHz grade
+----------------------------
+
+The plan's section on the 1066 MHz grade and its locked limits were reviewed
+before work on the grade. Findings H1 to H5 are entered below, each with the
+run that answers it. Runs named here are recorded in ``runs/grade-1066.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The bank's floorplan works its outline out from cell area in 0.432 um
+       steps, so about 1% more cell area at 938.1 ps widens each bank one
+       step and the top to 502.4 x 211.1 um, which fails the area goal; a
+       top reshaped to 520 x 203.8 um passes it with pins and bumps that no
+       longer match release 1.1's.
+     - medium
+     - Both levels' outlines are locked as width and height goals. The
+       grade's bank floorplan sets 107.136 x 77.220 um and reports the
+       utilization it gets (52.6% at first synthesis); it does not derive
+       the outline. The grade's top floorplan is release 1.1's, built from
+       the bank's size, and stops if the outline leaves the slot. A check
+       holds the grade's top LEF to release 1.1's pins in name, direction,
+       layer and shape.
+     - sign-off goals ``die_width_um`` and ``die_height_um`` at both levels;
+       ``make top-pins`` (853 pins equal) and ``top-pins-selftest``, whose
+       case moves ``ld_req_valid`` one M4 track and must fail
+   * - H2
+     - The shared top configuration gave the scan pins outside the scan
+       modes 535.9 ps, half of 1071.8 ps. At 938.1 ps the constraints set
+       469 ps, and the first matching entry binds, so the sdc check of
+       ``vlsu_1066`` would fail on 32 ports in func, mbist and tap.
+     - medium
+     - The entry gives ``input_pct`` and ``output_pct`` of 50, half of each
+       grade's own period. At 933 MHz it asks for the same 535.9 ps as
+       before, and the constraints still set half the period from each
+       grade's file.
+     - sign-off's sdc check of ``vlsu_1066`` in func, mbist and tap, and of
+       ``vlsu_eco1`` with the changed entry
+   * - H3
+     - Measuring SLVT over the whole block alone relaxes the target: an
+       all-SLVT top gives 27.9% over the block.
+     - medium
+     - No change to the rule: the target script measures SLVT in a bank, at
+       the top and over the block, each at most 32%, on the grade's layouts
+       as on release 1.1's.
+     - ``make targets`` in the 1066 MHz grade (bank 11.8%, top 21.9%, block
+       14.5%)
+   * - H4
+     - Keeping the partition budgets (550 ps in, 700 ps out) at 938.1 ps
+       gives about -92 ps on bank inputs and -50 ps on bank outputs, and
+       scaling them by share still leaves -23 ps, since the top's wire and
+       clock-to-output part does not shrink.
+     - medium
+     - Split again from release 1.1's flat paths. The top's part of cycle 3
+       took 460 ps from the bank's clock to the nearest bank and 650 ps to
+       the farthest, and the bank's slowest request pin needs about 290 ps,
+       so requests get 600 ps and the bank keeps 308 ps. Responses leave the
+       bank from registers through an inverter and the output buffer (about
+       210 ps), so the top keeps 700 ps. The farthest banks close through
+       the grade's shallower top tree.
+     - flat timing of the grade's first routed top (top1066-2): into banks
+       +83.2 ps, out of banks +52.2 ps at SS, hold +64.5 and +47.5 ps at FF
+   * - H5
+     - The binding bank path (a load slot's index to the write-queue count,
+       about 1,000 ps through some 30 cells, +17.6 ps at 1071.8 ps) gets
+       almost nothing from the clock tree, since launch and capture share
+       all but the bank's own leaves.
+     - medium
+     - The bank was laid out first. Synthesis and repair at 938.1 ps took
+       SLVT from 0.9% to 11.8% of the bank's cells and sized the path up,
+       with no change to placement or logic. The first placed run closed
+       its register paths (+4.3 ps with ideal clocks) and missed only on
+       ``st_valid`` into the store slots' enables against the first input
+       budget, which the split of H4 settled before the top was laid out.
+     - runs bank1066-1 (placed) and bank1066-2 (routed: the slot index to
+       ``wq_count`` at +18.9 ps, 135 ps taken from the bank itself; sign-off
+       slack +2.5 ps setup, +9.7 ps hold)

@@ -2,7 +2,7 @@ Rockslide-VLSU
 ==============
 
 Rockslide-VLSU is the vector load-store unit and 32 KB data TCM of our vector
-microcontroller core, on ASAP7 at 933 MHz.
+microcontroller core, on ASAP7 in two speed grades, 933 MHz and 1066 MHz.
 
 - `Rockslide-VLSU specification <spec.html>`_: the design, its pipeline,
   floorplan, clocking, sizes and verification plan.

@@ -101,7 +101,8 @@ Clock, reset and test
 =================  ===  =====  ============================================
 port               dir  width  function
 =================  ===  =====  ============================================
-``clk``            in   1      933 MHz core clock (100 MHz in scan)
+``clk``            in   1      core clock, 933 or 1066 MHz by grade
+                               (100 MHz in scan)
 ``rst_n``          in   1      clk-domain reset, active low, asynchronous
 ``test_mode``      in   1      1 in scan test; passes ``rst_n`` through the
                                reset synchronizer at once
@@ -211,8 +212,9 @@ Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 Request ports and ``req_flush`` have 480 ps of input and output delay, the
-register port 430 ps, the east-edge outputs 535 ps. The TAP pins have half of
-the tck period. In shift and capture modes every other port is timed at half of
+register port 430 ps, the east-edge outputs 535 ps, in the 933 MHz grade. The
+1066 MHz grade keeps each budget's share of the period: 420, 376 and 468 ps.
+The TAP pins have half of the tck period. In shift and capture modes every other port is timed at half of
 the 100 MHz period.
 
 Normal operation

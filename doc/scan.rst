@@ -238,7 +238,8 @@ Running MBIST
 -------------
 
 MBIST runs in the functional mode (``test_mode`` and ``scan_en`` at 0) with
-``clk`` at 933 MHz and ``tck`` at 50 MHz. The clk domain must be out of reset
+``clk`` at the grade's functional clock (933 or 1066 MHz) and ``tck`` at
+50 MHz. The clk domain must be out of reset
 before the start. A start in an idle unit goes as follows, every scan
 starting and ending in Run-Test/Idle:
 

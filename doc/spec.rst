@@ -1152,6 +1152,101 @@ was cleared (*Rockslide-VLSU interface*, Parity log). The change is a patch in
 ``eco/eco1`` that make applies to a copy of ``rtl/``, so ``rtl/`` itself stays
 as release 1.0 froze it.
 
+The 1066 MHz grade of release 1.2 builds release 1.1's RTL, that is
+release 1.0's with ECO 1's patch, from a copy as ECO 1 does. Its layouts
+closed without a change to the logic, so it has no patch of its own (make
+would apply ``grade/1066/*.patch``, and there is none) and keeps every cycle
+count and the 7-cycle load latency.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+     - where
+   * - reset synchronizer without its test-mode output mux
+     - sign-off's crossing check traced ``rst_n`` through the mux
+     - ``rtl/``, commit 4a287a0
+   * - ``PARITY_ADDR`` keeps the first parity error
+     - functional ECO 1, release 1.1
+     - ``eco/eco1/rtl.patch``
+   * - none for the 1066 MHz grade
+     - its layouts closed on release 1.1's RTL
+     -
+
+Speed grades
+------------
+
+Release 1.2 adds a 1066 MHz grade beside the 933 MHz grade of release 1.1.
+Parts that run their LPDDR4X interface at 4,266 MT/s clock the block at a
+quarter of that rate. The grade has the same function, ports, partitions,
+outlines, pin positions and floorplan scheme, so integration can swap one
+grade's views for the other's. Every target of the 933 MHz grade holds for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 933 MHz grade
+     - 1066 MHz grade
+   * - sign-off levels
+     - ``vlsu_bank``, ``vlsu_eco1``
+     - ``vlsu_bank_1066``, ``vlsu_1066``
+   * - clk in func, mbist and tap
+     - 1,071.8 ps
+     - 938.1 ps
+   * - ``ld_req_``, ``st_req_``, ``req_flush``
+     - 480 ps
+     - 420 ps
+   * - ``csr_``
+     - 430 ps
+     - 376 ps
+   * - ``ld_rsp_``, ``cpl_``
+     - 535 ps
+     - 468 ps
+   * - scan pins outside the scan modes
+     - 535.9 ps
+     - 469 ps
+   * - bank request and response pins
+     - 550 ps and 700 ps
+     - 600 ps and 700 ps
+   * - top tree
+     - cells at most 60 um apart
+     - no bound on the distance
+
+The core runs on the same clock, so each port budget keeps its share of the
+period. The scan pins outside the scan modes get half of each grade's period.
+Shift and capture stay at 100 MHz and tck at 50 MHz, with the same
+uncertainty, derates and corners.
+
+The bank's pins are budgeted again for 938.1 ps. The top's part of cycle 3
+(clock-to-output and up to 360 um of repeated wire) does not shrink with the
+period. In release 1.1's flat timing it took 460 ps to the nearest bank and
+650 ps to the farthest, measured from the bank's clock, and the bank's own
+part of ``st_valid`` into the store slot allocation needs about 290 ps. The
+request pins therefore get 600 ps. The response and credit pins leave from
+registers through an inverter and the output buffer, about 210 ps, and keep
+700 ps. The farthest banks then close through the grade's shallower top tree
+(347 to 504 ps of insertion after the tree stage, against 452 to 602 ps in
+release 1.1), which lowers what the 5% derate takes on the unshared part of
+launch and capture.
+
+The request ports are the top's binding paths in this grade. Their
+registers in the input buffer clock up to 46 ps ahead of the register that
+the budgets count from, and the 5% derate takes about 50 ps more between the
+two, while the index adder and window checks before them take about 375 ps.
+The grade's top is therefore synthesized with the request and register
+ports 50 ps later than their budgets, its timing ECO may size the ports'
+input buffers, and its routed stages and views are extracted by OpenROAD's
+extractor, as sign-off extracts them. The layout tool's own extraction read
+the top's clock trunks up to 32 ps early against sign-off.
+
+The bank's outline is set to release 1.1's (107.136 x 77.220 um) rather
+than derived from its cell area, and the top's floorplan stops if its outline
+leaves 500.688 x 211.140 um. The bank's slot logic and write-queue count
+close at 938.1 ps through the Vt mix and sizing alone (SLVT 11.8% of the
+bank's cells against 0.9% in release 1.1).
+
 Figures set by synthesis
 ------------------------
 
