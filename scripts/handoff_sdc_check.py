@@ -485,8 +485,11 @@ def main():
                 raise CannotRun(f"cannot read {args.case}: {error}") from None
             if not {"level", "mode", "expect"} <= set(case):
                 raise CannotRun(f"{args.case} needs level, mode and expect")
-            if case["level"] != args.level:
-                raise CannotRun(f"{args.case} is a case of {case.get('level')}, not {args.level}")
+            # A case names the design whose files it breaks, and serves each grade's
+            # level of that design.
+            design = args.design or args.level
+            if case["level"] != design:
+                raise CannotRun(f"{args.case} is a case of {case.get('level')}, not of {design}")
             unknown = [corner for corner in case.get("corners", []) + [case.get("file_of", "slow")]
                        if corner not in CORNERS]
             if unknown:
