@@ -459,8 +459,8 @@ run that answers it. Runs named here are recorded in ``runs/grade-1066.rst``.
      - No change to the rule: the target script measures SLVT in a bank, at
        the top and over the block, each at most 32%, on the grade's layouts
        as on release 1.1's.
-     - ``make targets`` in the 1066 MHz grade (bank 11.8%, top 21.9%, block
-       14.5%)
+     - ``make targets`` in the 1066 MHz grade (checks1066-1: bank 11.8%,
+       top 24.1%, block 15.2%)
    * - H4
      - Keeping the partition budgets (550 ps in, 700 ps out) at 938.1 ps
        gives about -92 ps on bank inputs and -50 ps on bank outputs, and
@@ -474,8 +474,10 @@ run that answers it. Runs named here are recorded in ``runs/grade-1066.rst``.
        bank from registers through an inverter and the output buffer (about
        210 ps), so the top keeps 700 ps. The farthest banks close through
        the grade's shallower top tree.
-     - flat timing of the grade's first routed top (top1066-2): into banks
-       +83.2 ps, out of banks +52.2 ps at SS, hold +64.5 and +47.5 ps at FF
+     - flat timing of the grade's first routed top with its own tree
+       (top1066-2): into banks +83.2 ps, out of banks +52.2 ps at SS, hold
+       +64.5 and +47.5 ps at FF; of the released layout (checks1066-1):
+       +38.9 and +44.3 ps at SS, +50.3 and +45.2 ps at FF
    * - H5
      - The binding bank path (a load slot's index to the write-queue count,
        about 1,000 ps through some 30 cells, +17.6 ps at 1071.8 ps) gets

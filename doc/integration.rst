@@ -5,10 +5,15 @@ The block is delivered as the hardened top ``vlsu``, with its eight bank
 partitions (``vlsu_bank``, ``u_bank0`` to ``u_bank7``) already merged into its
 GDS. The core connects to it through the ports of *Rockslide-VLSU interface*.
 This page gives what chip integration needs beyond that page: the outline,
-power, clocks, budgets, resets, test and the views. Release 1.1 is the
-layout of release 1.0 with functional ECO 1 (``PARITY_ADDR`` keeps the first
-parity error), and is signed off at both levels. What stays open is listed
-under Open items.
+power, clocks, budgets, resets, test and the views.
+
+Release 1.2 comes in two speed grades with the same function, ports, outline
+and pin positions, so either grade's views fit the same slot. The 933 MHz
+grade is release 1.1: the layout of release 1.0 with functional ECO 1
+(``PARITY_ADDR`` keeps the first parity error). The 1066 MHz grade is a new
+layout of release 1.1's RTL for parts whose LPDDR4X interface runs at
+4,266 MT/s. Where the grades differ, this page says so. What stays open is
+listed under Open items.
 
 Outline and pins
 ----------------
@@ -23,6 +28,9 @@ level          outline (DEF DIEAREA)   pins
 
 The figures are those of the final layouts of release 1.0 (top-route-15 and
 bank-route-6), which ECO 1 keeps: it changes no port, pin, outline or bank.
+The 1066 MHz grade has the same outlines, and its top's LEF pins equal
+release 1.1's in name, direction, layer and shape (``make top-pins``). Its
+banks' own pins also stand where release 1.1's do.
 The views describe the block unrotated (R0), with the core's request side to the
 west and the vector register file to the east.
 
@@ -69,9 +77,11 @@ net        VDD where k + j is even, VSS where it is odd
 Sign-off's IR-drop check feeds the grid at these sites (``[power]`` of the
 top's sign-off configuration). The static drop limit at the sustained load
 and store run is 2.4% per rail, shared as 1.9% for the top and 0.5% inside a
-bank. The top reads 0.83% (eco1-signoff-3) at 88.3 mW, and a bank 0.149%
-(bank-signoff-6). Both figures rest on the SRAM macros' abstract power and
-are estimates. A chip grid with another bump pattern must be checked again.
+bank. In the 933 MHz grade the top reads 0.83% (eco1-signoff-4) at 88.3 mW
+and a bank 0.149% (bank-signoff-7); in the 1066 MHz grade the top reads
+0.945% (top1066-signoff-1) at 102.2 mW and a bank 0.327%
+(bank1066-signoff-1). These figures rest on the SRAM macros' abstract power
+and are estimates. A chip grid with another bump pattern must be checked again.
 
 Clocks
 ------
@@ -79,14 +89,16 @@ Clocks
 ======  ========  ======================================================
 clock   period    use
 ======  ========  ======================================================
-clk     1071.8    933 MHz in the functional, MBIST and TAP modes, 10 ns
-                  in scan shift and capture
+clk     1071.8    933 MHz grade in the functional, MBIST and TAP modes,
+                  10 ns in scan shift and capture
+clk     938.1     1066 MHz grade in the same modes, 10 ns in scan shift
+                  and capture
 tck     20 ns     TAP clock, asynchronous to clk; ``tdo`` changes on its
                   falling edge
 ======  ========  ======================================================
 
 Insertion delay from the pin to the registers, from the flat timing of both
-levels' final netlists with their parasitics (checks-4), rising edge:
+levels' final netlists with their parasitics (checks-5), rising edge:
 
 ==============================  ==================  ==================
 sinks                           SS                  FF
@@ -98,9 +110,13 @@ clk, bank clock pins            436.6 to 474.2 ps   271.8 to 295.6 ps
 tck, TAP flops                  178.8 to 209.1 ps   111.9 to 130.2 ps
 ==============================  ==================  ==================
 
-The top's tree keeps its cells at most 60 um apart, which costs insertion
-delay but keeps the west region's input registers with the rest of the tree
-at both corners.
+These figures are the 933 MHz grade's. Its top's tree keeps its cells at
+most 60 um apart, which costs insertion delay but keeps the west region's
+input registers with the rest of the tree at both corners. The 1066 MHz
+grade's tree has no such bound and is shallower: in its flat timing
+(checks1066-1) the mean insertion is 467.4 ps at the top's flops and 467.2 ps
+at the banks' flops at SS (302.7 and 306.0 ps at FF), and the bank clock pins
+see 329.6 to 352.0 ps at SS (see *runs: The 1066 MHz grade*).
 
 The Liberty views are written from the routed layout, so their arcs from
 ``clk`` and ``tck`` include the block's own insertion delay.
@@ -118,22 +134,22 @@ and every output drives 10 fF.
    :widths: 30 40 30
 
    * - ports
-     - func, mbist, tap
+     - func, mbist, tap (933 MHz, 1066 MHz)
      - shift, capture
    * - ``ld_req_*``, ``st_req_*``
-     - 480 ps in and out (the readies)
+     - 480 ps, 420 ps, in and out (the readies)
      - 5 ns
    * - ``req_flush``
-     - 480 ps
+     - 480 ps, 420 ps
      - 5 ns
    * - ``csr_*``
-     - 430 ps in and out
+     - 430 ps, 376 ps, in and out
      - 5 ns
    * - ``ld_rsp_*``, ``cpl_*``
-     - 535 ps out
+     - 535 ps, 468 ps, out
      - 5 ns
    * - ``scan_in``, ``scan_out``
-     - hold only (setup at 535.9 ps is not timed)
+     - hold only (setup at half the period is not timed)
      - 5 ns
    * - ``rst_n``
      - asynchronous, one clk period
@@ -148,9 +164,9 @@ and every output drives 10 fF.
 Outside the scan modes ``test_mode`` and ``scan_en`` must be held at 0 and
 the scan inputs carry no data, so their setup is not timed. The crossings
 between clk and tck, and ``rst_n`` outside test mode, are bounded to one clk
-period (1,071.8 ps). Each bank's own pins have 550 ps for inputs and 700 ps
-for outputs in the functional and MBIST modes and 5 ns in the scan modes,
-which matters only to a chip that reuses the bank alone.
+period. Each bank's own pins have 550 ps (933 MHz) or 600 ps (1066 MHz) for
+inputs and 700 ps for outputs in the functional and MBIST modes and 5 ns in
+the scan modes, which matters only to a chip that reuses the bank alone.
 
 Resets
 ------
@@ -197,9 +213,10 @@ needs a new synthesis of the top, but no change to the banks.
 Views
 -----
 
-``make handoff`` builds every view below and collects them in
-``build/handoff/``, with ``vlsu/`` for the block and ``vlsu_bank/`` for the
-partition.
+``make handoff`` builds every view below for each grade and collects them
+in ``build/handoff/933/`` and ``build/handoff/1066/``, each with ``vlsu/``
+for the block and ``vlsu_bank/`` for the partition. The file names are the
+same in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -229,21 +246,15 @@ partition.
    * - ``vlsu/vlsu_SS.spef``, ``vlsu_TT.spef``, ``vlsu_FF.spef``
      - SS, TT, FF
      - parasitics of the final layout
-   * - ``vlsu/vlsu_func.sdc``
-     - func
-     - the mode's constraints, self-contained: case analysis, clocks,
-       budgets, drivers, loads, derates and exceptions
-   * - ``vlsu/vlsu_mbist.sdc``
-     - mbist
+   * - ``vlsu/vlsu_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - func at SS, TT, FF
+     - the mode's constraints at one corner, self-contained: case analysis,
+       clocks, budgets, drivers, loads, derates and exceptions
+   * - ``vlsu/vlsu_mbist_*.sdc``, ``vlsu_tap_*.sdc``
+     - mbist, tap
      - the same
-   * - ``vlsu/vlsu_tap.sdc``
-     - tap
-     - the same
-   * - ``vlsu/vlsu_shift.sdc``
-     - shift
-     - the same
-   * - ``vlsu/vlsu_capture.sdc``
-     - capture
+   * - ``vlsu/vlsu_shift_*.sdc``, ``vlsu_capture_*.sdc``
+     - shift, capture
      - the same
    * - ``vlsu/vlsu_scan_chains.rpt``
      - shift
@@ -269,9 +280,9 @@ partition.
    * - ``vlsu_bank/vlsu_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - SS, TT, FF
      - bank parasitics
-   * - ``vlsu_bank/vlsu_bank_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - func, mbist, shift, capture
-     - one self-contained file a mode (the bank has no TAP)
+   * - ``vlsu_bank/vlsu_bank_MODE_CORNER.sdc``
+     - func, mbist, shift, capture at SS, TT, FF
+     - one self-contained file a mode and corner (the bank has no TAP)
    * - ``vlsu_bank/vlsu_bank_scan_chains.rpt``
      - shift
      - order inside the two bank segments
@@ -282,41 +293,41 @@ session, from the layout's constraints without port drivers (in which
 ``test_mode`` and ``scan_en`` are free), so that the fast view keeps its own
 clock-to-output.
 
-Each SDC file holds one mode and needs nothing else: it is read alone, with
-the level's netlist, the cell and bank Liberty files and the SPEF, in a timer
-session started anywhere. ``make handoff`` writes it from the repository's
-own constraints as they resolve on the final database, so every object is
-named and the port budgets count from a named register
-(``u_core.u_order.store_record[35]$_DFFE_PP_/CLK`` for clk at the top). The
-same step loads each file alone in a fresh session and compares it with the
-repository's constraints on the same layout. Every mode of both levels
-matches within 1 ps in worst setup and hold slack, at each corner alone and
-with both loaded, with no unmatched object and no unconstrained endpoint.
-
-The repository's constraints pick the reference register again in each
-session, from the clock arrivals of the corners loaded, and sign-off times
-one corner at a time. With one corner alone they can therefore name another
-register than the hand-off file, which was resolved with both corners
-loaded. The worst slacks still agree within 1 ps, but single port slacks
-differ by up to 29 ps at the top in the fast corner (``cpl_address[0]`` hold
-+66.9 ps with the hand-off file, +52.2 ps with the repository's) and by 7 ps
-in the bank at SS (``ld_credit``, less with the hand-off file). A chip that
-budgets its own paths from these slacks should take the smaller figure.
+Each SDC file holds one mode at one corner and needs nothing else: it is
+read alone, with the level's netlist, the cell and bank Liberty files of that
+corner and the SPEF, in a timer session started anywhere. ``make handoff``
+writes it from the repository's own constraints as they resolve on the final
+database with only that corner loaded, as sign-off times them. The port
+budgets count from the register nearest the mean clock arrival, and that
+register differs between corners, so each file names its own (for the 933
+MHz top's functional mode ``u_core.u_load_input.entry[1][128]`` at SS and
+``u_core.u_store_input.entry[0][68]`` at FF). The same step loads each file
+alone in a fresh session at its corner and compares it with the
+repository's constraints on the same layout: every port's worst setup and
+hold slack and every endpoint must agree within 1 ps, with the same
+reference register, no unmatched object and no unconstrained endpoint.
 
 Open items
 ----------
 
-Release 1.1 is signed off at the bank and at the ECO's top (*runs: Release
-1.1*). What stays open is listed here and in the README.
+Both grades of release 1.2 are signed off at the bank and at the top that
+ships (*runs: Release 1.2*). What stays open is listed here and in the
+README.
 
-- Flat timing across both levels reads +6.6 ps setup at SS, against an aim
+- The 933 MHz grade's flat timing reads +6.6 ps setup at SS, against an aim
   of +10 ps. The binding path lies inside each bank (``load_index`` to
-  ``wq_count``), which the bank alone times at +17.6 ps; the top's own paths
-  have more.
+  ``wq_count``), which the bank alone times at +17.6 ps.
+- The 1066 MHz grade closes with little margin: +4.4 ps of setup in flat
+  timing at SS, and +2.5 ps in the bank and +4.3 ps at the top by sign-off.
+  Its binding paths are the request ports into the input buffer entries,
+  whose registers clock ahead of the budgets' reference register near the
+  clock port.
+- The 1066 MHz grade's top and views are extracted by OpenROAD's extractor,
+  as sign-off extracts them. Its bank and the 933 MHz grade's levels use the
+  layout tool's own, which reads the top's clock trunks up to 32 ps early.
 - Every gate-level simulation runs at zero delay, and capture is timed by
   sign-off but not simulated (see *Rockslide-VLSU scan and TAP*, Not
   checked).
-- The top holds 42,350 synthesized cells against an estimate of 17,000 (see
-  the specification, Top size after synthesis).
-- The hand-off SDC names one reference register for both corners, where
-  sign-off picks one per corner, as described under Views.
+- The top holds 42,350 (933 MHz) and 42,736 (1066 MHz) synthesized cells
+  against an estimate of 17,000 (see the specification, Top size after
+  synthesis).

@@ -139,3 +139,25 @@ control set (19 of 20). Survivor 3 keeps the macro's clock gate open, which
 changes power and no value, so no functional test can catch it. Survivors 4
 and 9 and control 94 change only the drain order of the write queue or a wait
 in a conflict case that the specification does not bound.
+
+The 1066 MHz grade runs the same locked bench on release 1.1's RTL. Its bank
+left the same four survivors. Its top (run top1066-signoff-1) left 26 of 30
+and 17 of 20 killed:
+
+::
+
+  note: survivor 6 (all): rtl/vlsu_tap.sv:265: u_tap.marker_q inverted in 'running_q || marker_q', in the logic of u_tap.expect_q
+  note: survivor 26 (all): rtl/vlsu_bank.sv:157: bit 3 of 'load_valid & ~store_wait & ~macro_busy & macro_reserved' stuck at 0 ..., in the logic of u_bank2.load_deferred
+  note: survivor 29 (all): rtl/vlsu_bank.sv:369: bit 2 of 'wq_be[e]' stuck at 0 in '&wq_be[e]', in the logic of u_bank1.pick_full
+  note: survivor 30 (all): rtl/vlsu_bank.sv:350: bit 1 of 'wq_index[e]' inverted as the condition of 'macro_wanted[wq_index[e][1:0]]', in the logic of u_bank1.preferred
+  note: survivor 92 (control): rtl/vlsu_bank.sv:345: 'load_index[i][1:0] == 2'(m)' stuck at 1, in the logic of u_bank1.macro_wanted
+  note: survivor 105 (control): rtl/vlsu_mbist_ctrl.sv:155: u_mbist.status_launch stuck at 1 as the condition of 'if (status_launch) begin', in the logic of u_mbist.message_marker_q
+  note: survivor 109 (control): rtl/vlsu_bank.sv:158: u_bank7.drain_yield stuck at 1 in '~drain_yield', in the logic of u_bank7.drain_reserve
+
+Survivor 6 is new against release 1.1's draw. It inverts the marker term of
+the TAP's status expectation, and none of the bench's status scans told the
+two apart. The bench is locked for the grade, so the case gets no new test in
+release 1.2 and stays listed here as a miss of the bench; why the scans miss
+it was not analysed. The others are release 1.1's kinds: the write-queue pick and
+drain order in the banks and the status message's launch in the MBIST
+controller.

@@ -581,3 +581,153 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - 16 chains; MBIST 10,274 cycles and 403 with a planted fault; targets met; unit bench
      - `release 1.1 <release-1.1.rst>`__
+   * - bank1066-1
+     - vlsu_bank_1066
+     - whole flow, request pins at 620 ps
+     - -18.7 (extracted)
+     - -1.98
+     - +9.7
+     -
+     - 0
+     - 17,766 cells synthesized; placed: registers +4.3, inputs -7.5; SLVT 12.9% (synthesis)
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - bank1066-2
+     - vlsu_bank_1066
+     - whole flow, request pins at 600 ps; whole sign-off (record missing)
+     - +2.1 (extracted); +2.5 (sign-off)
+     - 0
+     - +9.9; +9.7 (sign-off)
+     - 2 tracks
+     - 0
+     - slot index to wq_count +18.9; SLVT 11.8%; 239 hold cells; 28 checks pass
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - top1066-1
+     - vlsu_1066
+     - routed, release 1.1's settings
+     - -86.7 (extracted)
+     - -9.98
+     - +8.0
+     - 350 tracks
+     - 0
+     - 42,589 cells synthesized; tree 23 to 28 levels, 543 to 724 ps
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - top1066-2
+     - vlsu_1066
+     - timing ECO, tree without bound
+     - +0.1 (ECO); -13.3 (sign-off)
+     - 0
+     - +12.0; -0.2 (sign-off)
+     - 350 tracks
+     - 0
+     - tree 7 to 10 levels, 347 to 504 ps; flat +0.3 / +5.3; targets met; clocks pass
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - top1066-3
+     - vlsu_1066
+     - timing ECO to 20 ps
+     - +1.5 (ECO); -6.7 (sign-off)
+     - 0
+     - +20.2; pass (sign-off)
+     - 350 tracks
+     - 0
+     - 2,693 ECO hold cells
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - top1066-4
+     - vlsu_1066
+     - timing ECO on OpenROAD's extraction
+     - -9.2 (ECO)
+     - -0.08
+     - +12.5
+     -
+     - 0
+     - request ports into the input buffer entries
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - top1066-5
+     - vlsu_1066
+     - input buffers sized in the ECO
+     - -5.4 (ECO)
+     - -0.02
+     - +18.1
+     -
+     - 0
+     - 816 port buffers open to sizing
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - top1066-6
+     - vlsu_1066
+     - request ports 50 ps later in synthesis
+     - +9.9 (ECO); -0.4 (sign-off)
+     - 0
+     - +15.5
+     -
+     - 0
+     - 42,736 cells synthesized; flat -1.5 / +9.7
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - top1066-7
+     - vlsu_1066
+     - timing ECO to 20 ps of setup
+     - +14.7 (ECO); sign-off slack pass
+     - 0
+     - +15.4
+     - 697 tracks
+     - 0
+     - flat +3.4 / +9.7; SLVT 24.1% top, 15.2% block; hold cells 2.50% top
+     - `1066 MHz grade <grade-1066.rst>`__
+   * - bank-signoff-7
+     - vlsu_bank
+     - whole sign-off, release 1.2 (PASS)
+     - +17.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     -
+     - 0
+     - 28 checks pass; figures of release 1.1
+     - `release 1.2 <release-1.2.rst>`__
+   * - eco1-signoff-4
+     - vlsu
+     - whole sign-off of ECO 1, release 1.2 (PASS)
+     - +20.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - 30 checks pass; IR 0.83%; mutants 27 of 30, 17 of 20
+     - `release 1.2 <release-1.2.rst>`__
+   * - checks-5
+     - both
+     - project checks, 933 MHz grade, release 1.2
+     - +6.6 (flat, SS)
+     -
+     - +12.3 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 403 with a planted fault; targets met; unit bench
+     - `release 1.2 <release-1.2.rst>`__
+   * - bank1066-signoff-1
+     - vlsu_bank_1066
+     - whole sign-off, release 1.2 (PASS)
+     - +2.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 28 checks pass; IR 0.327%; mutants 27 of 30, 19 of 20
+     - `release 1.2 <release-1.2.rst>`__
+   * - top1066-signoff-1
+     - vlsu_1066
+     - whole sign-off, release 1.2 (PASS)
+     - +4.3 (sign-off)
+     - 0
+     - +17.0 (sign-off)
+     -
+     - 0
+     - 29 checks pass; IR 0.945%; mutants 26 of 30, 17 of 20
+     - `release 1.2 <release-1.2.rst>`__
+   * - checks1066-1
+     - both
+     - project checks, 1066 MHz grade, release 1.2
+     - +4.4 (flat, SS)
+     -
+     - +9.9 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 403 with a planted fault; targets met; top pins equal release 1.1's
+     - `release 1.2 <release-1.2.rst>`__

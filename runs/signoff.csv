@@ -22,6 +22,29 @@ vlsu,setup_slack_ns,0.020875
 vlsu,synth_cells,42342
 vlsu,timed_endpoints,96130
 vlsu,wire_length_um,864136
+vlsu_1066,bench_gather_beside_stores_cycles,256
+vlsu_1066,bench_gather_stream_cycles,256
+vlsu_1066,bench_load_latency_cycles,7
+vlsu_1066,bench_masked_scatter_stream_cycles,256
+vlsu_1066,bench_masked_stream_cycles,1024
+vlsu_1066,bench_mbist_cycles,10271
+vlsu_1066,bench_scatter_stream_cycles,256
+vlsu_1066,bench_seg4_cycles,16
+vlsu_1066,bench_seg_store_mix_cycles,320
+vlsu_1066,bench_stream_cycles,1024
+vlsu_1066,cell_area_um2,8234.17
+vlsu_1066,core_area_um2,104182
+vlsu_1066,die_area_um2,105715
+vlsu_1066,excepted_endpoints,287
+vlsu_1066,exceptions,23
+vlsu_1066,hold_slack_ns,0.017002
+vlsu_1066,max_delays_ns,0.9381
+vlsu_1066,period_ns,0.9381
+vlsu_1066,power_mw,102.249
+vlsu_1066,setup_slack_ns,0.004331
+vlsu_1066,synth_cells,42728
+vlsu_1066,timed_endpoints,96130
+vlsu_1066,wire_length_um,931808
 vlsu_bank,bench_gather_beside_stores_cycles,256
 vlsu_bank,bench_gather_stream_cycles,256
 vlsu_bank,bench_load_latency_cycles,7
@@ -44,6 +67,28 @@ vlsu_bank,setup_slack_ns,0.017598
 vlsu_bank,synth_cells,17357
 vlsu_bank,timed_endpoints,23555
 vlsu_bank,wire_length_um,144972
+vlsu_bank_1066,bench_gather_beside_stores_cycles,256
+vlsu_bank_1066,bench_gather_stream_cycles,256
+vlsu_bank_1066,bench_load_latency_cycles,7
+vlsu_bank_1066,bench_masked_scatter_stream_cycles,256
+vlsu_bank_1066,bench_masked_stream_cycles,1024
+vlsu_bank_1066,bench_mbist_cycles,10271
+vlsu_bank_1066,bench_scatter_stream_cycles,256
+vlsu_bank_1066,bench_seg4_cycles,16
+vlsu_bank_1066,bench_seg_store_mix_cycles,320
+vlsu_bank_1066,bench_stream_cycles,1024
+vlsu_bank_1066,cell_area_um2,2776.53
+vlsu_bank_1066,core_area_um2,7879.5
+vlsu_bank_1066,die_area_um2,8273.04
+vlsu_bank_1066,excepted_endpoints,0
+vlsu_bank_1066,exceptions,10
+vlsu_bank_1066,hold_slack_ns,0.009681
+vlsu_bank_1066,period_ns,0.9381
+vlsu_bank_1066,power_mw,9.1611
+vlsu_bank_1066,setup_slack_ns,0.002486
+vlsu_bank_1066,synth_cells,17662
+vlsu_bank_1066,timed_endpoints,23555
+vlsu_bank_1066,wire_length_um,146635
 vlsu_eco1,bench_gather_beside_stores_cycles,256
 vlsu_eco1,bench_gather_stream_cycles,256
 vlsu_eco1,bench_load_latency_cycles,7
