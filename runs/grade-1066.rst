@@ -51,8 +51,8 @@ SLVT                       12.9% (synthesis)    11.8% (final)
 
 The binding path of release 1.1 (a load slot's index to the write-queue
 count, +17.6 ps at 1,071.8 ps) reads +18.9 ps at 938.1 ps, so the bank itself
-gave 135 ps through its Vt mix and sizing, with no change to placement or
-logic (finding H5). Hold repair added 239 cells. The whole sign-off of this
+gave 135 ps through its Vt mix and sizing, with no change to its floorplan
+or RTL (finding H5). Hold repair added 239 cells. The whole sign-off of this
 layout passed every check but the record, which asks for a row in
 ``signoff.csv`` that only a recorded run writes.
 
@@ -60,14 +60,15 @@ Top
 ---
 
 Run top1066-1 took release 1.1's top settings with the grade's constraints
-and bank views. Placement was nearly met (-53.2 ps on two endpoints, a
+and bank views. Placement was nearly met (-53.2 ps, TNS -66.6 ps, on a
 repeater chain from the store queue to bank 7), but the clock tree made it
 -88.4 ps (TNS -12.6 ns) and the routed top read -86.7 ps. The tree had 612
 cells in 23 to 28 levels and put the registers 543 to 724 ps behind the
 clock port: release 1.1's bound of 60 um between tree cells makes the
 builder chain single-fanout buffers along the strips, and the 5% derate on
-the unshared part of launch and capture then costs 40 to 60 ps on paths
-between the top's registers and into the banks. The worst paths were the
+the unshared part of launch and capture then costs some 40 to 60 ps (an
+estimate from the path reports) on paths between the top's registers and
+into the banks. The worst paths were the
 request inputs into the input buffers, whose registers clocked 84 ps before
 the budgets' reference register, and 2,086 hold cells were added at the tree.
 
@@ -163,7 +164,7 @@ top1066-6   request ports 50 ps later in           +9.9 ps         -0.4 ps
 top1066-7   ECO to 20 ps of setup                  +14.7 ps        pass
 ==========  =====================================  ==============  ==============
 
-Top1066-7 passed sign-off's slack, electrical and clock checks, and flat
+Top1066-7 passed sign-off's slack, electrical, clock and sdc checks, and flat
 timing read +3.4 ps of setup at SS and +9.7 ps of hold at FF over the whole
 block, with every target met (SLVT 24.1% at the top and 15.2% over the block,
 hold cells 2.50% of the top's cell area). Global routing left 697 tracks of
