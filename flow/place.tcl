@@ -65,6 +65,13 @@ foreach net $port_nets {
 detailed_placement
 puts "Port buffers set beside their ports: [llength $port_buffers]"
 
+# Spare cells, outside the chains
+# Clusters follow the legalized cells, since global placement also puts cells where
+# there are no rows, such as the channels between the top's banks.
+if {[info exists spare_distance]} {
+  source [file join $flow_dir spares.tcl]
+}
+
 # A FIRM buffer is not resized either, so a level whose port paths bind (size_port_buffers)
 # lets the first repairs size them and fixes them only after that.
 proc fix_port_buffers {buffers} {

@@ -25,3 +25,14 @@ set eco_hold_margin 15
 # 420 ps paths into the input buffer entries, which missed by 9.2 ps after the timing
 # ECO (run top1066-4). The ECO may size them where they stand.
 set eco_size_port_buffers 1
+
+# With the spares on the tree, the slot read of the load input buffer into dispatch
+# still missed by 5.9 ps after the ECO's repair, ending at an RVT flop with 28.6 ps of
+# setup time (run top1066-8). The ECO may give such capture flops their SLVT twin.
+set eco_swap_capture_flops 1
+
+# Spare cells
+# About 1% of the cells, in clusters, with one within 30 um of every cell of the strips
+# and regions. The specification derives the distance from the strips' widths.
+set spare_share 0.01
+set spare_distance 30.0
