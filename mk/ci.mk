@@ -16,7 +16,7 @@ CI_JOBS ?= 3
 # as ci-step-NAME, with its output in $(CI_LOGS)/NAME.log, and starts the long
 # ones only once sources, reset_x and design have passed.
 CI_STEPS := sources reset-x design bench eco1 mutants place placed equiv floorplan early-bank synth-top early-top \
-  grade-lock grade-place grade-early-bank grade-synth-top grade-early-top
+  grade-lock grade-place grade-floorplan grade-early-bank grade-synth-top grade-early-top
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -49,7 +49,7 @@ ci-step-floorplan: ci-step-equiv
 ci-step-early-bank: ci-step-floorplan
 ci-step-early-top: ci-step-synth-top
 ci-step-grade-lock ci-step-grade-place: ci-step-design
-ci-step-grade-early-bank ci-step-grade-synth-top: ci-step-grade-place
+ci-step-grade-floorplan ci-step-grade-early-bank ci-step-grade-synth-top: ci-step-grade-place
 ci-step-grade-early-top: ci-step-grade-synth-top
 
 $(CI_DIR):
@@ -312,3 +312,7 @@ ci-grade-lock:
 
 ci-grade-place ci-grade-early-bank ci-grade-synth-top ci-grade-early-top: ci-grade-%:
 	$(MAKE) --no-print-directory GRADE=1066 ci-$*
+
+# The grade's placed bank held to its floorplan, scan and spare-cell targets
+ci-grade-floorplan:
+	$(MAKE) --no-print-directory GRADE=1066 check-floorplan-bank

@@ -1,6 +1,6 @@
 # Hand-off views for core integration: GDS, LEF, Liberty for each corner, netlist,
-# parasitics, one self-contained SDC for each mode and corner and the scan chain reports,
-# for the bank and for the top that ships
+# parasitics, one self-contained SDC for each mode and corner, the scan chain reports and,
+# in the 1066 MHz grade, the spare cell lists, for the bank and for the top that ships
 
 # Each grade's views have a folder of their own.
 HANDOFF := build/handoff/$(GRADE)
@@ -9,12 +9,15 @@ SHIP_VIEWS := $(addprefix $(SHIP)/,abstract/vlsu.lef abstract/vlsu_slow.lib abst
 HANDOFF_FILES := $(BANK)/6_final.gds $(BANK)/6_final.v $(BANK)/6_final.odb $(addprefix $(BANK)/,$(BANK_VIEWS)) \
   $(SHIP)/6_final.gds $(SHIP)/6_final.v $(SHIP)/6_final.odb $(SHIP_VIEWS) \
   $(SHIP)/reports/scan_chains.rpt $(BANK)/reports/scan_chains.rpt \
-  flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl scripts/handoff_sdc_check.py
+  flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl scripts/handoff_sdc_check.py scripts/spare_list.py
 # The views' stage extracts each corner's parasitics in its own session, beside its
 # Liberty view. The kit's extraction rules have one process corner, so the three files
 # hold the same wires.
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 HANDOFF_CHECK := build/handoff_sdc_check$(GRADE_SUFFIX)
+
+# The 1066 MHz grade's levels carry spare cells, whose list goes with each level's views.
+HANDOFF_SPARES := $(if $(filter 1066,$(GRADE)),1)
 
 # $(call handoff_sdc,level,layout folder,sign-off configuration,output folder): each
 # mode's constraints read on the final database at each corner alone and written out with
@@ -53,6 +56,9 @@ handoff-grade: $(HANDOFF_FILES)
 	cp doc/scan.rst doc/interface.rst $(HANDOFF)/vlsu/
 	cp $(SHIP)/reports/scan_chains.rpt $(HANDOFF)/vlsu/vlsu_scan_chains.rpt
 	cp $(BANK)/reports/scan_chains.rpt $(HANDOFF)/vlsu_bank/vlsu_bank_scan_chains.rpt
+	$(if $(HANDOFF_SPARES),PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_list.py $(BANK)/6_final.def --out $(HANDOFF)/vlsu_bank/vlsu_bank_spares.tsv)
+	$(if $(HANDOFF_SPARES),PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_list.py $(SHIP)/6_final.def --lef $(BANK)/abstract/vlsu_bank.lef \
+	  --out $(HANDOFF)/vlsu/vlsu_spares.tsv)
 	$(MAKE) --no-print-directory handoff-sdc-check handoff-sdc-selftest
 	@echo "hand-off views in $(HANDOFF)"
 

@@ -3,12 +3,16 @@
 TARGETS_DIR := build/targets$(GRADE_SUFFIX)
 
 .PHONY: targets targets-selftest
-targets: $(BANK)/6_final.def $(SHIP)/6_final.def $(BANK)/abstract/vlsu_bank.lef $(BANK)/reports/scan_chains.rpt \
-  $(SHIP)/reports/scan_chains.rpt
+# The spares of the final layouts are held to the placed ones. ECO 1's top of the 933 MHz
+# grade has the top's placement.
+targets: $(BANK)/6_final.def $(SHIP)/6_final.def $(BANK)/3_place.def $(TOP)/3_place.def \
+  $(BANK)/abstract/vlsu_bank.lef $(BANK)/reports/scan_chains.rpt $(SHIP)/reports/scan_chains.rpt
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py \
-	  --bank-def $(BANK)/6_final.def $(call settings_options,$(BANK_LEVEL),--bank-settings) \
+	  --bank-def $(BANK)/6_final.def --bank-placed-def $(BANK)/3_place.def \
+	  $(call settings_options,$(BANK_LEVEL),--bank-settings) \
 	  --bank-chains $(BANK)/reports/scan_chains.rpt \
-	  --top-def $(SHIP)/6_final.def $(call settings_options,$(TOP_LEVEL),--top-settings) \
+	  --top-def $(SHIP)/6_final.def --top-placed-def $(TOP)/3_place.def \
+	  $(call settings_options,$(TOP_LEVEL),--top-settings) \
 	  --top-chains $(SHIP)/reports/scan_chains.rpt \
 	  --bank-hold-records $(BANK)/reports/hold_cells_cts.tsv $(BANK)/reports/hold_cells_route.tsv \
 	  --top-hold-records $(SHIP_HOLD_RECORDS) \
@@ -64,3 +68,14 @@ top-pins: $(TOP)/abstract/vlsu.lef scripts/check_top_pins.py top-pins-reference
 top-pins-selftest: scripts/check_top_pins.py top-pins-reference
 	python3 scripts/check_top_pins.py --reference $(TOP_PINS_REFERENCE) --work $(TOP_PINS_DIR) \
 	  $(addprefix --case ,$(sort $(wildcard tests/cases/top_pins/*.toml)))
+
+# Setup slack at SS where ECO 2 will gate, with sign-off's extraction of the final top,
+# and the spare clusters nearest to those registers
+ECO2_ENDPOINTS := build/eco2_endpoints$(GRADE_SUFFIX).rpt
+.PHONY: eco2-endpoints
+eco2-endpoints: $(TOP)/6_final.odb flow/eco2_endpoints.tcl
+	@test -f build/signoff/$(TOP_LEVEL)/parasitics/SS.spef || \
+	  { echo "sign-off's extraction of $(TOP_LEVEL) is missing: run its sign-off first"; exit 1; }
+	LEVEL=$(TOP_LEVEL) DESIGN=$(DESIGN_$(TOP_LEVEL)) BUILD_DIR=$(TOP) MODE_SDC=constraints/$(TOP_LEVEL)_func.sdc \
+	  SIGNOFF_SPEF=build/signoff/$(TOP_LEVEL)/parasitics/SS.spef REPORT=$(ECO2_ENDPOINTS) \
+	  $(PNR_RUN) flow/eco2_endpoints.tcl

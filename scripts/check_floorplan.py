@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed level to its floorplan and scan targets."""
+"""Holds a placed level to its floorplan, scan and spare-cell targets."""
 
 import argparse
 import glob
@@ -445,6 +445,16 @@ class Check:
         self.chains()
         return self.misses
 
+    def spares(self, path, extra_lef):
+        # The target script imports this one, so its spare rules are imported here.
+        from check_targets import InputError, Layout, Spares, load_library
+        try:
+            rows = Spares(Layout(path, load_library(tuple(extra_lef)))).rows(self.settings)
+        except InputError as error:
+            raise ValueError(str(error)) from error
+        for rule, target, measured, ok in rows:
+            self.result(rule, ok, f"{measured}; target {target}")
+
 
 def load_lef(extra):
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(
@@ -459,14 +469,15 @@ def load_lef(extra):
     return lef
 
 
-def check(def_path, settings_paths, lef):
+def check(def_path, settings_paths, lef, extra_lef=()):
     settings = parse_settings(settings_paths)
     design = Def(def_path)
     if design.die is None or not design.rows:
         raise SystemExit(f"{def_path}: no die area or rows")
     checker = Check(design, lef, settings)
-    misses = checker.run()
-    return checker.lines, misses
+    checker.run()
+    checker.spares(def_path, extra_lef)
+    return checker.lines, checker.misses
 
 
 def run_cases(folder, lef):
@@ -516,7 +527,7 @@ def main():
     if not args.def_file or not args.settings:
         parser.error("give a DEF and --settings, or --cases")
     try:
-        lines, misses = check(args.def_file, args.settings, lef)
+        lines, misses = check(args.def_file, args.settings, lef, args.lef)
     except (OSError, KeyError, ValueError) as error:
         print(f"floorplan check could not run: {error!r}")
         return 2

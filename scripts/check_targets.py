@@ -5,6 +5,7 @@ import argparse
 import functools
 import glob
 import gzip
+import math
 import os
 import re
 import sys
@@ -40,6 +41,25 @@ KNOWN_CLASSES = COUNTED_CLASSES + ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNAC
 MACRO_BACK_STEP = 2.16
 
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+# Spare clusters
+# Each cluster spare_cNN holds one cell of each role, in RVT, with its tie nets
+# spare_cNN_tie_low and spare_cNN_tie_high driven by its own tie cells.
+SPARE_CLUSTER = {
+    "dff1": "DFFHQNx1", "dff2": "DFFHQNx1", "nand1": "NAND2x1", "nand2": "NAND2x1",
+    "nor1": "NOR2x1", "nor2": "NOR2x1", "aoi": "AOI22x1", "oai": "OAI22x1", "xor": "XOR2x1",
+    "inv1": "INVx2", "inv2": "INVx2", "buf": "BUFx4", "tielo": "TIELOx1", "tiehi": "TIEHIx1",
+}
+SPARE_FLAVOUR = "R"
+SPARE_NAME = re.compile(r"(spare_c\d+)_([a-z0-9]+)")
+SPARE_TIES = {"tielo": ("L", "low"), "tiehi": ("H", "high")}
+SPARE_FLOPS = ("dff1", "dff2")
+SPARE_CLOCK_PIN = "CLK"
+CLOCK_PORT = "clk"
+
+# The share setting gives the flow its first cluster count and the distance may add
+# clusters, so a level passes from half to twice the setting.
+SPARE_SHARE_BAND = (0.5, 2.0)
 
 
 class InputError(Exception):
@@ -206,6 +226,7 @@ class Layout:
         self.counts = Counter()
         self.hold_counts = Counter()
         self.places = {}
+        self.placements = {}
         self.pins = {}
         self.nets = {}
         self.vias = {name: set(layers) for name, layers in library.via_layers.items()}
@@ -317,12 +338,13 @@ class Layout:
             self.masters[name] = master
         if HOLD_BUFFER.fullmatch(name):
             self.hold_counts[master] += 1
-        place, index = None, 3
+        place, status, index = None, None, 3
         while words[index] != ";":
             if words[index] != "+":
                 raise ValueError(f"unexpected {words[index]}")
             key = words[index + 1]
             if key in ("PLACED", "FIXED", "COVER"):
+                status = key
                 place, index = self.point(words, index + 2)
                 orient = words[index]
                 if orient not in ORIENTATIONS:
@@ -346,6 +368,8 @@ class Layout:
             if place is None:
                 raise InputError(f"macro {name} is not placed")
             self.places[name] = (place, orient)
+        elif cell_class != "CORE SPACER" and place is not None:
+            self.placements[name] = (place, orient, status)
 
     def add_pins(self, words):
         name = words[1]
@@ -772,8 +796,9 @@ def trace_segments(layout, count):
     return segments, faults
 
 
-def clock_root(layout, net, library, connections, limit=200):
-    """Port or pin at the root of the clock net, through buffers, inverters and clock gates."""
+def clock_root(layout, net, library, connections, limit=200, gates=True):
+    """Port or pin at the root of the clock net, through buffers, inverters and, unless told not
+    to, clock gates."""
     for _ in range(limit):
         driver = None
         for instance, pin in layout.nets.get(net, []):
@@ -790,7 +815,7 @@ def clock_root(layout, net, library, connections, limit=200):
         master = layout.masters[instance]
         if library.repeats(master) and pin == "Y":
             net = connections[instance].get("A")
-        elif pin == "GCLK":
+        elif pin == "GCLK" and gates:
             net = connections[instance].get("CLK")
         else:
             return f"{instance}/{pin}"
@@ -803,6 +828,261 @@ def opposite_edge(expression):
     return expression[1:] if expression.startswith("!") else "!" + expression
 
 
+# Spare cells
+
+def count_text(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def nearest_point(grid, size, bounds, x, y):
+    """Distance to the nearest point of a grid of buckets, and that point's name."""
+    column, row = int(x // size), int(y // size)
+    reach = max(abs(column - bounds[0]), abs(column - bounds[2]), abs(row - bounds[1]), abs(row - bounds[3]))
+    best, nearest = math.inf, None
+    for ring in range(reach + 1):
+        for i in range(column - ring, column + ring + 1):
+            rows = range(row - ring, row + ring + 1) if abs(i - column) == ring else (row - ring, row + ring)
+            for j in rows:
+                for point_x, point_y, name in grid.get((i, j), ()):
+                    distance = math.hypot(point_x - x, point_y - y)
+                    if distance < best:
+                        best, nearest = distance, name
+        # A point in a bucket beyond this ring is more than ring * size away.
+        if best <= ring * size:
+            break
+    return best, nearest
+
+
+class Spares:
+    """Spare cells of one layout by cluster, with the rules that hold them."""
+
+    def __init__(self, layout):
+        self.layout = layout
+        self.library = layout.library
+        self.names = sorted((name for name in layout.masters if name.startswith("spare_")), key=natural_key)
+        self.clusters = defaultdict(dict)
+        self.roles = {}
+        self.strays = []
+        for name in self.names:
+            match = SPARE_NAME.fullmatch(name)
+            if match and match.group(2) in SPARE_CLUSTER:
+                self.clusters[match.group(1)][match.group(2)] = name
+                self.roles[name] = match.group(2)
+            else:
+                self.strays.append(name)
+        self.connections = layout.pins_of() if self.names else {}
+
+    def rows(self, settings, placed=None):
+        """Rows of a level: none without spare_distance, else the clusters as planned and kept."""
+        if "spare_distance" not in settings:
+            return [self.absence(placed)]
+        if "spare_share" not in settings:
+            raise InputError("the settings give spare_distance but no spare_share")
+        rows = [self.composition(), self.share(float(settings["spare_share"])),
+                self.distance(float(settings["spare_distance"]))]
+        if placed is not None:
+            rows.append(self.placement(placed))
+        return rows + [self.ties(), self.outputs(), self.clocks()]
+
+    def absence(self, placed):
+        count = len(self.names)
+        held = len(placed.names) if placed is not None else 0
+        measured = f"{count} spare cells" + (f", {held} in the placed layout" if placed is not None else "")
+        return ("spares", "none, since the settings give no spare_distance",
+                "none" if not count and not held else measured, not count and not held)
+
+    def centre(self, name):
+        place, orient, _ = self.layout.placements[name]
+        master = self.layout.masters[name]
+        if master not in self.library.sizes:
+            raise InputError(f"no LEF size of cell {master}")
+        box = oriented_box(place, orient, self.library.sizes[master])
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    def not_judged(self, rule, target):
+        return (rule, target, "not judged, no spare cells", False)
+
+    def composition(self):
+        target = f"clusters of the planned {len(SPARE_CLUSTER)} cells, each FIXED in one row"
+        if not self.names:
+            return ("spares", target, "no spare cells", False)
+        faults = [f"{name} is no planned spare" for name in self.strays]
+        for cluster in sorted(self.clusters, key=natural_key):
+            roles = self.clusters[cluster]
+            missing = [role for role in SPARE_CLUSTER if role not in roles]
+            if missing:
+                faults.append(f"{cluster} lacks {' '.join(missing)}")
+            rows = set()
+            for role, name in roles.items():
+                master = self.layout.masters[name]
+                if master != f"{SPARE_CLUSTER[role]}_ASAP7_75t_{SPARE_FLAVOUR}":
+                    faults.append(f"{name} is a {master}")
+                placement = self.layout.placements.get(name)
+                if placement is None or placement[2] != "FIXED":
+                    faults.append(f"{name} is {placement[2] if placement else 'unplaced'}, not FIXED")
+                else:
+                    rows.add(round(placement[0][1], 3))
+            if len(rows) > 1:
+                faults.append(f"{cluster} stands in {len(rows)} rows")
+        types = Counter(self.layout.masters[name].replace("_ASAP7_75t", "") for name in self.names)
+        order = list(dict.fromkeys(f"{cell}_{SPARE_FLAVOUR}" for cell in SPARE_CLUSTER.values()))
+        mix = ", ".join(f"{cell} {types[cell]}" for cell in sorted(
+            types, key=lambda cell: (order.index(cell) if cell in order else len(order), cell)))
+        return ("spares", target, f"{count_text(len(self.clusters), 'cluster')}, {len(self.names)} cells ({mix})"
+                + (f"; {'; '.join(faults[:3])}" if faults else ""), not faults)
+
+    def share(self, setting):
+        low, high = (setting * factor for factor in SPARE_SHARE_BAND)
+        target = f"{band_text(low, high, 100, '%')} of the cells (spare_share {setting:g})"
+        counted = sum(count for master, count in self.layout.counts.items()
+                      if self.library.cell_class(master) in COUNTED_CLASSES)
+        count = len(self.names)
+        value = count / counted if counted else 0.0
+        others = counted - count
+        without = count / others if others else 0.0
+        return ("spare_share", target,
+                f"{100 * value:.2f}% ({count} of {counted} cells with the spares, no fill, decap or taps; "
+                f"{100 * without:.2f}% of the {others} without them)", low <= value <= high)
+
+    def distance(self, limit):
+        target = f"every cell within {limit:g} um of a spare (spare_distance), centre to centre"
+        if not self.names:
+            return self.not_judged("spare_distance", target)
+        size = max(limit / 2, 1.0)
+        grid = defaultdict(list)
+        for name in self.names:
+            if name in self.layout.placements:
+                x, y = self.centre(name)
+                grid[(int(x // size), int(y // size))].append((x, y, name))
+        if not grid:
+            return ("spare_distance", target, "no spare is placed", False)
+        bounds = (min(key[0] for key in grid), min(key[1] for key in grid),
+                  max(key[0] for key in grid), max(key[1] for key in grid))
+        spares = set(self.names)
+        worst, worst_cell, worst_spare, cells = 0.0, None, None, 0
+        for name in self.layout.placements:
+            if name in spares or self.library.cell_class(self.layout.masters[name]) not in COUNTED_CLASSES:
+                continue
+            cells += 1
+            x, y = self.centre(name)
+            distance, spare = nearest_point(grid, size, bounds, x, y)
+            if distance > worst:
+                worst, worst_cell, worst_spare = distance, (name, x, y), spare
+        if worst_cell is None:
+            return ("spare_distance", target, f"{cells} cells, none away from a spare", True)
+        name, x, y = worst_cell
+        return ("spare_distance", target,
+                f"at most {worst:.1f} um over {cells} cells (no spares, fill, decap or taps): "
+                f"{name} at ({x:.1f}, {y:.1f}) to {worst_spare}", worst <= limit + 1e-6)
+
+    def placement(self, placed):
+        target = "every spare of the placed layout with its cell, place and orientation"
+        if not placed.names:
+            return ("spare_placement", target, "not judged, the placed layout holds no spares", False)
+        faults = [f"cluster {cluster} removed" for cluster in sorted(set(placed.clusters) - set(self.clusters),
+                                                                       key=natural_key)]
+        removed = {name for cluster in set(placed.clusters) - set(self.clusters)
+                   for name in placed.clusters[cluster].values()}
+        for name in placed.names:
+            if name in removed:
+                continue
+            if name not in self.layout.masters:
+                faults.append(f"{name} missing")
+                continue
+            before, after = placed.layout.masters[name], self.layout.masters[name]
+            if before != after:
+                faults.append(f"{name} changed from {before} to {after}")
+            old, new = placed.layout.placements.get(name), self.layout.placements.get(name)
+            if old is None or new is None:
+                faults.append(f"{name} unplaced")
+                continue
+            shift = math.hypot(new[0][0] - old[0][0], new[0][1] - old[0][1])
+            if shift > 1e-6:
+                faults.append(f"{name} moved {shift:.3f} um")
+            if new[1] != old[1]:
+                faults.append(f"{name} turned from {old[1]} to {new[1]}")
+        faults += [f"{name} not in the placed layout" for name in self.names if name not in placed.layout.masters]
+        return ("spare_placement", target,
+                f"{len(placed.names)} placed spares" + (f"; {'; '.join(faults[:3])}" if faults else ", all kept"),
+                not faults)
+
+    def direction(self, instance, pin):
+        return self.library.directions.get(self.layout.masters.get(instance, ""), {}).get(pin)
+
+    def ties(self):
+        target = "every gate input and flop D on its own cluster's tie net, driven by its tie cell"
+        if not self.names:
+            return self.not_judged("spare_ties", target)
+        faults, inputs = [], 0
+        for cluster in sorted(self.clusters, key=natural_key):
+            roles = self.clusters[cluster]
+            members = set(roles.values())
+            nets = {kind: f"{cluster}_tie_{kind}" for kind in ("low", "high")}
+            for role, (pin, kind) in SPARE_TIES.items():
+                net = nets[kind]
+                terminals = self.layout.nets.get(net)
+                if terminals is None:
+                    faults.append(f"no net {net}")
+                    continue
+                if (roles.get(role), pin) not in terminals:
+                    faults.append(f"{net} not driven by {cluster}_{role}")
+                for instance, terminal in terminals:
+                    if (instance, terminal) == (roles.get(role), pin):
+                        continue
+                    if instance not in members or self.direction(instance, terminal) != "INPUT":
+                        faults.append(f"{net} reaches {instance}/{terminal}")
+            for role, name in roles.items():
+                if role in SPARE_TIES:
+                    continue
+                allowed = {nets["low"]} if role in SPARE_FLOPS else set(nets.values())
+                for pin, direction in self.library.directions.get(self.layout.masters[name], {}).items():
+                    if direction != "INPUT" or (role in SPARE_FLOPS and pin == SPARE_CLOCK_PIN):
+                        continue
+                    inputs += 1
+                    net = self.connections.get(name, {}).get(pin)
+                    if net not in allowed:
+                        faults.append(f"{name}/{pin} on {net or 'no net'}")
+        for name in self.strays:
+            faults.append(f"{name} belongs to no cluster")
+        measured = f"{inputs} inputs of {count_text(len(self.clusters), 'cluster')}"
+        return ("spare_ties", target, measured + (f"; {'; '.join(faults[:3])}" if faults else ", each on its tie net"),
+                not faults)
+
+    def outputs(self):
+        target = "every output open but the tie cells'"
+        if not self.names:
+            return self.not_judged("spare_outputs", target)
+        faults, outputs = [], 0
+        for name in self.names:
+            if self.roles.get(name) in SPARE_TIES:
+                continue
+            for pin, direction in self.library.directions.get(self.layout.masters[name], {}).items():
+                if direction != "OUTPUT":
+                    continue
+                outputs += 1
+                net = self.connections.get(name, {}).get(pin)
+                if net is not None and any(terminal != (name, pin) for terminal in self.layout.nets[net]):
+                    faults.append(f"{name}/{pin} drives {net}")
+        return ("spare_outputs", target,
+                f"{outputs} outputs" + (f"; {'; '.join(faults[:3])}" if faults else ", all open"), not faults)
+
+    def clocks(self):
+        target = f"every spare flop clocked from the {CLOCK_PORT} port through buffers and inverters"
+        flops = [roles[role] for cluster, roles in sorted(self.clusters.items()) for role in SPARE_FLOPS
+                 if role in roles]
+        if not flops:
+            return ("spare_clocks", target, "not judged, no spare flops", False)
+        faults = []
+        for name in flops:
+            net = self.connections.get(name, {}).get(SPARE_CLOCK_PIN)
+            root = clock_root(self.layout, net, self.library, self.connections, gates=False) if net else None
+            if root != CLOCK_PORT:
+                faults.append(f"{name} clocked from {root or 'nothing'}")
+        return ("spare_clocks", target,
+                f"{len(flops)} spare flops" + (f"; {'; '.join(faults[:3])}" if faults else f" on {CLOCK_PORT}"),
+                not faults)
+
+
 class Block:
     def __init__(self, args):
         self.library = load_library(tuple(args.lef))
@@ -813,6 +1093,8 @@ class Block:
         self.top_settings = read_settings(args.top_settings)
         self.bank = Layout(args.bank_def, self.library)
         self.top = Layout(args.top_def, self.library)
+        self.bank_placed = Layout(args.bank_placed_def, self.library)
+        self.top_placed = Layout(args.top_placed_def, self.library)
         self.bank_report = read_chain_report(args.bank_chains)
         self.top_report = read_chain_report(args.top_chains)
         self.args = args
@@ -872,6 +1154,8 @@ class Block:
             differences.append(f"{header['flops']} flops reported, {sum(lengths)} traced")
         table.add("scan_report", "report agrees with the layout",
                   "agrees" if not differences else "; ".join(differences[:3]), not differences)
+        for row in Spares(layout).rows(settings, Spares(self.bank_placed)):
+            table.add(*row)
 
     def bank_pins(self, table):
         layout, settings = self.bank, self.bank_settings
@@ -1000,6 +1284,8 @@ class Block:
         layer_rows(table, layout, settings)
         self.top_level = Level().read(layout, self.top_holds)
         vt_rows(table, self.top_level, "cells (no fill, decap, taps)")
+        for row in Spares(layout).rows(settings, Spares(self.top_placed)):
+            table.add(*row)
 
     def top_banks(self, table, rows, outlines):
         layout, settings = self.top, self.top_settings
@@ -1258,6 +1544,7 @@ def run_cases(folder, work):
         if problem is None:
             args = argparse.Namespace(
                 bank_def=inputs["bank_def"], top_def=inputs["top_def"],
+                bank_placed_def=inputs["bank_placed_def"], top_placed_def=inputs["top_placed_def"],
                 bank_settings=[inputs["bank_settings"]], top_settings=[inputs["top_settings"]],
                 bank_chains=inputs["bank_chains"], top_chains=inputs["top_chains"],
                 bank_hold_records=[path for key, path in inputs.items() if key.startswith("bank_hold_")],
@@ -1300,6 +1587,8 @@ def main():
                "exactly the misses that it names, and every rule must miss in some case.")
     parser.add_argument("--bank-def", help="final DEF of the bank")
     parser.add_argument("--top-def", help="final DEF of the top")
+    parser.add_argument("--bank-placed-def", help="placed DEF of the bank, which the final spares must match")
+    parser.add_argument("--top-placed-def", help="placed DEF of the top, which the final spares must match")
     parser.add_argument("--bank-settings", action="append", default=[], help="bank settings (Tcl)")
     parser.add_argument("--top-settings", action="append", default=[], help="top settings (Tcl)")
     parser.add_argument("--bank-chains", help="scan chain report of the bank")
@@ -1316,8 +1605,8 @@ def main():
     args = parser.parse_args()
     if args.cases:
         return run_cases(args.cases, args.work)
-    needed = ("bank_def", "top_def", "bank_settings", "top_settings", "bank_chains", "top_chains",
-              "bank_hold_records", "top_hold_records", "lef")
+    needed = ("bank_def", "top_def", "bank_placed_def", "top_placed_def", "bank_settings", "top_settings",
+              "bank_chains", "top_chains", "bank_hold_records", "top_hold_records", "lef")
     missing = [name for name in needed if not getattr(args, name)]
     if missing:
         parser.error(f"give {', '.join('--' + name.replace('_', '-') for name in missing)}")

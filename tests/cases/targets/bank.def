@@ -57,7 +57,7 @@ GCELLGRID X 0 DO 40 STEP 540 ;
 VIAS 1 ;
     - via5_6_case + VIARULE M6_M5widePWR1p152 + CUTSIZE 24 288 + LAYERS M5 V5 M6 + CUTSPACING 34 34 + ENCLOSURE 19 0 0 0 + ROWCOL 1 2 ;
 END VIAS
-COMPONENTS 19 ;
+COMPONENTS 47 ;
     - u_ram0 case_ram + FIXED ( 1080 3780 ) FN + HALO 1080 1080 1080 1080 ;
     - u_ram1 case_ram + FIXED ( 6480 3780 ) FN + HALO 1080 1080 1080 1080 ;
     - u_ram2 case_ram + FIXED ( 11880 3780 ) N + HALO 1080 1080 1080 1080 ;
@@ -77,6 +77,34 @@ COMPONENTS 19 ;
     - FILLER_0 FILLER_ASAP7_75t_R + PLACED ( 1188 1080 ) N ;
     - FILLER_1 FILLERxp5_ASAP7_75t_SL + PLACED ( 1296 1080 ) N ;
     - DECAP_0 DECAPx1_ASAP7_75t_R + PLACED ( 1350 1080 ) N ;
+    - spare_c00_dff1 DFFHQNx1_ASAP7_75t_R + FIXED ( 1620 2430 ) FS ;
+    - spare_c00_dff2 DFFHQNx1_ASAP7_75t_R + FIXED ( 2700 2430 ) FS ;
+    - spare_c00_nand1 NAND2x1_ASAP7_75t_R + FIXED ( 3780 2430 ) FS ;
+    - spare_c00_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 4104 2430 ) FS ;
+    - spare_c00_nor1 NOR2x1_ASAP7_75t_R + FIXED ( 4428 2430 ) FS ;
+    - spare_c00_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 4752 2430 ) FS ;
+    - spare_c00_aoi AOI22x1_ASAP7_75t_R + FIXED ( 5076 2430 ) FS ;
+    - spare_c00_oai OAI22x1_ASAP7_75t_R + FIXED ( 5616 2430 ) FS ;
+    - spare_c00_xor XOR2x1_ASAP7_75t_R + FIXED ( 6156 2430 ) FS ;
+    - spare_c00_inv1 INVx2_ASAP7_75t_R + FIXED ( 6804 2430 ) FS ;
+    - spare_c00_inv2 INVx2_ASAP7_75t_R + FIXED ( 7020 2430 ) FS ;
+    - spare_c00_buf BUFx4_ASAP7_75t_R + FIXED ( 7236 2430 ) FS ;
+    - spare_c00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 7614 2430 ) FS ;
+    - spare_c00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 7776 2430 ) FS ;
+    - spare_c01_dff1 DFFHQNx1_ASAP7_75t_R + FIXED ( 8640 2430 ) FS ;
+    - spare_c01_dff2 DFFHQNx1_ASAP7_75t_R + FIXED ( 9720 2430 ) FS ;
+    - spare_c01_nand1 NAND2x1_ASAP7_75t_R + FIXED ( 10800 2430 ) FS ;
+    - spare_c01_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 11124 2430 ) FS ;
+    - spare_c01_nor1 NOR2x1_ASAP7_75t_R + FIXED ( 11448 2430 ) FS ;
+    - spare_c01_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 11772 2430 ) FS ;
+    - spare_c01_aoi AOI22x1_ASAP7_75t_R + FIXED ( 12096 2430 ) FS ;
+    - spare_c01_oai OAI22x1_ASAP7_75t_R + FIXED ( 12636 2430 ) FS ;
+    - spare_c01_xor XOR2x1_ASAP7_75t_R + FIXED ( 13176 2430 ) FS ;
+    - spare_c01_inv1 INVx2_ASAP7_75t_R + FIXED ( 13824 2430 ) FS ;
+    - spare_c01_inv2 INVx2_ASAP7_75t_R + FIXED ( 14040 2430 ) FS ;
+    - spare_c01_buf BUFx4_ASAP7_75t_R + FIXED ( 14256 2430 ) FS ;
+    - spare_c01_tielo TIELOx1_ASAP7_75t_R + FIXED ( 14634 2430 ) FS ;
+    - spare_c01_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 14796 2430 ) FS ;
 END COMPONENTS
 PINS 8 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -121,11 +149,11 @@ SPECIALNETS 2 ;
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1350 ) ( 20520 1350 )
       NEW M6 288 + SHAPE STRIPE ( 1080 10800 ) ( 20520 10800 ) ;
 END SPECIALNETS
-NETS 13 ;
+NETS 17 ;
     - clk ( PIN clk ) ( clkbuf_1 A ) + USE CLOCK
       + ROUTED M5 ( 2160 144 ) ( * 2295 ) VIA45
       NEW M4 ( 2160 2295 ) ( 2268 * ) VIA34 ;
-    - clknet_1 ( clkbuf_1 Y ) ( f0 CLK ) ( f1 CLK ) ( f2 CLK ) ( f3 CLK ) + USE CLOCK
+    - clknet_1 ( clkbuf_1 Y ) ( f0 CLK ) ( f1 CLK ) ( f2 CLK ) ( f3 CLK ) ( spare_c00_dff1 CLK ) ( spare_c00_dff2 CLK ) ( spare_c01_dff1 CLK ) ( spare_c01_dff2 CLK ) + USE CLOCK
       + ROUTED M2 ( 2376 2295 ) ( 10908 * ) VIA23
       NEW M3 ( 2376 2295 ) ( * 1215 ) ;
     - scan_en ( PIN scan_en ) ( f0 SE ) ( f1 SE ) ( f2 SE ) ( f3 SE ) + USE SIGNAL
@@ -154,5 +182,9 @@ NETS 13 ;
     - ram_out ( u_ram1 dout ) ( f1 D ) ( f2 D ) ( f3 D ) ( u_and B ) + USE SIGNAL
       + ROUTED M4 ( 6480 7000 ) ( 4400 * )
       NEW M3 ( 4400 7000 ) ( * 1200 ) VIA34 ;
+    - spare_c00_tie_low ( spare_c00_dff1 D ) ( spare_c00_dff2 D ) ( spare_c00_nor1 A ) ( spare_c00_nor1 B ) ( spare_c00_nor2 A ) ( spare_c00_nor2 B ) ( spare_c00_oai A1 ) ( spare_c00_oai A2 ) ( spare_c00_oai B1 ) ( spare_c00_oai B2 ) ( spare_c00_xor A ) ( spare_c00_xor B ) ( spare_c00_buf A ) ( spare_c00_tielo L ) + USE SIGNAL ;
+    - spare_c00_tie_high ( spare_c00_nand1 A ) ( spare_c00_nand1 B ) ( spare_c00_nand2 A ) ( spare_c00_nand2 B ) ( spare_c00_aoi A1 ) ( spare_c00_aoi A2 ) ( spare_c00_aoi B1 ) ( spare_c00_aoi B2 ) ( spare_c00_inv1 A ) ( spare_c00_inv2 A ) ( spare_c00_tiehi H ) + USE SIGNAL ;
+    - spare_c01_tie_low ( spare_c01_dff1 D ) ( spare_c01_dff2 D ) ( spare_c01_nor1 A ) ( spare_c01_nor1 B ) ( spare_c01_nor2 A ) ( spare_c01_nor2 B ) ( spare_c01_oai A1 ) ( spare_c01_oai A2 ) ( spare_c01_oai B1 ) ( spare_c01_oai B2 ) ( spare_c01_xor A ) ( spare_c01_xor B ) ( spare_c01_buf A ) ( spare_c01_tielo L ) + USE SIGNAL ;
+    - spare_c01_tie_high ( spare_c01_nand1 A ) ( spare_c01_nand1 B ) ( spare_c01_nand2 A ) ( spare_c01_nand2 B ) ( spare_c01_aoi A1 ) ( spare_c01_aoi A2 ) ( spare_c01_aoi B1 ) ( spare_c01_aoi B2 ) ( spare_c01_inv1 A ) ( spare_c01_inv2 A ) ( spare_c01_tiehi H ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -9,3 +9,5 @@ set top_signal_layer M6
 set pin_edge south
 set power_pin_layer M6
 set scan_chains 2
+set spare_share 0.5
+set spare_distance 3.0

@@ -21,7 +21,7 @@ ROW ROW_13 asap7sc7p5t 1080 34830 FS DO 1700 BY 1 STEP 54 0 ;
 REGIONS 1 ;
     - west_ports ( 0 0 ) ( 2160 38880 ) + TYPE FENCE ;
 END REGIONS
-COMPONENTS 45 ;
+COMPONENTS 73 ;
     - u_bank0 vlsu_bank + FIXED ( 2160 3780 ) N + HALO 1080 1080 1080 1080 ;
     - u_bank1 vlsu_bank + FIXED ( 24840 3780 ) N + HALO 1080 1080 1080 1080 ;
     - u_bank2 vlsu_bank + FIXED ( 47520 3780 ) N + HALO 1080 1080 1080 1080 ;
@@ -67,6 +67,34 @@ COMPONENTS 45 ;
     - u_inv INVx1_ASAP7_75t_SL + PLACED ( 1620 1080 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1080 ) N ;
     - FILLER_0 FILLER_ASAP7_75t_SL + PLACED ( 1188 1080 ) N ;
+    - spare_c00_dff1 DFFHQNx1_ASAP7_75t_R + FIXED ( 36720 2430 ) FS ;
+    - spare_c00_dff2 DFFHQNx1_ASAP7_75t_R + FIXED ( 37800 2430 ) FS ;
+    - spare_c00_nand1 NAND2x1_ASAP7_75t_R + FIXED ( 38880 2430 ) FS ;
+    - spare_c00_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 39204 2430 ) FS ;
+    - spare_c00_nor1 NOR2x1_ASAP7_75t_R + FIXED ( 39528 2430 ) FS ;
+    - spare_c00_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 39852 2430 ) FS ;
+    - spare_c00_aoi AOI22x1_ASAP7_75t_R + FIXED ( 40176 2430 ) FS ;
+    - spare_c00_oai OAI22x1_ASAP7_75t_R + FIXED ( 40716 2430 ) FS ;
+    - spare_c00_xor XOR2x1_ASAP7_75t_R + FIXED ( 41256 2430 ) FS ;
+    - spare_c00_inv1 INVx2_ASAP7_75t_R + FIXED ( 41904 2430 ) FS ;
+    - spare_c00_inv2 INVx2_ASAP7_75t_R + FIXED ( 42120 2430 ) FS ;
+    - spare_c00_buf BUFx4_ASAP7_75t_R + FIXED ( 42336 2430 ) FS ;
+    - spare_c00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 42714 2430 ) FS ;
+    - spare_c00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 42876 2430 ) FS ;
+    - spare_c01_dff1 DFFHQNx1_ASAP7_75t_R + FIXED ( 36720 35910 ) N ;
+    - spare_c01_dff2 DFFHQNx1_ASAP7_75t_R + FIXED ( 37800 35910 ) N ;
+    - spare_c01_nand1 NAND2x1_ASAP7_75t_R + FIXED ( 38880 35910 ) N ;
+    - spare_c01_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 39204 35910 ) N ;
+    - spare_c01_nor1 NOR2x1_ASAP7_75t_R + FIXED ( 39528 35910 ) N ;
+    - spare_c01_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 39852 35910 ) N ;
+    - spare_c01_aoi AOI22x1_ASAP7_75t_R + FIXED ( 40176 35910 ) N ;
+    - spare_c01_oai OAI22x1_ASAP7_75t_R + FIXED ( 40716 35910 ) N ;
+    - spare_c01_xor XOR2x1_ASAP7_75t_R + FIXED ( 41256 35910 ) N ;
+    - spare_c01_inv1 INVx2_ASAP7_75t_R + FIXED ( 41904 35910 ) N ;
+    - spare_c01_inv2 INVx2_ASAP7_75t_R + FIXED ( 42120 35910 ) N ;
+    - spare_c01_buf BUFx4_ASAP7_75t_R + FIXED ( 42336 35910 ) N ;
+    - spare_c01_tielo TIELOx1_ASAP7_75t_R + FIXED ( 42714 35910 ) N ;
+    - spare_c01_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 42876 35910 ) N ;
 END COMPONENTS
 PINS 36 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -152,10 +180,10 @@ SPECIALNETS 2 ;
       + ROUTED M9 1600 + SHAPE STRIPE ( 50000 0 ) ( * 38880 )
       NEW M7 800 + SHAPE STRIPE ( 50000 2000 ) ( * 36000 ) ;
 END SPECIALNETS
-NETS 69 ;
+NETS 73 ;
     - clk ( PIN clk ) ( clkbuf_0 A ) + USE CLOCK
       + ROUTED M4 ( 0 19440 ) ( 1100 * ) VIA34 ;
-    - clknet_0 ( clkbuf_0 Y ) ( tf_0 CLK ) ( tf_1 CLK ) ( tf_2 CLK ) ( tf_3 CLK ) ( tf_4 CLK ) ( tf_5 CLK ) ( tf_6 CLK ) ( tf_7 CLK ) ( tf_8 CLK ) ( tf_9 CLK ) ( tf_10 CLK ) ( tf_11 CLK ) ( tf_12 CLK ) ( tf_13 CLK ) ( tf_14 CLK ) ( tf_15 CLK ) ( scan_lockup_0 CLK ) ( scan_lockup_1 CLK ) ( scan_lockup_2 CLK ) ( scan_lockup_3 CLK ) ( scan_lockup_4 CLK ) ( scan_lockup_5 CLK ) ( scan_lockup_6 CLK ) ( scan_lockup_7 CLK ) ( scan_lockup_8 CLK ) ( scan_lockup_9 CLK ) ( scan_lockup_10 CLK ) ( scan_lockup_11 CLK ) ( scan_lockup_12 CLK ) ( scan_lockup_13 CLK ) ( scan_lockup_14 CLK ) ( scan_lockup_15 CLK ) ( u_bank0 clk ) ( u_bank1 clk ) ( u_bank2 clk ) ( u_bank3 clk ) ( u_bank4 clk ) ( u_bank5 clk ) ( u_bank6 clk ) ( u_bank7 clk ) + USE CLOCK
+    - clknet_0 ( clkbuf_0 Y ) ( tf_0 CLK ) ( tf_1 CLK ) ( tf_2 CLK ) ( tf_3 CLK ) ( tf_4 CLK ) ( tf_5 CLK ) ( tf_6 CLK ) ( tf_7 CLK ) ( tf_8 CLK ) ( tf_9 CLK ) ( tf_10 CLK ) ( tf_11 CLK ) ( tf_12 CLK ) ( tf_13 CLK ) ( tf_14 CLK ) ( tf_15 CLK ) ( scan_lockup_0 CLK ) ( scan_lockup_1 CLK ) ( scan_lockup_2 CLK ) ( scan_lockup_3 CLK ) ( scan_lockup_4 CLK ) ( scan_lockup_5 CLK ) ( scan_lockup_6 CLK ) ( scan_lockup_7 CLK ) ( scan_lockup_8 CLK ) ( scan_lockup_9 CLK ) ( scan_lockup_10 CLK ) ( scan_lockup_11 CLK ) ( scan_lockup_12 CLK ) ( scan_lockup_13 CLK ) ( scan_lockup_14 CLK ) ( scan_lockup_15 CLK ) ( u_bank0 clk ) ( u_bank1 clk ) ( u_bank2 clk ) ( u_bank3 clk ) ( u_bank4 clk ) ( u_bank5 clk ) ( u_bank6 clk ) ( u_bank7 clk ) ( spare_c00_dff1 CLK ) ( spare_c00_dff2 CLK ) ( spare_c01_dff1 CLK ) ( spare_c01_dff2 CLK ) + USE CLOCK
       + ROUTED M7 ( 1300 19440 ) ( * 36000 ) VIA67
       NEW M6 ( 1300 19440 ) ( 80000 * ) VIA56
       NEW M5 ( 4320 19440 ) ( * 3780 ) VIA45 ;
@@ -325,6 +353,10 @@ NETS 69 ;
       NEW M4 ( 0 3200 ) ( 12960 * ) ;
     - u_inv_y ( u_inv Y ) + USE SIGNAL
       + ROUTED M1 ( 1700 1100 ) ( * 1300 ) ;
+    - spare_c00_tie_low ( spare_c00_dff1 D ) ( spare_c00_dff2 D ) ( spare_c00_nor1 A ) ( spare_c00_nor1 B ) ( spare_c00_nor2 A ) ( spare_c00_nor2 B ) ( spare_c00_oai A1 ) ( spare_c00_oai A2 ) ( spare_c00_oai B1 ) ( spare_c00_oai B2 ) ( spare_c00_xor A ) ( spare_c00_xor B ) ( spare_c00_buf A ) ( spare_c00_tielo L ) + USE SIGNAL ;
+    - spare_c00_tie_high ( spare_c00_nand1 A ) ( spare_c00_nand1 B ) ( spare_c00_nand2 A ) ( spare_c00_nand2 B ) ( spare_c00_aoi A1 ) ( spare_c00_aoi A2 ) ( spare_c00_aoi B1 ) ( spare_c00_aoi B2 ) ( spare_c00_inv1 A ) ( spare_c00_inv2 A ) ( spare_c00_tiehi H ) + USE SIGNAL ;
+    - spare_c01_tie_low ( spare_c01_dff1 D ) ( spare_c01_dff2 D ) ( spare_c01_nor1 A ) ( spare_c01_nor1 B ) ( spare_c01_nor2 A ) ( spare_c01_nor2 B ) ( spare_c01_oai A1 ) ( spare_c01_oai A2 ) ( spare_c01_oai B1 ) ( spare_c01_oai B2 ) ( spare_c01_xor A ) ( spare_c01_xor B ) ( spare_c01_buf A ) ( spare_c01_tielo L ) + USE SIGNAL ;
+    - spare_c01_tie_high ( spare_c01_nand1 A ) ( spare_c01_nand1 B ) ( spare_c01_nand2 A ) ( spare_c01_nand2 B ) ( spare_c01_aoi A1 ) ( spare_c01_aoi A2 ) ( spare_c01_aoi B1 ) ( spare_c01_aoi B2 ) ( spare_c01_inv1 A ) ( spare_c01_inv2 A ) ( spare_c01_tiehi H ) + USE SIGNAL ;
 END NETS
 GROUPS 1 ;
     - west_ports clkbuf_0 + REGION west_ports ;

@@ -9,3 +9,5 @@ set bank_orientations {R0 MX}
 set scan_chains 16
 set scan_length_tolerance 0.02
 set bank_scan_segments 2
+set spare_share 0.5
+set spare_distance 40.0
