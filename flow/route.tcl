@@ -44,8 +44,8 @@ set summary_report [file join $report_dir 5_route_summary.rpt]
 file delete $summary_report
 
 # Global route
-# Overflow stops the stage here, with the congestion report written, before any time
-# goes into detailed routing.
+# The first routes' congestion report is kept apart from the repaired ones', for the
+# congestion map.
 set congestion_report [file join $report_dir 5_route_congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
@@ -61,7 +61,8 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0
 repair_hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+set repaired_congestion_report [file join $report_dir 5_route_congestion_repaired.rpt]
+global_route -end_incremental -congestion_report_file $repaired_congestion_report
 estimate_parasitics -global_routing
 route_summary "repaired" $summary_report
 
@@ -74,7 +75,7 @@ if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0
   repair_hold -hold_margin $hold_margin -setup_margin 0
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -end_incremental -congestion_report_file $repaired_congestion_report
   estimate_parasitics -global_routing
   route_summary "repaired again" $summary_report
 }
@@ -160,13 +161,7 @@ if {$violations > 0 || $antennas > 0} {
 write_stage 5_route
 
 # Timing on extracted wires
-# One set of extraction rules serves both corners, and each corner reads it by name.
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir 5_route.spef]
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+extract_stage 5_route
 route_summary "extracted" $summary_report
 
 set timing_report [file join $report_dir 5_route_timing.rpt]

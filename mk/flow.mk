@@ -2,7 +2,7 @@
 
 # Files that a stage's script sources or runs, beyond its own and the level's settings
 FLOW_SOURCES_floorplan := flow/scan_swap.tcl
-FLOW_SOURCES_place := flow/scan_stitch.tcl flow/picture.tcl
+FLOW_SOURCES_place := flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl
 FLOW_SOURCES_finish := flow/gds_merge.py
 FLOW_SOURCES_cts := flow/hold.tcl
 FLOW_SOURCES_route := flow/hold.tcl
@@ -68,8 +68,8 @@ route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/5_route_eco.odb
 finish-top: $(TOP)/6_final.gds
 
-# Floorplan and scan targets of the placed levels. The bank's cases show that each
-# rule can miss.
+# Floorplan and scan targets of the placed levels, and the bank's spare cells. The bank's
+# cases show that each rule can miss.
 .PHONY: check-floorplan-bank check-floorplan-top
 check-floorplan-bank: $(BANK)/3_place.def
 	python3 scripts/check_floorplan.py $(call settings_options,$(BANK_LEVEL),--settings) $(BANK)/3_place.def
@@ -79,3 +79,13 @@ check-floorplan-top: $(TOP)/3_place.def $(TOP)/power_sources.toml $(BANK)/report
 	python3 scripts/check_top_floorplan.py $(call settings_options,$(TOP_LEVEL),--settings) \
 	  --lef $(BANK)/abstract/vlsu_bank.lef --sources $(TOP)/power_sources.toml \
 	  --bank-chains $(BANK)/reports/scan_chains.rpt $(TOP)/3_place.def
+
+# Overflow of the top's first global route, summed by region and drawn on the floorplan
+CONGESTION_MAP := build/congestion$(GRADE_SUFFIX)
+.PHONY: congestion-map
+congestion-map: $(TOP)/5_route.odb $(TOP)/3_place.def scripts/congestion_map.py
+	@mkdir -p $(CONGESTION_MAP)
+	python3 scripts/congestion_map.py --def $(TOP)/3_place.def --lef $(BANK)/abstract/vlsu_bank.lef \
+	  --label "$(TOP_LEVEL), first global route" --output $(CONGESTION_MAP)/map.svg \
+	  $(TOP)/reports/5_route_congestion.rpt > $(CONGESTION_MAP)/summary.txt
+	cat $(CONGESTION_MAP)/summary.txt
