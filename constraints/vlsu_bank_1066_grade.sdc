@@ -5,10 +5,12 @@ set func_period 938.1
 # wire) does not shrink with the period. In release 1.1's flat timing it took
 # 460 ps from the bank's clock to the nearest bank and 650 ps to the farthest,
 # and the bank's own part of the slowest request pin (st_valid through the slot
-# allocation into the store slots' enables) needs about 290 ps. The request
-# pins get 600 ps, and the top's tree and repeaters must bring the farthest
-# bank within that.
-set request_budget 600
+# allocation into the store slots' enables) needs about 290 ps. Release 1.2 gave
+# the request pins 600 ps and left the top 38.9 ps of them in flat timing. With
+# the spares in, st_valid missed by 4.6 ps in the bank at 600 ps, as its
+# capture registers clocked 30 ps ahead of the reference register, so the pins
+# now get 580 ps and the top keeps about 19 ps.
+set request_budget 580
 
 # Responses and credits leave from registers through one inverter and the
 # output buffer (about 210 ps in release 1.1), so the top keeps its 700 ps.

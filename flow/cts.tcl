@@ -61,17 +61,15 @@ foreach clock [all_clocks] {
   }
 }
 
-# Macro clock pins
-# The builder may drive a macro's clock pin from a leaf cell far along a crowded strip, or
-# from one that it places between two macros. Such a wire is estimated well under its
-# routed load, so a level that sets macro_clock_reach gives each macro clock pin farther
-# than that from its driver a buffer of its own beside the pin.
-if {[info exists macro_clock_reach]} {
+# Clock pins far from their driver
+# Each clock pin of the kind given (macros or registers) that lies farther than reach from
+# the cell driving it gets a buffer of its own beside the pin.
+proc buffer_far_clock_pins {macros reach buffer prefix label} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] != $macros} {
       continue
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -82,15 +80,32 @@ if {[info exists macro_clock_reach]} {
       lappend places [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
     }
     lassign $places x y driver_x driver_y
-    set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$reach <= $macro_clock_reach} {
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} {
       continue
     }
     set name [get_full_name $cell]
-    insert_buffer -load_pins $pin -buffer_cell [lindex $clock_buffers 0] -location [list $x $y] \
-      -buffer_name clock_macro_$name -net_name clock_macro_$name
-    puts [format "Macro %s: clock pin %.1f um from its driver, buffer added beside it" $name $reach]
+    insert_buffer -load_pins $pin -buffer_cell $buffer -location [list $x $y] \
+      -buffer_name ${prefix}_$name -net_name ${prefix}_$name
+    puts [format "%s %s: clock pin %.1f um from its driver, buffer added beside it" $label $name $distance]
   }
+}
+
+# Macro clock pins
+# The builder may drive a macro's clock pin from a leaf cell far along a crowded strip, or
+# from one that it places between two macros. Such a wire is estimated well under its
+# routed load, so a level that sets macro_clock_reach gives each macro clock pin farther
+# than that from its driver a buffer of its own beside the pin.
+if {[info exists macro_clock_reach]} {
+  buffer_far_clock_pins 1 $macro_clock_reach [lindex $clock_buffers 0] clock_macro Macro
+}
+
+# Register clock pins
+# The builder clusters the scan lockup latches apart from the flops, and once hung two
+# latches 130 um apart on one leaf buffer, whose routed wire gave them 95 ps of clock slew
+# (run top1066-8). A level that sets clock_pin_reach does the same for register clock pins.
+if {[info exists clock_pin_reach]} {
+  buffer_far_clock_pins 0 $clock_pin_reach [lindex $clock_buffers 1] clock_sink Register
 }
 detailed_placement
 

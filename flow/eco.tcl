@@ -54,6 +54,43 @@ if {[info exists eco_size_port_buffers] && $eco_size_port_buffers} {
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Capture flops of the remaining setup misses
+# The repair sizes the cells along a path but keeps the flop that ends it, whose setup
+# time at the slow corner is some 10 ps longer in RVT than in SLVT. A level that sets
+# eco_swap_capture_flops gives each capture flop still short of the margin its SLVT twin,
+# which has the same size and pins, and keeps the swap only where the slack rises.
+if {[info exists eco_swap_capture_flops] && $eco_swap_capture_flops} {
+  set swapped 0
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_setup_margin] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach pin $endpoints {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![dict exists $registers [get_full_name $cell]]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} {
+      continue
+    }
+    set before [get_property $pin slack_max]
+    replace_cell $cell $twin
+    if {[get_property $pin slack_max] > $before} {
+      incr swapped
+    } else {
+      replace_cell $cell $master
+    }
+  }
+  puts "Capture flops swapped to SLVT: $swapped of [llength $endpoints] endpoints within the margin"
+}
+
 repair_hold -hold_margin $eco_hold_margin -setup_margin 0
 foreach inst $locked {
   $inst setPlacementStatus LOCKED

@@ -27,11 +27,12 @@ sdc = ["constraints/vlsu_bank_1066_capture.sdc"]
 
 # Port budgets at the partition pins, split again for 938.1 ps. The top's part
 # of cycle 3 (clock-to-output and up to 360 um of repeated wire) does not shrink
-# with the period, and the bank's slowest request pin needs about 290 ps, so
-# the top gets 600 ps. Responses and credits leave the bank from registers
-# through one inverter and the output buffer, so the top keeps its 700 ps. The
-# reset and the test controls keep 500 ps. In the scan modes every pin has half
-# of the 100 MHz period.
+# with the period, and the bank's slowest request pin needs about 290 ps. The
+# top gets 580 ps, which would have left it about 19 ps in release 1.2's flat
+# timing. Responses and credits leave the bank from registers through one
+# inverter and the output buffer, so the top keeps its 700 ps. The reset and the
+# test controls keep 500 ps. In the scan modes every pin has half of the 100 MHz
+# period.
 [[timing.port]]
 name = ["rst_n", "test_mode", "scan_en"]
 modes = ["func", "mbist"]
@@ -40,7 +41,7 @@ input_ns = [0.0, 0.500]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.580]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]

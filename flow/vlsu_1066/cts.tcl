@@ -11,3 +11,6 @@ source [file join $flow_dir vlsu cts.tcl]
 # hold repairs added 724 cells instead of 2,086, while the port registers stayed as near
 # the mean arrival as in release 1.1 (runs top1066-1 and top1066-2).
 unset clock_buffer_distance
+
+# Register clock pins more than 40 um from their leaf get a buffer beside them.
+set clock_pin_reach 40
