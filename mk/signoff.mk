@@ -1,6 +1,9 @@
 # Sign-off, one level at a time, the bank first
 
-SIGNOFF := signoff
+# Sign-off's tools run with an unlimited stack. In one clean release run the synthesis
+# tool under the mutants check overflowed the default 8 MB while reading the RTL, a fault
+# that the same check run alone on the same build did not show.
+SIGNOFF := ulimit -s unlimited && signoff
 SIGNOFF_BANK := signoff/$(BANK_LEVEL).toml
 SIGNOFF_TOP := signoff/$(TOP_LEVEL).toml
 SIGNOFF_CONFIGS := signoff/vlsu_bank.toml signoff/vlsu.toml $(ECO1_SIGNOFF) signoff/vlsu_bank_1066.toml \
