@@ -493,3 +493,168 @@ run that answers it. Runs named here are recorded in ``runs/grade-1066.rst``.
      - runs bank1066-1 (placed) and bank1066-2 (routed: the slot index to
        ``wq_count`` at +18.9 ps, 135 ps taken from the bank itself; sign-off
        slack +2.5 ps setup, +9.7 ps hold)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was rebuilt from a clean checkout and read again as integration
+would receive it. Findings G4 to G8 are entered below and answered in
+release 1.3. Runs named here are recorded in ``runs/release-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G4
+     - Sign-off's mutant 6 at the 1066 MHz top inverts ``marker_q`` in
+       ``running_q || marker_q``, the clear of the TAP's ``expect_q``. It
+       survived, and why the bench's status scans miss it was not analysed.
+     - medium
+     - Analysed. The mutant clears ``expect_q`` on any status message
+       without the reset marker, so an idle message that the clk side sent
+       before it took the start can clear it. If a clk reset then lands
+       before a running message reaches the TAP, ``aborted`` stays 0 and
+       MBIST_STATUS reads ``12'h000`` instead of ``12'h004``. The locked
+       bench resets clk within a few cycles of Update-DR, and in every one
+       of its cases the first message that the TAP takes after the start
+       already carries the marker. A bench of its own,
+       ``tb/tap_status_tb.sv``, starts MBIST at six offsets over one status
+       handshake, waits for the running bit, resets clk, and checks
+       MBIST_STATUS and STATUS against the interface description. It passes
+       on the RTL and fails on the mutant at offsets 1 to 4.
+     - ``[[extra_bench]]`` of ``vlsu_1066`` (sign-off's bench and mutants
+       checks); the mutant run by hand with the simulator and with
+       Verilator
+   * - G5
+     - Release 1.2's figures came from two make runs in one checkout: the
+       1066 MHz layouts were built by a second make while the 933 MHz grade
+       was signed off.
+     - medium
+     - Release 1.3's figures come from one ``make -k -j2 signoff
+       SIGNOFF_FLAGS=--record`` from a clean checkout of the release commit
+       with an empty build folder and nothing built beside it, and one
+       ``make handoff`` after it.
+     - run release-7
+   * - G6
+     - Global routing of the 1066 MHz top left 697 tracks of overflow
+       (top1066-7), which only detailed routing cleared.
+     - low
+     - Mapped (``doc/images/congestion_1066.svg``). 93% of it was
+       horizontal, in the south strip in front of banks 0 and 1, on M4, M6
+       and M2. The banks block M1 to M6 and M7 runs north-south, so every
+       east-west wire stays in its strip, and in that stretch the routes
+       filled 94 to 97% of the strip's horizontal tracks after the 25%
+       reserve. Every overflowing edge still had free tracks. The return
+       crossbar's registers had all gone south, which pushed the store
+       queue west and raised the wires crossing x = 175 um by 21% over
+       release 1.1. The reserve on M4 to M7, where no cell pin is reached,
+       is now 15%. With the spares in, the first global route leaves 80
+       tracks, 69 of them in two gcell columns of the south strip where the
+       power straps' vias take horizontal tracks. The router reports no
+       edge short of real tracks and detailed routing ends with no
+       violation, so the rest is left as it is. The placement cause (the
+       return crossbar all in the south strip) is not taken on.
+     - runs g6-map and top1066-9; ``make congestion-map``
+   * - G7
+     - The grade's bank kept the layout tool's extraction while its top
+       took OpenROAD's extractor, as sign-off does.
+     - low
+     - Both levels of the grade take OpenROAD's extractor for their routed
+       stages, final layout and views (``open_extraction``). The flow's
+       slack is recorded against sign-off's at both levels.
+     - runs bank1066-5 (flow +13.4 and +9.7 ps, sign-off +12.5 and
+       +9.7 ps) and top1066-9 (flow +12.0 and +16.6 ps, sign-off +10.5 and
+       +14.8 ps)
+   * - G8
+     - The mutants check of ``vlsu_eco1`` failed once in a clean run:
+       the synthesis tool that it starts overflowed its 8 MB stack in
+       ``opt_clean`` while reading the RTL. In release-4 its equivalence
+       prover ran out of memory beside other runs. Alone, on the same build,
+       the check passed.
+     - medium
+     - make starts every sign-off run, CI's too, with ``ulimit -s
+       unlimited``, and whole runs stay one at a time. The event is in the
+       release record.
+     - run release-7 (every level's mutants check)
+
+Review of the spare-cell plan
+-----------------------------
+
+The plan's section on spare cells in the 1066 MHz grade and the metal-only
+ECO 2 was reviewed before work. Its findings are numbered S1 to S5 within
+this section. S1 and S4 are answered in release 1.3. S2, S3 and S5 concern
+ECO 2 and are closed in release 1.4, with the plan given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Spare flip-flops with their clock tied low are unclocked register
+       pins. The project's flat timing runs ``check_setup`` and fails on
+       every warning but unconstrained endpoints, which would be about 310
+       unclocked pins in each of its 10 mode and corner runs.
+     - high
+     - Spare flip-flops are clocked from ``clk`` and balanced by the tree
+       builder like any sink (D tied low, output open, no dont_touch, fixed
+       in place). They stay outside the scan chains. The project's scripts
+       take them as ordinary sinks.
+     - flat timing of release 1.3's layouts; the target script's spare
+       rule (clock on clk)
+   * - S2
+     - ECO 2's first plan read a new bit ``csr_wdata[1]``, which the released
+       top never reads: no port buffer, input register or wire stands behind
+       it, so the fix would need a spare buffer as port buffer and two spare
+       flops beside the west pins, and the top's [[allow]] of the unread
+       inputs would then match nothing.
+     - high
+     - Planned for release 1.4: the switch is bit 0 of a new register
+       ``PARITY_CONTROL`` at 0x20, which reuses the register file's bit-0
+       write path. No new port path.
+     - ECO 2's structure check and bench (release 1.4)
+   * - S3
+     - A spare flop whose clock is tied low must be hooked onto a finished
+       tree leaf in the ECO: unbalanced, with 4 to 6 fF more on a leaf that
+       slows its other sinks by 3 to 8 ps against +4.3 ps of top margin, and
+       no hold cell may be added.
+     - high
+     - As S1: the spare flops are on the tree from release 1.3, so their
+       arrivals are set and measured before the ECO. With S2 no new port
+       register exists.
+     - sign-off's clocks and slack checks of release 1.3; ECO 2's sign-off
+       (release 1.4)
+   * - S4
+     - ECO 2's gating sits on full-cycle crossings of the top if the control
+       bit is carried east: the completion logic stays in the west and only
+       the ``cpl_*`` port registers are east, about 286 ps for 480 um at
+       938.1 ps. Nine strip buffers east take about 520 ps, and a gate at
+       the east port register adds 60 to 80 ps with no repair allowed.
+     - high
+     - The gating goes where the parity error enters the completion logic
+       and the parity log, in the west region beside the register file, so
+       no new wire crosses the top. Release 1.3 records sign-off's setup
+       slack at those registers and names the spare clusters nearest to
+       them.
+     - ``make GRADE=1066 eco2-endpoints`` (run record of release 1.3);
+       ECO 2's sign-off (release 1.4)
+   * - S5
+     - The planned [frozen] table (keep base_layers, except the used spares)
+       fails: base_layers compares cell types and places only, so a spare
+       used where it stands is no change, and the exceptions then match
+       nothing, which the check fails.
+     - medium
+     - Planned for release 1.4: [frozen] keeps base_layers, ports, pins,
+       pin_order and outline with no exception, with goals of 0 cells added,
+       removed, resized and moved. Used spares keep their names and are
+       listed in eco/ and the run record.
+     - ECO 2's sign-off configuration and frozen check (release 1.4)

@@ -164,9 +164,10 @@ and every output drives 10 fF.
 Outside the scan modes ``test_mode`` and ``scan_en`` must be held at 0 and
 the scan inputs carry no data, so their setup is not timed. The crossings
 between clk and tck, and ``rst_n`` outside test mode, are bounded to one clk
-period. Each bank's own pins have 550 ps (933 MHz) or 600 ps (1066 MHz) for
-inputs and 700 ps for outputs in the functional and MBIST modes and 5 ns in
-the scan modes, which matters only to a chip that reuses the bank alone.
+period. Each bank's own pins have 550 ps (933 MHz) or 580 ps (1066 MHz,
+600 ps in release 1.2) for inputs and 700 ps for outputs in the functional
+and MBIST modes and 5 ns in the scan modes, which matters only to a chip that
+reuses the bank alone.
 
 Resets
 ------
@@ -209,6 +210,36 @@ cycles, and TCM contents are undefined after it.
 ``TCM_BASE`` (default ``32'h2000_0000``) places the 32 KB window and must be
 aligned to 32 KB. The delivered layout is built with the default. Another base
 needs a new synthesis of the top, but no change to the banks.
+
+Spare cells
+-----------
+
+Release 1.3 puts spare cells into both levels of the 1066 MHz grade, so that
+a later fix can be made in the metal and via layers alone while the base
+layers stay as they are. The 933 MHz grade has none. The spares stand in
+clusters of 14 RVT cells (two DFFHQNx1, two NAND2x1, two NOR2x1, AOI22x1,
+OAI22x1, XOR2x1, two INVx2, BUFx4, TIELOx1 and TIEHIx1) in one row each, 16
+clusters in a bank and 43 at the top, so that every cell of a bank has one
+within 20 um and every cell of the top within 30 um. Instance names start
+with ``spare_`` and name the cluster (``spare_c07_nand1``).
+
+Every gate input is tied to its cluster's ``spare_cNN_tie_low`` or
+``spare_cNN_tie_high`` net and every output is open. The flops are clocked
+from clk through the tree like any other register, with D tied low, and sit
+outside the scan chains. ``make handoff`` writes the list of each level
+(``vlsu/vlsu_spares.tsv`` and ``vlsu_bank/vlsu_bank_spares.tsv``): instance,
+cell, place in um (the cell's lower-left corner), orientation, the net on
+each input and the open output.
+
+A metal-only fix uses a spare where it stands. It cuts the inputs that the
+new logic needs from the tie net, wires them and the output to the new
+nets, and leaves every other spare as it is. Such a fix changes the metal
+and via layers only (the signal layers up to M7 at the top and up to M6 in a
+bank, with their vias) and moves, adds, removes or resizes no cell, so the base layers,
+the outline, the pins and the timing views of the other level are kept. A
+fix inside a bank changes its GDS and views, which the top then takes as a
+whole. A used spare flop keeps its place on the tree, whose arrival at it
+the sign-off of release 1.3 has already measured.
 
 Views
 -----
@@ -259,6 +290,9 @@ same in both grades.
    * - ``vlsu/vlsu_scan_chains.rpt``
      - shift
      - every chain flop by flop, with lockup latches and bank segments
+   * - ``vlsu/vlsu_spares.tsv``
+     - 
+     - 1066 MHz grade: the top's spare cells with their places and tie nets
    * - ``vlsu/scan.rst``
      - 
      - *Rockslide-VLSU scan and TAP*
@@ -286,6 +320,9 @@ same in both grades.
    * - ``vlsu_bank/vlsu_bank_scan_chains.rpt``
      - shift
      - order inside the two bank segments
+   * - ``vlsu_bank/vlsu_bank_spares.tsv``
+     - 
+     - 1066 MHz grade: the bank's spare cells
 
 The kit's extraction rules have one process corner, so the three SPEF files
 of a level hold the same wires. The timing views are written one corner a

@@ -4,7 +4,9 @@ Rockslide-VLSU scan and TAP
 Rockslide-VLSU has 16 full-scan chains for the tester and an IEEE 1149.1 TAP
 that starts and reads MBIST. Every clk-domain flop, in the banks and at the
 top, is an ASAP7 SDFH scan flop with a synchronous reset, except the TAP's
-flops and the reset synchronizer's. Each chain holds one of the sixteen bank
+flops and the reset synchronizer's. The spare flops of the 1066 MHz grade
+(DFFHQNx1, D tied low, output open) are not scanned either, so the chains
+are the same length in both grades. Each chain holds one of the sixteen bank
 segments and a sixteenth of the top's scan flops. Scan shift and capture run
 at 100 MHz with ``test_mode`` at 1.
 

@@ -1209,7 +1209,7 @@ grade's views for the other's. Every target of the 933 MHz grade holds for it.
      - 469 ps
    * - bank request and response pins
      - 550 ps and 700 ps
-     - 600 ps and 700 ps
+     - 580 ps and 700 ps
    * - top tree
      - cells at most 60 um apart
      - no bound on the distance
@@ -1224,7 +1224,11 @@ The bank's pins are budgeted again for 938.1 ps. The top's part of cycle 3
 period. In release 1.1's flat timing it took 460 ps to the nearest bank and
 650 ps to the farthest, measured from the bank's clock, and the bank's own
 part of ``st_valid`` into the store slot allocation needs about 290 ps. The
-request pins therefore get 600 ps. The response and credit pins leave from
+request pins got 600 ps in release 1.2, which left the top 38.9 ps of them in
+flat timing. With the spares in, the bank's ``st_valid`` path missed by a few
+picoseconds, since its capture registers clock about 30 ps ahead of the
+register that the budget counts from, so release 1.3 gives the request pins
+580 ps (run bank1066-5). The response and credit pins leave from
 registers through an inverter and the output buffer, about 210 ps, and keep
 700 ps. The farthest banks then close through the grade's shallower top tree
 (347 to 504 ps of insertion after the tree stage, against 452 to 602 ps in
@@ -1246,6 +1250,99 @@ than derived from its cell area, and the top's floorplan stops if its outline
 leaves 500.688 x 211.140 um. The bank's slot logic and write-queue count
 close at 938.1 ps through the Vt mix and sizing alone (SLVT 11.8% of the
 bank's cells against 0.9% in release 1.1).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 adds spare cells to both levels of the 1066 MHz grade before its
+base layers are frozen, so that a later fix can be made in the metal and via
+layers alone. The 933 MHz grade has none. The spares stand in clusters of 14
+cells, all RVT and all on the flow's allowed list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - for
+   * - DFFHQNx1
+     - 2
+     - a new state bit or a retimed signal
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - decode and gating
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a two-way select or merged gating
+   * - XOR2x1
+     - 1
+     - a compare or a controlled inversion
+   * - INVx2
+     - 2
+     - polarity
+   * - BUFx4
+     - 1
+     - a long new wire
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the cluster's constants
+
+Every gate input sits on one of its cluster's two tie nets (NAND, AOI and
+inverter inputs high, the rest low) and every output is open. A flop's clock
+is on clk, so the tree builder balances it like any other sink and a fix
+never adds a load to a finished tree. Its D is tied low, its output is open,
+and it is not scanned, so the chains keep their lengths. Instances are named
+``spare_cNN_role`` (``spare_c07_nand1``), and the tie nets
+``spare_cNN_tie_low`` and ``spare_cNN_tie_high``. A fix cuts an input from its
+tie net and wires it into the new logic.
+
+The clusters are placed after the scan stitching, on the legalized cells,
+and fixed there. The count starts from 1% of the level's cells and the
+centres settle on the logic, so that each region gets clusters in proportion
+to the logic it holds. Where a cell is still beyond the level's reach, a
+cluster is added beside it. Each cluster stands in one row (6.3 um) at the
+free span nearest its centre, which keeps clusters out of the top's channels
+and off the banks, since no row runs there. Repairs, the tree, the timing ECO
+and filler insertion leave spares alone: the gates and tie nets are
+dont_touch, and the flops have no timing path of their own.
+
+The reach is set from the layouts. In a bank the logic fills the 31 um band
+between the pin edge and the macros and the three gaps between the macro
+columns, about 6,300 um². A reach of 20 um covers a square of 28 um side
+around each cluster, so coverage alone needs about 8 clusters, while 1% of
+19,300 cells is 14 clusters. At the top the strips are 29.16 and 23.76 um
+high. A cluster in the middle of the south strip reaches 2 x (30² - 14.6²)^½
+= 52 um of its length at a reach of 30 um, so the two strips of 453 um need
+about 9 clusters each and the two side regions about 4 each. 1% of the top's
+55,700 cells is 40 clusters, so at the top too the share sets the count and
+the reach holds with room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - reach
+     - clusters
+     - spares
+     - share of cells
+     - farthest cell from a spare
+   * - ``vlsu_bank_1066``
+     - 20 um
+     - 16
+     - 224
+     - 1.14%
+     - 18.6 um
+   * - ``vlsu_1066``
+     - 30 um
+     - 43
+     - 602
+     - 0.99%
+     - 26.0 um
+
+The figures are those of the final layouts (target script, run
+checks1066-2). A cluster covers 1.7 um², so the spares add 0.35 points of
+utilization in a bank. They add 32 clock sinks in each bank and 86 at the
+top, 342 over the block.
 
 Figures set by synthesis
 ------------------------

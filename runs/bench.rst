@@ -156,8 +156,39 @@ and 17 of 20 killed:
 
 Survivor 6 is new against release 1.1's draw. It inverts the marker term of
 the TAP's status expectation, and none of the bench's status scans told the
-two apart. The bench is locked for the grade, so the case gets no new test in
-release 1.2 and stays listed here as a miss of the bench; why the scans miss
-it was not analysed. The others are release 1.1's kinds: the write-queue pick and
+two apart. The others are release 1.1's kinds: the write-queue pick and
 drain order in the banks and the status message's launch in the MBIST
 controller.
+
+Release 1.3 analysed survivor 6 (finding G4). ``expect_q`` remembers that a
+start was requested, and the RTL clears it on the first status message that
+shows the test running or carries the clk reset's marker. When the marker
+arrives, ``expect_q`` or ``running_q`` decides whether ``aborted`` is set
+(MBIST_STATUS[2] on tdo, STATUS[4] on the register port). The mutant clears
+``expect_q`` on any message without the marker, so an idle message that the
+clk side sent before it took the start can clear it. If a clk reset then
+lands before a running message reaches the TAP, MBIST_STATUS reads
+``12'h000`` where the interface description asks for ``12'h004``. The locked
+bench's early resets (``abort_early`` at 0, 4 and 8 cycles, and the request
+made in reset) all fall within a few clk cycles of Update-DR, and in every
+one of them the first message that the TAP takes after the start already
+carries the marker, so the wrong clear never acts in time.
+
+``tb/tap_status_tb.sv`` is a bench of its own beside the locked ones, run by
+sign-off as an extra bench of ``vlsu_1066``. It starts MBIST at six offsets
+over one status handshake (about six tck cycles), waits for STATUS to show
+the test running, resets clk for three cycles and checks MBIST_STATUS and
+STATUS. It passes on the RTL and fails on the mutant at offsets 1 to 4, with
+the simulator, with Verilator and in sign-off's own mutant build. With it the
+top's mutant check (top1066-signoff-2) left 27 of 30 and 17 of 20 killed, and
+survivor 6 is gone. Sign-off counts an extra bench for coverage and mutants
+but not at a release (``--release``), where survivor 6 would count again.
+
+Writing that bench showed a weakness of the TAP's status crossing that the
+bench does not test. After a short clk reset the clk side can send a new
+status message while the TAP is still taking one whose request it sampled
+before the reset, so the holding register changes before its acknowledge,
+which the crossing's rule forbids. In the traced case the bus changed 6 ns
+before the TAP's capture edge. Closer to the edge, a marker captured as 0
+would lose the abort. The RTL and bench are locked for this release, so the
+case is listed here and in the README as open.

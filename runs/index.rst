@@ -671,6 +671,76 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - flat +3.4 / +9.7; SLVT 24.1% top, 15.2% block; hold cells 2.50% top
      - `1066 MHz grade <grade-1066.rst>`__
+   * - bank1066-3
+     - vlsu_bank_1066
+     - whole sign-off, first spares (FAIL)
+     - +2.2; sign-off -1.3
+     - 0
+     - +7.7
+     - 4 tracks
+     - 0
+     - 15 spare clusters; spare flop clocks unconnected
+     - `spares <spares-1066.rst>`__
+   * - bank1066-4
+     - vlsu_bank_1066
+     - timing ECO on the routed bank
+     - -4.6 (ECO)
+     - -0.05
+     - +17.8
+     -
+     - 0
+     - ECO gained nothing, 392 hold cells; dropped
+     - `spares <spares-1066.rst>`__
+   * - bank1066-5
+     - vlsu_bank_1066
+     - whole sign-off, request budget 580 ps (PASS)
+     - +13.4; sign-off +12.5
+     - 0
+     - +9.7; sign-off +9.7
+     - 7 tracks
+     - 0
+     - 16 clusters, 224 spares, 1.14%, 18.6 um; SLVT 13.7%
+     - `spares <spares-1066.rst>`__
+   * - top1066-8
+     - vlsu_1066
+     - timing ECO to 20 ps of setup
+     - -6.1 (ECO)
+     - -0.01
+     - +17.7
+     - 103 tracks
+     - 0
+     - 43 clusters, 602 spares; lockup latch clock slew 95.7 ps
+     - `spares <spares-1066.rst>`__
+   * - g6-map
+     - vlsu_1066
+     - global route alone of release 1.2's top, four settings
+     - -17.0 (global route)
+     -
+     -
+     - 697, 33, 697, 584 tracks
+     -
+     - overflow mapped by region and layer
+     - `spares <spares-1066.rst>`__
+   * - top1066-9
+     - vlsu_1066
+     - whole sign-off (FAIL: coverage, mutants)
+     - +12.0 (ECO); sign-off +10.5
+     - 0
+     - +16.6; sign-off +14.8
+     - 80 tracks
+     - 0
+     - flat +12.3 / +9.7; SLVT 24.2% top, 16.7% block; hold cells 3.35% top
+     - `spares <spares-1066.rst>`__
+   * - top1066-signoff-2
+     - vlsu_1066
+     - coverage and mutants again on top1066-9, fixed TAP bench
+     -
+     -
+     -
+     -
+     -
+     - coverage 100%; mutants 27 of 30, 17 of 20
+     - `spares <spares-1066.rst>`__
    * - bank-signoff-7
      - vlsu_bank
      - whole sign-off, release 1.2 (PASS)
