@@ -801,3 +801,63 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - 16 chains; MBIST 403 with a planted fault; targets met; top pins equal release 1.1's
      - `release 1.2 <release-1.2.rst>`__
+   * - bank-signoff-9
+     - vlsu_bank
+     - whole sign-off, release 1.3 (PASS)
+     - +17.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     -
+     - 0
+     - 28 checks pass; figures of release 1.1
+     - `release 1.3 <release-1.3.rst>`__
+   * - eco1-signoff-6
+     - vlsu
+     - whole sign-off of ECO 1, release 1.3 (PASS)
+     - +20.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - 30 checks pass; IR 0.83%; mutants 27 of 30, 17 of 20
+     - `release 1.3 <release-1.3.rst>`__
+   * - checks-7
+     - both
+     - project checks, 933 MHz grade, release 1.3
+     - +6.6 (flat, SS)
+     -
+     - +12.3 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 403 with a planted fault; targets met, no spares; unit bench
+     - `release 1.3 <release-1.3.rst>`__
+   * - bank1066-signoff-4
+     - vlsu_bank_1066
+     - whole sign-off, release 1.3 (PASS)
+     - +12.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 28 checks pass; IR 0.279%; mutants 27 of 30, 19 of 20
+     - `release 1.3 <release-1.3.rst>`__
+   * - top1066-signoff-4
+     - vlsu_1066
+     - whole sign-off, release 1.3 (PASS)
+     - +10.5 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     -
+     - 0
+     - 29 checks pass; IR 0.951%; mutants 27 of 30, 17 of 20
+     - `release 1.3 <release-1.3.rst>`__
+   * - checks1066-3
+     - both
+     - project checks, 1066 MHz grade, release 1.3
+     - +12.3 (flat, SS)
+     -
+     - +9.7 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 403; targets and spare rules met; top pins equal release 1.1's
+     - `release 1.3 <release-1.3.rst>`__

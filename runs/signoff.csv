@@ -32,19 +32,19 @@ vlsu_1066,bench_scatter_stream_cycles,256
 vlsu_1066,bench_seg4_cycles,16
 vlsu_1066,bench_seg_store_mix_cycles,320
 vlsu_1066,bench_stream_cycles,1024
-vlsu_1066,cell_area_um2,8234.17
+vlsu_1066,cell_area_um2,8395.73
 vlsu_1066,core_area_um2,104182
 vlsu_1066,die_area_um2,105715
 vlsu_1066,excepted_endpoints,287
 vlsu_1066,exceptions,23
-vlsu_1066,hold_slack_ns,0.017002
+vlsu_1066,hold_slack_ns,0.014813
 vlsu_1066,max_delays_ns,0.9381
 vlsu_1066,period_ns,0.9381
-vlsu_1066,power_mw,102.249
-vlsu_1066,setup_slack_ns,0.004331
-vlsu_1066,synth_cells,42728
+vlsu_1066,power_mw,103.03
+vlsu_1066,setup_slack_ns,0.010528
+vlsu_1066,synth_cells,42600
 vlsu_1066,timed_endpoints,96130
-vlsu_1066,wire_length_um,931808
+vlsu_1066,wire_length_um,926906
 vlsu_bank,bench_gather_beside_stores_cycles,256
 vlsu_bank,bench_gather_stream_cycles,256
 vlsu_bank,bench_load_latency_cycles,7
@@ -77,18 +77,18 @@ vlsu_bank_1066,bench_scatter_stream_cycles,256
 vlsu_bank_1066,bench_seg4_cycles,16
 vlsu_bank_1066,bench_seg_store_mix_cycles,320
 vlsu_bank_1066,bench_stream_cycles,1024
-vlsu_bank_1066,cell_area_um2,2776.53
+vlsu_bank_1066,cell_area_um2,2795.92
 vlsu_bank_1066,core_area_um2,7879.5
 vlsu_bank_1066,die_area_um2,8273.04
 vlsu_bank_1066,excepted_endpoints,0
 vlsu_bank_1066,exceptions,10
-vlsu_bank_1066,hold_slack_ns,0.009681
+vlsu_bank_1066,hold_slack_ns,0.009694
 vlsu_bank_1066,period_ns,0.9381
-vlsu_bank_1066,power_mw,9.1611
-vlsu_bank_1066,setup_slack_ns,0.002486
-vlsu_bank_1066,synth_cells,17662
+vlsu_bank_1066,power_mw,9.19345
+vlsu_bank_1066,setup_slack_ns,0.012546
+vlsu_bank_1066,synth_cells,17527
 vlsu_bank_1066,timed_endpoints,23555
-vlsu_bank_1066,wire_length_um,146635
+vlsu_bank_1066,wire_length_um,147940
 vlsu_eco1,bench_gather_beside_stores_cycles,256
 vlsu_eco1,bench_gather_stream_cycles,256
 vlsu_eco1,bench_load_latency_cycles,7
