@@ -46,10 +46,9 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   capture {
-    # Scan capture: test mode with the functional paths captured
+    # Scan capture: test mode with the functional paths captured, scan_en
+    # timed below
     set_case_analysis 1 [get_ports test_mode]
-    # Scan capture: scan muxes select the functional data
-    set_case_analysis 0 [get_ports scan_en]
   }
 }
 
@@ -90,8 +89,16 @@ set reset_delay [expr {$scan ? 5000 : $reset_budget}]
 set_input_delay {*}$at_clk -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
 
-# Test controls, free in the layout's mode only
+# Test controls, free in the layout's mode
 if {$mode eq "flow"} {
   set_input_delay {*}$at_clk -max 500 [get_ports {test_mode scan_en}]
   set_input_delay {*}$at_clk -min 0 [get_ports {test_mode scan_en}]
+}
+
+# scan_en in capture, at half the test period. Its switch into and out of
+# shift reaches every SE pin and the macro clock gates' test enables, so setup
+# and hold are checked here and not held constant.
+if {$mode eq "capture"} {
+  set_input_delay {*}$at_clk -max 5000 [get_ports scan_en]
+  set_input_delay {*}$at_clk -min 0 [get_ports scan_en]
 }

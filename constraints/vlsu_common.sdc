@@ -54,10 +54,9 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   capture {
-    # Scan capture: test mode with the functional paths captured
+    # Scan capture: test mode with the functional paths captured, scan_en
+    # timed below
     set_case_analysis 1 [get_ports test_mode]
-    # Scan capture: scan muxes select the functional data
-    set_case_analysis 0 [get_ports scan_en]
   }
 }
 
@@ -138,6 +137,15 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold 8 -from [get_ports {scan_en scan_in*}]
   set_multicycle_path -setup 9 -to [get_ports scan_out*]
   set_multicycle_path -hold 8 -to [get_ports scan_out*]
+}
+
+# scan_en in capture, at half the test period. Its switch into and out of
+# shift reaches every SE pin, the banks' scan_en pins and the macro clock
+# gates' test enables, so setup and hold are checked here and not held
+# constant.
+if {$mode eq "capture"} {
+  set_input_delay {*}$at_clk -max $scan_delay [get_ports scan_en]
+  set_input_delay {*}$at_clk -min 0 [get_ports scan_en]
 }
 
 # In test mode rst_n passes the reset synchronizer through its flops' own clear
