@@ -14,7 +14,6 @@ include mk/grade.mk
 include mk/kit.mk
 include mk/synth.mk
 include mk/flow.mk
-include mk/eco.mk
 include mk/handoff.mk
 include mk/sim.mk
 include mk/signoff.mk

@@ -15,7 +15,7 @@ CI_JOBS ?= 3
 # Each step is a target ci-NAME that can be made alone. make ci runs each one
 # as ci-step-NAME, with its output in $(CI_LOGS)/NAME.log, and starts the long
 # ones only once sources, reset_x and design have passed.
-CI_STEPS := sources reset-x design bench eco1 mutants place placed equiv floorplan early-bank synth-top early-top \
+CI_STEPS := sources reset-x design bench parity mutants place placed equiv floorplan scan-en early-bank synth-top early-top \
   grade-lock grade-place grade-floorplan grade-early-bank grade-synth-top grade-early-top
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
@@ -39,12 +39,13 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 
 ci-step-reset-x: ci-step-sources
 ci-step-design: ci-step-reset-x
-ci-step-bench ci-step-eco1 ci-step-mutants ci-step-place: ci-step-design
+ci-step-bench ci-step-parity ci-step-mutants ci-step-place: ci-step-design
 # The top's synthesis takes the bank's timing view, so it carries the bank on
 # from its placement
 ci-step-synth-top: ci-step-place
 ci-step-placed: ci-step-place
 ci-step-equiv: ci-step-placed
+ci-step-scan-en: ci-step-placed
 ci-step-floorplan: ci-step-equiv
 ci-step-early-bank: ci-step-floorplan
 ci-step-early-top: ci-step-synth-top
@@ -68,25 +69,22 @@ CI_DESIGN_GROUPS := lock,design
 # Sources and configurations
 ci-sources: check-sources signoff-validate
 
-# Sign-off of the sources
-ci-design:
+# Sign-off of the sources, in the grade's copy: the checkout's RTL and bench with ECO 1's
+# patches
+ci-design: grade-src
 	$(call ci_signoff,$(SIGNOFF_BANK),$(CI_SIGNOFF)/vlsu_bank.design,--only $(CI_DESIGN_GROUPS))
 
-ci-bench:
+ci-bench: grade-src
 	$(call ci_signoff,$(SIGNOFF_TOP),$(CI_SIGNOFF)/vlsu.bench,--only $(CI_BENCH_GROUPS))
 
-# ECO 1 on its patched copy of the sources: the lock, the design description and the
-# bench with the ECO's tests, which fail on the released RTL, and the unit bench that
-# takes the parity count to saturation
-CI_ECO1_GROUPS := lock,design,bench
-ci-eco1: eco1-src eco1-unit-bench
-	$(call ci_signoff,$(ECO1_SIGNOFF),$(CI_SIGNOFF)/vlsu_eco1.bench,--only $(CI_ECO1_GROUPS))
+# The unit bench that takes the parity count to saturation
+ci-parity: parity-unit-bench
 
 # Mutants take the longest of all steps, so they get the cores that the other
 # two lanes leave.
 CI_MUTANT_CORES := 6
 
-ci-mutants:
+ci-mutants: grade-src
 	$(call ci_signoff,$(SIGNOFF_TOP),$(CI_SIGNOFF)/vlsu.mutants,--only mutants,$(CI_MUTANT_CORES))
 
 # Reset in four states
@@ -293,6 +291,9 @@ ci-floorplan: $(BANK)/3_place.def
 	$(MAKE) --no-print-directory targets-selftest
 	python3 scripts/check_floorplan.py $(BANK)/3_place.def --settings flow/vlsu_bank/config.tcl
 
+# scan_en timed in the placed bank's capture mode, and not with release 1.3's constraints
+ci-scan-en: scan-en-bank scan-en-selftest
+
 # Early sign-off: the bank on its placed DEF, the top on its netlist
 ci-early-bank: $(BANK)/3_place.def
 	$(call ci_signoff,$(SIGNOFF_BANK),$(CI_SIGNOFF)/$(BANK_LEVEL).early,--early $(BANK)/3_place.def)
@@ -313,6 +314,7 @@ ci-grade-lock:
 ci-grade-place ci-grade-early-bank ci-grade-synth-top ci-grade-early-top: ci-grade-%:
 	$(MAKE) --no-print-directory GRADE=1066 ci-$*
 
-# The grade's placed bank held to its floorplan, scan and spare-cell targets
+# The grade's placed bank held to its floorplan, scan and spare-cell targets, and its
+# scan_en timed in the capture mode
 ci-grade-floorplan:
-	$(MAKE) --no-print-directory GRADE=1066 check-floorplan-bank
+	$(MAKE) --no-print-directory GRADE=1066 check-floorplan-bank scan-en-bank

@@ -1,7 +1,7 @@
 # Speed grades
 #
-# Each make run builds one speed grade: release 1.1's 933 MHz grade unless GRADE=1066
-# names the 1066 MHz grade. A grade's levels are its sign-off levels, each with its own
+# Each make run builds one speed grade: the 933 MHz grade unless GRADE=1066 names the
+# 1066 MHz grade. A grade's levels are its sign-off levels, each with its own
 # build folder, settings folder (flow/LEVEL), constraints and sign-off configuration. The
 # 933 MHz grade's levels carry their design's name. The grades share the flow's scripts.
 
@@ -40,29 +40,21 @@ synth_sdc = $(or $(wildcard constraints/$(1)_synth.sdc),$(FLOW_SDC_$(1)))
 synth_constraints = $(call level_constraints,$(1)) $(filter-out $(FLOW_SDC_$(1)),$(call synth_sdc,$(1)))
 
 # Sources
-# The 933 MHz grade builds from the checkout. The 1066 MHz grade builds release 1.1's
-# RTL and bench, which are release 1.0's with ECO 1's patches, from a copy, with the
-# grade's own patches (grade/1066/*.patch) on top and its period in the copy's design
-# descriptions.
-ifeq ($(GRADE),933)
-GRADE_SRC :=
-GRADE_DESIGN_JSON := $(DESIGN_JSON)
-GRADE_BANK_JSON := $(BANK_JSON)
-GRADE_RTL_FILES := $(RTL_FILES)
-GRADE_BANK_RTL_FILES := $(BANK_RTL_FILES)
-GRADE_RTL_STAMP = $(RTL_FILES)
-else
+# Both grades build release 1.1's RTL and bench, which are the checkout's with ECO 1's
+# patches, from a copy in the top's build folder, with the grade's period in the copy's
+# design descriptions.
 GRADE_SRC := build/$(TOP_LEVEL)/src
-GRADE_PERIOD_NS := 0.9381
-GRADE_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PERIOD_NS := $(if $(GRADE_SUFFIX),0.9381,1.0718)
+GRADE_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 GRADE_DESIGN_JSON := $(GRADE_SRC)/design.json
 GRADE_BANK_JSON := $(GRADE_SRC)/designs/vlsu_bank.json
 GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_BANK_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(BANK_RTL_FILES))
 GRADE_RTL_STAMP = $(GRADE_SRC)/rtl.txt
 
-# patched.txt holds the checksums of the whole copy and rtl.txt those of its RTL, so that
-# a change to the bench alone leaves the synthesis as it is.
+# patched.txt holds the checksums of the whole copy, rtl.txt those of its RTL and
+# bank_rtl.txt those of the bank's, so that a change to the bench leaves the synthesis
+# as it is, and a change to the top's RTL leaves the bank's.
 $(eval $(call content_stamp,$(GRADE_SRC)/patched.txt,$(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) \
   $(wildcard tb/*.sv tb/*/*) $(GRADE_PATCHES) $(DESIGN_JSON) $(BANK_JSON) mk/grade.mk))
 $(GRADE_SRC)/patched.txt: $(GRADE_SRC)/patched.txt.sum
@@ -81,10 +73,19 @@ $(GRADE_SRC)/patched.txt: $(GRADE_SRC)/patched.txt.sum
 	    json.dump(design, open(copy, "w"), indent=2)' $$original $(GRADE_SRC)/ $(GRADE_PERIOD_NS) $$copy $$level || exit 1; \
 	done
 	cd $(GRADE_SRC) && find rtl -type f | sort | xargs md5sum > rtl.txt
+	cd $(GRADE_SRC) && md5sum $(BANK_RTL_FILES) > bank_rtl.txt
 	cd $(GRADE_SRC) && find rtl tb designs design.json -type f | sort | xargs md5sum > patched.txt.new && mv patched.txt.new patched.txt
 
-$(GRADE_SRC)/rtl.txt: $(GRADE_SRC)/patched.txt
+$(GRADE_SRC)/rtl.txt $(GRADE_SRC)/bank_rtl.txt: $(GRADE_SRC)/patched.txt
 
 .PHONY: grade-src
 grade-src: $(GRADE_SRC)/patched.txt
-endif
+
+# The top that ships, on which the project's checks and the hand-off run. The parity
+# log's unit bench runs with the 933 MHz grade's checks, since both grades build the
+# same RTL, and the 1066 MHz grade's top is held to the 933 MHz grade's pins.
+SHIP := $(TOP)
+SHIP_HOLD_RECORDS := $(addprefix $(TOP)/reports/hold_cells_,cts.tsv route.tsv eco.tsv)
+SHIP_SIGNOFF := build/signoff/$(TOP_LEVEL)
+SHIP_CONFIG = $(SIGNOFF_TOP)
+SHIP_CHECKS := $(if $(GRADE_SUFFIX),top-pins top-pins-selftest,parity-unit-bench)

@@ -6,15 +6,14 @@
 SIGNOFF := ulimit -s unlimited && signoff
 SIGNOFF_BANK := signoff/$(BANK_LEVEL).toml
 SIGNOFF_TOP := signoff/$(TOP_LEVEL).toml
-SIGNOFF_CONFIGS := signoff/vlsu_bank.toml signoff/vlsu.toml $(ECO1_SIGNOFF) signoff/vlsu_bank_1066.toml \
-  signoff/vlsu_1066.toml
+SIGNOFF_CONFIGS := signoff/vlsu_bank.toml signoff/vlsu.toml signoff/vlsu_bank_1066.toml signoff/vlsu_1066.toml
 
-.PHONY: signoff signoff-grade signoff-bank signoff-top signoff-eco1 signoff-validate signoff-design
+.PHONY: signoff signoff-grade signoff-bank signoff-top signoff-validate signoff-design
 signoff-validate:
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) validate $$config || exit 1; done
 
 # Sources only: the lock, both design descriptions and the testbench
-signoff-design: signoff-validate
+signoff-design: signoff-validate grade-src
 	$(SIGNOFF) run $(SIGNOFF_BANK) --only lock,design --out build/signoff/$(BANK_LEVEL).design
 	$(SIGNOFF) run $(SIGNOFF_TOP) --only lock,design,bench --out build/signoff/$(TOP_LEVEL).design
 
@@ -35,22 +34,17 @@ signoff-bank: $(BANK)/6_final.def $(BANK)/6_final.gds $(addprefix $(BANK)/,$(BAN
 signoff-top: signoff-bank $(TOP)/6_final.def $(TOP)/6_final.gds
 	$(SIGNOFF) run $(SIGNOFF_TOP) $(SIGNOFF_FLAGS)
 
-# Release 1.1 ships the ECO's top, which starts from release 1.0's final layout
-signoff-eco1: signoff-bank eco1 $(TOP)/6_final.def
-	$(SIGNOFF) run $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS)
-
 # The project's own checks on the final layouts: gate-level scan shift and MBIST, flat
 # timing across the hierarchy, the targets that sign-off does not measure, the reset
-# structure, the top's pins against release 1.1's in the 1066 MHz grade, and the unit
-# bench of the parity log when the ECO ships
+# structure, scan_en's timing, and the top's pins in the 1066 MHz grade or the parity
+# log's unit bench in the 933 MHz grade
 .PHONY: checks
-checks: gatesim flat-timing targets reset-tree $(SHIP_CHECKS)
+checks: gatesim flat-timing targets reset-tree scan-en $(SHIP_CHECKS)
 
 # One grade: its levels' sign-off, then the checks on the top that ships, whose sign-off
 # figures flat timing lists beside its own, also when that run fails
-SIGNOFF_SHIP_TARGET := $(if $(filter $(SHIP),$(TOP)),signoff-top,signoff-eco1)
 signoff-grade:
-	@status=0; $(MAKE) --no-print-directory $(SIGNOFF_SHIP_TARGET) || status=1; \
+	@status=0; $(MAKE) --no-print-directory signoff-top || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Every level that ships, one grade after the other, so that one sign-off runs at a time

@@ -23,3 +23,22 @@ $(SIM_DIR)/runs.txt: $(SIM_DIR)/runs.txt.sum
 
 .PHONY: sim
 sim: $(SIM_DIR)/runs.txt
+
+# Unit bench of the parity log
+# The register file alone, with an error on every edge until the count saturates:
+# 2^32 cycles, about six minutes, which the top's bench cannot reach. ECO 1's bench
+# patch brings it, so it runs in the grade's copy of the sources.
+PARITY_UNIT := $(TOP)/parity_unit
+PARITY_UNIT_FILES := rtl/vlsu_pkg.sv rtl/vlsu_csr.sv tb/vlsu_csr_tb.sv
+
+$(eval $(call content_stamp,$(PARITY_UNIT)/pass.log,$(GRADE_SRC)/patched.txt tools/tools.mk mk/sim.mk))
+$(PARITY_UNIT)/pass.log: $(PARITY_UNIT)/pass.log.sum
+	@mkdir -p $(PARITY_UNIT)
+	printf '$(GRADE_SRC)/%s\n' $(PARITY_UNIT_FILES) > $(PARITY_UNIT)/files.f
+	@echo "unit bench of the parity log, log in $(PARITY_UNIT)/run.log"
+	@$(call SIM_RUN,vlsu_csr_tb,$(PARITY_UNIT)/files.f,1) > $(PARITY_UNIT)/run.log 2>&1 < /dev/null; status=$$?; \
+	  tail -n 2 $(PARITY_UNIT)/run.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(PARITY_UNIT)/run.log)" = "BENCH PASS" ] && cp $(PARITY_UNIT)/run.log $@
+
+.PHONY: parity-unit-bench
+parity-unit-bench: $(PARITY_UNIT)/pass.log

@@ -15,7 +15,7 @@ endef
 
 # Bank partition, with its four macros
 BANK_NETLIST := $(BANK)/synth/vlsu_bank.v
-BANK_SYNTH_INPUTS := $(SYNTH_COMMON) $(if $(GRADE_SRC),$(GRADE_RTL_STAMP),$(BANK_RTL_FILES)) \
+BANK_SYNTH_INPUTS := $(SYNTH_COMMON) $(GRADE_SRC)/bank_rtl.txt \
   $(call synth_constraints,$(BANK_LEVEL))
 $(eval $(call content_stamp,$(BANK_NETLIST),$(BANK_SYNTH_INPUTS)))
 $(BANK_NETLIST): $(BANK_NETLIST).sum
@@ -27,7 +27,7 @@ $(BANK_NETLIST): $(BANK_NETLIST).sum
 TOP_NETLIST := $(TOP)/synth/vlsu.v
 BANK_VIEW_SLOW := $(BANK)/abstract/vlsu_bank_slow.lib
 TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(BANK_VIEW_SLOW)
-TOP_SYNTH_INPUTS := $(SYNTH_COMMON) $(if $(GRADE_SRC),$(GRADE_RTL_STAMP),$(RTL_FILES)) \
+TOP_SYNTH_INPUTS := $(SYNTH_COMMON) $(GRADE_RTL_STAMP) \
   $(call synth_constraints,$(TOP_LEVEL)) $(BANK_VIEW_SLOW)
 $(eval $(call content_stamp,$(TOP_NETLIST),$(TOP_SYNTH_INPUTS)))
 $(TOP_NETLIST): $(TOP_NETLIST).sum

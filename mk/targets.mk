@@ -54,9 +54,9 @@ unit-cells-selftest: $(TOP_NETLIST) scripts/unit_cells.py
 	  echo "the unit table passed a register of no unit"; exit 1; fi
 	@tail -n 1 $(UNIT_CELLS_DIR)/renamed.log
 
-# Pins of the 1066 MHz grade's top against release 1.1's, whose slot it takes
-# The failing case moves one west request pin by one M4 track.
-TOP_PINS_REFERENCE := build/vlsu_eco1/abstract/vlsu.lef
+# Pins of the 1066 MHz grade's top against the 933 MHz grade's, since either takes the
+# same slot. The failing case moves one west request pin by one M4 track.
+TOP_PINS_REFERENCE := build/vlsu/abstract/vlsu.lef
 TOP_PINS_DIR := build/top_pins
 .PHONY: top-pins top-pins-reference top-pins-selftest
 top-pins-reference:
@@ -79,3 +79,41 @@ eco2-endpoints: $(TOP)/6_final.odb flow/eco2_endpoints.tcl
 	LEVEL=$(TOP_LEVEL) DESIGN=$(DESIGN_$(TOP_LEVEL)) BUILD_DIR=$(TOP) MODE_SDC=constraints/$(TOP_LEVEL)_func.sdc \
 	  SIGNOFF_SPEF=build/signoff/$(TOP_LEVEL)/parasitics/SS.spef REPORT=$(ECO2_ENDPOINTS) \
 	  $(PNR_RUN) flow/eco2_endpoints.tcl
+
+# scan_en in the capture mode: every sink of its tree is timed at SS and FF, at both
+# levels. The failing cases read release 1.3's common constraints, which held scan_en
+# at 0 in every sign-off mode, and must report untimed sinks.
+SCAN_EN_DIR := build/scan_en$(GRADE_SUFFIX)
+SCAN_EN_CASES := tests/cases/scan_en
+# $(call scan_en_run,level,def,clock tree built,sdc,log)
+scan_en_run = LEVEL=$(1) DESIGN=$(DESIGN_$(1)) BUILD_DIR=build/$(1) DEF=$(2) CLOCK_TREE=$(3) MODE_SDC=$(4) \
+  $(PNR_RUN) scripts/scan_en_check.tcl > $(5) 2>&1
+# $(call scan_en_pass,log) and $(call scan_en_fail,log) judge a run by its status and verdict
+scan_en_pass = status=$$?; grep -h '^scan_en sinks\|^worst' $(1); [ $$status -eq 0 ] && tail -n 1 $(1) | grep -qx 'SCAN_EN PASS'
+scan_en_fail = status=$$?; grep -h '^scan_en sinks' $(1); [ $$status -ne 0 ] && tail -n 1 $(1) | grep -qx 'SCAN_EN FAIL' \
+  && grep -q '^untimed: ' $(1) && echo "the case fails as it must"
+
+.PHONY: scan-en scan-en-bank scan-en-selftest
+scan-en-bank: $(BANK)/3_place.def scripts/scan_en_check.tcl
+	@mkdir -p $(SCAN_EN_DIR)
+	@echo "placed bank, capture mode"
+	@$(call scan_en_run,$(BANK_LEVEL),$(BANK)/3_place.def,0,constraints/$(BANK_LEVEL)_capture.sdc,$(SCAN_EN_DIR)/placed.log); \
+	  $(call scan_en_pass,$(SCAN_EN_DIR)/placed.log)
+
+scan-en-selftest: $(BANK)/3_place.def scripts/scan_en_check.tcl
+	@mkdir -p $(SCAN_EN_DIR)
+	@echo "placed bank, capture mode of release 1.3"
+	@$(call scan_en_run,$(BANK_LEVEL),$(BANK)/3_place.def,0,$(SCAN_EN_CASES)/vlsu_bank_capture.sdc,$(SCAN_EN_DIR)/old_bank.log); \
+	  $(call scan_en_fail,$(SCAN_EN_DIR)/old_bank.log)
+
+scan-en: $(BANK)/6_final.def $(SHIP)/6_final.def $(SHIP)/6_final.odb scripts/scan_en_check.tcl scan-en-selftest
+	@mkdir -p $(SCAN_EN_DIR)
+	@echo "final bank, capture mode"
+	@$(call scan_en_run,$(BANK_LEVEL),$(BANK)/6_final.def,1,constraints/$(BANK_LEVEL)_capture.sdc,$(SCAN_EN_DIR)/bank.log); \
+	  $(call scan_en_pass,$(SCAN_EN_DIR)/bank.log)
+	@echo "final top, capture mode"
+	@$(call scan_en_run,$(TOP_LEVEL),$(SHIP)/6_final.def,1,constraints/$(TOP_LEVEL)_capture.sdc,$(SCAN_EN_DIR)/top.log); \
+	  $(call scan_en_pass,$(SCAN_EN_DIR)/top.log)
+	@echo "final top, capture mode of release 1.3"
+	@$(call scan_en_run,$(TOP_LEVEL),$(SHIP)/6_final.def,1,$(SCAN_EN_CASES)/vlsu_capture.sdc,$(SCAN_EN_DIR)/old_top.log); \
+	  $(call scan_en_fail,$(SCAN_EN_DIR)/old_top.log)

@@ -1,6 +1,6 @@
 # Rockslide-VLSU top level
 include = ["signoff/vlsu.limits.toml", "signoff/vlsu_top.toml"]
-design = "design.json"
+design = "build/vlsu/src/design.json"
 
 [files]
 synth = "build/vlsu/synth/vlsu.v"
@@ -34,3 +34,13 @@ name = "vlsu_bank"
 lef = "build/vlsu_bank/abstract/vlsu_bank.lef"
 gds = "build/vlsu_bank/6_final.gds"
 lib = { slow = "build/vlsu_bank/abstract/vlsu_bank_slow.lib", typical = "build/vlsu_bank/abstract/vlsu_bank_typical.lib", fast = "build/vlsu_bank/abstract/vlsu_bank_fast.lib" }
+
+# TAP status after a clk reset early in MBIST
+# The locked bench resets clk within a few cycles of the start, before the TAP has taken
+# any status message, so an expectation cleared by the wrong message goes unseen. This
+# bench moves the start over one status handshake and resets once the test runs.
+[[extra_bench]]
+top = "tap_status_tb"
+files = ["tb/tap_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+offset=0", "+offset=1", "+offset=2", "+offset=3", "+offset=4", "+offset=5"]

@@ -1,6 +1,6 @@
 # Rockslide-VLSU bank partition
 include = "signoff/vlsu_bank.limits.toml"
-design = "designs/vlsu_bank.json"
+design = "build/vlsu/src/designs/vlsu_bank.json"
 
 [files]
 synth = "build/vlsu_bank/synth/vlsu_bank.v"
