@@ -193,6 +193,7 @@ module vlsu_core #(
   logic [5:0]  fault_element;
   logic [31:0] fault_address;
   logic        in_flight;
+  logic        hold_closed;
   logic        load_end;
   logic        load_fault;
   logic [1:0]  load_cause;
@@ -244,7 +245,8 @@ module vlsu_core #(
     .fault_cause     (fault_cause),
     .fault_element   (fault_element),
     .fault_address   (fault_address),
-    .in_flight       (in_flight)
+    .in_flight       (in_flight),
+    .hold_closed     (hold_closed)
   );
 
   // Store queue and store dispatch
@@ -443,6 +445,9 @@ module vlsu_core #(
   assign idle = !in_flight && !load_head_valid && !store_head_valid && store_empty && return_empty
                 && load_credits_full && store_credits_full && (&bank_wq_empty);
 
+  // The unit can be idle while a port may still take a beat or a fault awaits
+  // req_flush, so the drain also waits until both ports are closed for good
+  // and any held fault is flushed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_load_beat <= 1'b0;
@@ -455,7 +460,7 @@ module vlsu_core #(
       event_store_beat <= store_pop;
       event_stall <= load_waiting || store_waiting;
       core_idle <= idle;
-      core_drained <= idle && mbist_hold;
+      core_drained <= idle && mbist_hold && hold_closed && !ld_req_ready && !st_req_ready && !fault_valid;
     end
   end
 

@@ -27,6 +27,7 @@ module vlsu_core_check (
   logic [1:0]  group;
   logic [4:0]  field_offset;
   logic [5:0]  unit_delta;
+  logic        word_element;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     assign active[l] = |be[4*l +: 4];
@@ -78,6 +79,11 @@ module vlsu_core_check (
   // A unit-stride element starts at or beside its lane's word
   assign unit_delta = {2'd0, beat_byte & ~element_mask} - {2'd0, lane, 2'd0};
 
+  // Index beats and seg stores do not count bytes. Their element is lane l of
+  // beat j, 4*j + l, at the lane's word. A seg store can run to beat 15, so
+  // all four beat bits are kept.
+  assign word_element = mode != vlsu_pkg::MODE_UNIT;
+
   always_comb begin
     if (!fault) begin
       element = 6'd0;
@@ -85,8 +91,8 @@ module vlsu_core_check (
     end else if (segment) begin
       element = {2'd0, group, lane};
       address_delta = 6'd0 - {1'b0, field_offset};
-    end else if (mode == vlsu_pkg::MODE_INDEX) begin
-      element = {2'd0, beat[1:0], lane};
+    end else if (word_element) begin
+      element = {beat, lane};
       address_delta = 6'd0;
     end else begin
       element = byte_index >> eew;

@@ -51,7 +51,8 @@ module vlsu_core_order (
   output logic [1:0]  fault_cause,
   output logic [5:0]  fault_element,
   output logic [31:0] fault_address,
-  output logic        in_flight
+  output logic        in_flight,
+  output logic        hold_closed
 );
 
   // Fully accepted instructions ahead of the pointer
@@ -260,7 +261,9 @@ module vlsu_core_order (
   // tag taken on either port and let each port finish its open instruction
   // and any older one that only it can still bring. The record is formed from
   // registers a cycle ahead, in which no beat can be taken, so it is
-  // registered before use.
+  // registered before use. A held fault ends the record at the faulting tag,
+  // because its restart and every younger instruction wait until MBIST is
+  // done.
   typedef enum logic [1:0] {
     HOLD_OFF,
     HOLD_WAIT,
@@ -281,6 +284,7 @@ module vlsu_core_order (
   logic [3:0]  load_distance;
   logic [3:0]  store_distance;
   logic [3:0]  youngest_distance;
+  logic [15:0] past_fault;
 
   // A port's last tag may be stale and reused by the other port
   assign load_live = shown_load[load_last_seq];
@@ -296,8 +300,15 @@ module vlsu_core_order (
     end
   end
 
+  // The faulting tag and every younger one
+  always_comb begin
+    for (int tag = 0; tag < 16; tag++) begin
+      past_fault[tag] = fault_valid && (4'(tag) - fault_seq) < 4'd8;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    needed_recorded <= needed_capture;
+    needed_recorded <= needed_capture & ~past_fault;
     youngest_on_load_recorded <= youngest_on_load_capture;
   end
 
@@ -336,13 +347,18 @@ module vlsu_core_order (
     end
   end
 
+  // A fault found after the capture closes its port one cycle late. The beat
+  // that this lets in is younger than the fault, so the flush discards it.
   always_ff @(posedge clk) begin
     if (hold_state == HOLD_CAPTURE) begin
-      needed <= needed_recorded;
+      needed <= needed_recorded & ~past_fault;
       youngest_on_load <= youngest_on_load_recorded;
     end else begin
-      needed <= needed_next;
+      needed <= needed_next & ~past_fault;
     end
   end
+
+  // No port can open again once this is set and its ready is low
+  assign hold_closed = hold_state == HOLD_LIMIT && !load_open && !store_open && !(|needed);
 
 endmodule

@@ -1,8 +1,9 @@
 // MBIST controller in the clk domain. A start request from the TAP, seen rising
 // while we are out of reset, raises mbist_hold; once the core reports drained we
 // raise mbist_run, wait for every bank's mbist_done, keep the fail flags and drop
-// both. The status is mirrored to tck continuously by a request/acknowledge
-// handshake, and the first message after a reset carries a marker bit.
+// both. The status is mirrored to tck continuously by a toggle handshake that a
+// clk reset leaves alone, and the messages after a reset carry a marker bit
+// until the TAP has taken one of them.
 module vlsu_mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -44,12 +45,14 @@ module vlsu_mbist_ctrl (
   logic       status_ack_sync;
   logic       status_request_q;
   logic       status_launch;
-  logic       status_complete;
   logic       marker_q;
   logic       message_done_q;
   logic       message_running_q;
   logic [7:0] message_fail_bank_q;
   logic       message_marker_q;
+  logic       message_loaded_q;
+  logic       marker_taken;
+  logic       marker_next;
 
   // Start request
   // The synchronizer and the acknowledge reset to 1, so a request still high
@@ -117,46 +120,55 @@ module vlsu_mbist_ctrl (
   assign fail = |fail_bank_q;
 
   // Status handshake
-  // The acknowledge synchronizer resets to 1, so after a reset we wait for an
-  // acknowledge of an older message to fall before the next launch.
-  vlsu_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_status_ack_sync (
+  // A two-phase handshake with one message in flight:
+  // - We load the holding register and toggle the request at the same edge,
+  //   and only when the acknowledge equals the request, that is once the TAP
+  //   has taken the message we hold.
+  // - The TAP takes the bus two tck edges after it first samples a new request
+  //   level and copies that level to the acknowledge.
+  // - The request, the acknowledge synchronizer and the holding register have
+  //   no reset. A clk reset then cannot drop a request that the TAP is about
+  //   to take, nor make an old acknowledge look like a new one. Loads go on
+  //   during the reset, with the reset status.
+  // The request is the inverted acknowledge one edge later, which is the same
+  // as toggling it at each load, and needs no reset to become known.
+  vlsu_sync u_status_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (status_ack),
     .q     (status_ack_sync)
   );
 
-  assign status_launch = !status_request_q && !status_ack_sync;
-  assign status_complete = status_request_q && status_ack_sync;
+  assign status_launch = status_ack_sync == status_request_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_request_q <= 1'b0;
-    end else if (status_launch) begin
-      status_request_q <= 1'b1;
-    end else if (status_complete) begin
-      status_request_q <= 1'b0;
-    end
+    status_request_q <= !status_ack_sync;
   end
+
+  // Reset marker
+  // The marker stays on until the TAP has taken a message that carries it and
+  // was loaded after the reset ended. A message loaded during the reset may be
+  // taken before a start request that the reset also cancels.
+  assign marker_taken = message_loaded_q && message_marker_q;
+  assign marker_next = marker_q && !marker_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_q <= 1'b1;
-    end else if (status_complete) begin
-      marker_q <= 1'b0;
+      message_loaded_q <= 1'b0;
+    end else if (status_launch) begin
+      marker_q <= marker_next;
+      message_loaded_q <= 1'b1;
     end
   end
 
-  // The message registers have no reset on purpose. tck may be sampling them
-  // when rst_n asserts, so they change only at a launch.
+  // The message registers have no reset, so that they change only at a load.
   always_ff @(posedge clk) begin
     if (status_launch) begin
       message_done_q <= done_q;
       message_running_q <= hold_q;
       message_fail_bank_q <= fail_bank_q;
-      message_marker_q <= marker_q;
+      message_marker_q <= marker_next;
     end
   end
 

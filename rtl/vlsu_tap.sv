@@ -1,7 +1,7 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Every flop
 // resets on trst_n and none is scanned. The tck side of both MBIST crossings
 // lives here: the start request is held until the clk side acknowledges it,
-// and each status message is taken when its synchronized request rises.
+// and each status message is taken when its synchronized request toggles.
 module vlsu_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -61,6 +61,7 @@ module vlsu_tap (
   logic        status_request_sync;
   logic        status_ack_q;
   logic        status_take;
+  logic [1:0]  settle_q;
   logic        done_q;
   logic        running_q;
   logic [7:0]  fail_bank_q;
@@ -208,6 +209,11 @@ module vlsu_tap (
   assign start_request = start_request_q;
 
   // Status messages
+  // The acknowledge follows the synchronized request, and a message is taken
+  // at the edge where the acknowledge changes. Right after trst_n the
+  // acknowledge answers no request, and after power-up the request can stand
+  // over a holding register that was never loaded. So for three edges the
+  // acknowledge only takes up the request level, without a take.
   vlsu_sync #(
     .ASYNC_RESET (1'b1)
   ) u_status_request_sync (
@@ -217,7 +223,15 @@ module vlsu_tap (
     .q     (status_request_sync)
   );
 
-  assign status_take = status_request_sync && !status_ack_q;
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      settle_q <= 2'd3;
+    end else if (settle_q != 2'd0) begin
+      settle_q <= settle_q - 2'd1;
+    end
+  end
+
+  assign status_take = status_request_sync != status_ack_q && settle_q == 2'd0;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -256,13 +270,14 @@ module vlsu_tap (
   // Aborted test
   // The clk side forgets a test when it is reset, so we decide it here, one
   // cycle after the message is taken. A message with the reset marker while a
-  // test was running or requested means that the test was aborted.
+  // test was running or requested means that the test was aborted. A start
+  // requested at the edge of a take is judged on the next message.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       expect_q <= 1'b0;
     end else if (update_start) begin
       expect_q <= 1'b1;
-    end else if (message_new_q && (running_q || marker_q)) begin
+    end else if (message_new_q && was_active_q && (running_q || marker_q)) begin
       expect_q <= 1'b0;
     end
   end
