@@ -15,7 +15,7 @@ CI_JOBS ?= 3
 # Each step is a target ci-NAME that can be made alone. make ci runs each one
 # as ci-step-NAME, with its output in $(CI_LOGS)/NAME.log, and starts the long
 # ones only once sources, reset_x and design have passed.
-CI_STEPS := sources reset-x design bench parity mutants place placed equiv floorplan scan-en early-bank synth-top early-top \
+CI_STEPS := sources reset-x design bench repairs parity mutants place placed equiv floorplan scan-en early-bank synth-top early-top \
   grade-lock grade-place grade-floorplan grade-early-bank grade-synth-top grade-early-top
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
@@ -39,7 +39,7 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 
 ci-step-reset-x: ci-step-sources
 ci-step-design: ci-step-reset-x
-ci-step-bench ci-step-parity ci-step-mutants ci-step-place: ci-step-design
+ci-step-bench ci-step-repairs ci-step-parity ci-step-mutants ci-step-place: ci-step-design
 # The top's synthesis takes the bank's timing view, so it carries the bank on
 # from its placement
 ci-step-synth-top: ci-step-place
@@ -76,6 +76,10 @@ ci-design: grade-src
 
 ci-bench: grade-src
 	$(call ci_signoff,$(SIGNOFF_TOP),$(CI_SIGNOFF)/vlsu.bench,--only $(CI_BENCH_GROUPS))
+
+# The repairs' benches in the simulator, and each of their runs failing on release 1.3's
+# RTL
+ci-repairs: repair-benches repair-benches-selftest
 
 # The unit bench that takes the parity count to saturation
 ci-parity: parity-unit-bench

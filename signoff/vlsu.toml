@@ -44,3 +44,26 @@ top = "tap_status_tb"
 files = ["tb/tap_status_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+offset=0", "+offset=1", "+offset=2", "+offset=3", "+offset=4", "+offset=5"]
+
+# MBIST started while a fault completion awaits req_flush: the restart and younger
+# instructions wait until done, and the restarted store's bytes are read back after it
+[[extra_bench]]
+top = "mbist_flush_tb"
+files = ["tb/mbist_flush_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=store", "+test=load"]
+
+# MBIST_STATUS after a short clk reset, released over the tck phase, at both grades'
+# clk periods
+[[extra_bench]]
+top = "status_reset_tb"
+files = ["tb/status_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sweep +clk_ps=938.1", "+test=sweep +clk_ps=1071.8"]
+
+# Fault element and address of seg stores that fault at any beat
+[[extra_bench]]
+top = "seg_fault_tb"
+files = ["tb/seg_fault_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=seg_store"]
