@@ -151,6 +151,12 @@ and every output drives 10 fF.
    * - ``scan_in``, ``scan_out``
      - hold only (setup at half the period is not timed)
      - 5 ns
+   * - ``test_mode``
+     - held at 0
+     - held at 1
+   * - ``scan_en``
+     - held at 0
+     - held at 1 in shift, 5 ns in capture
    * - ``rst_n``
      - asynchronous, one clk period
      - 5 ns
@@ -161,13 +167,13 @@ and every output drives 10 fF.
      - 10 ns from the falling edge of tck
      - 10 ns from the falling edge of tck
 
-Outside the scan modes ``test_mode`` and ``scan_en`` must be held at 0 and
-the scan inputs carry no data, so their setup is not timed. The crossings
-between clk and tck, and ``rst_n`` outside test mode, are bounded to one clk
-period. Each bank's own pins have 550 ps (933 MHz) or 580 ps (1066 MHz,
-600 ps in release 1.2) for inputs and 700 ps for outputs in the functional
-and MBIST modes and 5 ns in the scan modes, which matters only to a chip that
-reuses the bank alone.
+Outside the scan modes the scan inputs carry no data, so their setup is not
+timed. *Rockslide-VLSU scan and TAP* (Scan enable) gives the timing of
+``scan_en`` in capture. The crossings between clk and tck, and ``rst_n``
+outside test mode, are bounded to one clk period. Each bank's own pins have
+550 ps (933 MHz) or 580 ps (1066 MHz, 600 ps in release 1.2) for inputs and
+700 ps for outputs in the functional and MBIST modes and 5 ns in the scan
+modes, which matters only to a chip that reuses the bank alone.
 
 Resets
 ------
@@ -189,8 +195,10 @@ reset                  effect                              first access after it
                        TAP then reads aborted.             acknowledged in the same way.
 ``trst_n`` low, or     The TAP returns to                  The next Shift-DR reads IDCODE. The
 five ``tms`` highs     Test-Logic-Reset with IDCODE        clk domain keeps running, and a
-                       selected. A start request that      running MBIST completes and can be
-                       clk has not taken is withdrawn.     read afterwards.
+                       selected. ``trst_n`` also           running MBIST completes and can be
+                       withdraws a start request that      read afterwards.
+                       clk has not taken and clears
+                       aborted.
 =====================  ==================================  ======================================
 
 The full behaviour is in *Rockslide-VLSU interface* (Resets). In test mode

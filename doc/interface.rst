@@ -44,8 +44,9 @@ on the load port (``ld_req_``) or the store port (``st_req_``). Each beat
 carries its instruction's tag ``seq``. Tags number the memory instructions of
 both ports together, contiguously in program order, modulo 16. At most eight
 instructions are in flight at once, so tag ``a`` is older than tag ``b`` when
-``(b - a) mod 16`` lies in 1 to 7. After a reset the first instruction carries
-tag 0.
+``(b - a) mod 16`` lies in 1 to 7. A faulting instruction stays in flight from
+its fault completion until its restart completes. After a reset the first
+instruction carries tag 0.
 
 Within one instruction the beats arrive in order, numbered from 0 in ``beat``,
 and the last one has ``last`` set. Each port is in order: a port starts the
@@ -82,6 +83,7 @@ every beat touches four different banks. In memory beat ``j``, with
 register beat ``q`` of register ``vd + ((l + r) mod F)``. The beats ``F*q`` to
 ``F*q + F - 1`` form diagonal group ``q`` and cover segments ``4*q`` to
 ``4*q + 3``. The core must send the same lane enables on every beat of a group.
+Register numbers wrap: field ``f`` goes to register ``(vd + f) mod 32``.
 
 Example: a seg4 load from ``0x2000_0100`` into ``v8``. Beat 1 (``q = 0``,
 ``r = 1``) reads words at ``0x2000_0104`` (segment 0, field 1, register v9),
@@ -200,7 +202,8 @@ port              dir  width  function
 ``csr_addr``      in   8      byte address of the register (bits [1:0] ignored)
 ``csr_wdata``     in   32     write data
 ``csr_ack``       out  1      one-cycle acknowledge
-``csr_rdata``     out  32     read data, valid with ``csr_ack``, else 0
+``csr_rdata``     out  32     read data with the acknowledge of a read; 0
+                               otherwise
 ================  ===  =====  ============================================
 
 With ``csr_req`` first sampled high at edge ``N``, ``csr_ack`` is sampled high
@@ -214,8 +217,10 @@ Timing at the ports
 Request ports and ``req_flush`` have 480 ps of input and output delay, the
 register port 430 ps, the east-edge outputs 535 ps, in the 933 MHz grade. The
 1066 MHz grade keeps each budget's share of the period: 420, 376 and 468 ps.
-The TAP pins have half of the tck period. In shift and capture modes every other port is timed at half of
-the 100 MHz period.
+The TAP pins have half of the tck period. In the shift and capture modes every
+other port is timed at half of the 100 MHz period, except the test controls
+``test_mode`` and ``scan_en``, whose timing is given in *Rockslide-VLSU scan
+and TAP* (Scan enable).
 
 Normal operation
 ----------------
@@ -262,6 +267,8 @@ requests that meet                     outcome
 load after an older store, same byte   the load returns the store's byte
 store after an older load, same byte   the load returns the value before the store
 two stores to the same byte            the younger store's byte remains
+two beats of one index store, same     the later beat's byte remains
+byte
 a partial-word store beside a load     the bytes it does not enable keep their
                                        value, however the drain interleaves
 two lanes of one beat in one word      index mode only; a load returns the word
@@ -286,16 +293,25 @@ word for ``mode`` index or to ``4`` bytes for unit and seg base addresses
 (cause 2), or when ``mode`` and ``eew`` are not a supported pair: seg2, seg4 or
 index with ``eew`` other than 2, ``eew`` 3, or seg2 or seg4 on the store port
 (cause 3). For cause 3 the faulting element is the first active element of the
-beat, and its address is computed as for a unit-stride beat
-(``base + 16*j + 4*l`` for lane ``l``). For cause 2 on a unit-stride beat it
-is the first active element of the first beat with any active byte. An element
-that is both misaligned and outside the window reports cause 2. With ``eew`` 3
-the element index is that of a 32-bit element.
+beat, numbered and addressed as for any other cause in its mode. With ``eew`` 3
+a unit-stride element is 64 bits wide: byte ``k`` of beat ``j`` belongs to
+element ``(16*j + k) >> 3``, at ``base`` + 8 times the element. For cause 2 on
+a unit-stride beat the faulting element is the first active element of the
+first beat with any active byte. An element that is both misaligned and
+outside the window reports cause 2.
+
+Example: an ``eew`` 3 unit-stride load from ``0x2000_0040`` whose beat 0 has
+``be`` ``0xFFF0`` reports cause 3, element 0 and address ``0x2000_0040``. An
+index load with ``eew`` 0 and offsets ``0x100`` to ``0x10C`` from base
+``0x2000_0000`` reports element 0 at ``0x2000_0100``.
 
 Unit-stride and indexed beats are checked one by one with their own byte
 enables. A seg load is checked per diagonal group at the group's first beat,
 with that beat's lane enables: segment ``4*q + l`` is active when lane ``l``
-has any enable, and it faults when any of its ``F`` words does.
+has any enable, and it faults when any of its ``F`` words does. A seg2 or seg4
+store is checked beat by beat. Lane ``l`` of its beat ``j`` is element
+``4*j + l`` at ``base + 16*j + 4*l``, and its restart beat is the faulting
+beat.
 
 Inactive elements are never checked and never fault.
 
@@ -317,12 +333,14 @@ its faulting beat or group, and all beats of younger instructions, take no
 effect, whether or not the port took them; the ports may lower ready. No
 younger instruction completes.
 
-The core answers with a one-cycle ``req_flush``. From the cycle after it the
-unit expects the faulting instruction again, with the same tag, starting at
-the restart beat: the faulting beat for unit and index instructions, and the
-first beat of the faulting group (``F*q``) for seg loads. The tags after it
-follow as usual. A beat taken at the same edge as ``req_flush`` is dropped. A
-``req_flush`` while no fault completion has been given is ignored.
+The core answers with a one-cycle ``req_flush``. A ``req_flush`` sampled at the
+edge at which the fault completion is sampled, or later, answers it. From the
+cycle after it the unit expects the faulting instruction again, with the same
+tag, starting at the restart beat: the faulting beat for unit and index
+instructions, and the first beat of the faulting group (``F*q``) for seg
+loads. The tags after it follow as usual. A beat taken at the same edge as
+``req_flush`` is dropped. A ``req_flush`` at any other time is ignored and drops
+nothing.
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -330,14 +348,17 @@ Parity errors
 Each stored halfword has an even parity bit. A load that reads a word with a
 bad parity bit returns the data as read and sets ``cpl_error`` on its
 completion; it is not a fault. The error is counted and its byte address kept
-in the register file. A read-modify-write that finds a bad halfword writes the
-merged word back with that halfword's parity still inverted, so the next load
+in the register file. A read-modify-write writes the merged word back with
+fresh parity on a halfword that the store rewrites whole. A bad halfword that
+it covers in part or not at all keeps its parity inverted, so the next load
 sees the error again.
 
 Registers
 ---------
 
-Unmapped addresses read 0 and ignore writes.
+Unmapped addresses, and bits that the table does not list, read 0 and ignore
+writes. With ``csr_ack`` sampled high at edge ``A``, a write takes effect at
+edge ``A - 1`` and a read returns the values held before edge ``A - 1``.
 
 =======  ==================  ====  =============================================
 address  name                type  contents
@@ -346,18 +367,25 @@ address  name                type  contents
 0x04     ``STATUS``          RO    [0] idle, [1] MBIST running, [2] MBIST done,
                                    [3] MBIST fail, [4] MBIST aborted,
                                    [5] fault completion given, awaiting flush
-0x08     ``CONTROL``         RW    [0] parity inject: store words written while
-                                   set get both parity bits inverted
+0x08     ``CONTROL``         RW    [0] parity inject, see below
 0x0C     ``PARITY_COUNT``    RW    load words with a parity error; any write
                                    clears it; saturates at all ones
 0x10     ``PARITY_ADDR``     RO    byte address of the first such word since
-                                   ``PARITY_COUNT`` was last cleared (release
-                                   1.0: of the last such word)
+                                   ``PARITY_COUNT`` was last cleared
 0x14     ``LOAD_BEATS``      RW    load beats accepted; any write clears it
 0x18     ``STORE_BEATS``     RW    store beats accepted; any write clears it
-0x1C     ``STALL_CYCLES``    RW    cycles in which a beat waited at dispatch;
-                                   any write clears it
+0x1C     ``STALL_CYCLES``    RW    stall cycles, see below; any write clears it
 =======  ==================  ====  =============================================
+
+A store takes ``CONTROL[0]`` as it reaches its bank, so stores in flight when it
+changes may take either value. A word into which a store taken with
+``CONTROL[0]`` set writes or merges is written with both parity bits inverted.
+
+Every beat counts in ``LOAD_BEATS`` or ``STORE_BEATS`` as it is accepted, also
+one that a fault later drops, so a restarted beat counts again.
+``STALL_CYCLES`` counts the cycles in which the load beat due for acceptance
+waits for bank slots, return-buffer room or an older overlapping store, or a
+committed store beat waits for bank slots.
 
 Parity log
 ~~~~~~~~~~
@@ -365,36 +393,33 @@ Parity log
 ``PARITY_COUNT`` and ``PARITY_ADDR`` are updated together when a load word with
 a parity error is logged. If the beat's ``ld_rsp_valid`` is first sampled high
 at edge ``M``, its last such word is logged at edge ``M + 1``, and each earlier
-one of the same beat, in lane order, one edge before the next. A write to
-``PARITY_COUNT`` takes effect at edge ``A - 1``, where its ``csr_ack`` is
-sampled high at edge ``A``, and a read returns the values held before that
-edge.
+one of the same beat, in lane order, one edge before the next.
 
-From release 1.1, ``PARITY_ADDR`` takes a word's address only while the count
-is 0, so it holds the first error after a reset or a write to
-``PARITY_COUNT``. Later errors are counted and leave it unchanged. A write
-does not clear ``PARITY_ADDR``, which keeps the old address until the next
-error, so software reads it only while the count is not 0. In release 1.0 every
-logged error replaced the address.
+``PARITY_ADDR`` takes a word's address only while the count is 0, so it holds
+the first error after a reset or a write to ``PARITY_COUNT``. Later errors are
+counted and leave it unchanged. A write does not clear ``PARITY_ADDR``, which
+keeps the old address until the next error, so software reads it only while
+the count is not 0.
 
-===============================================  =========================  ========================
-case                                             release 1.0                release 1.1
-===============================================  =========================  ========================
-error while the count is 0                       count 1, address taken     count 1, address taken
-error while the count is 1 to ``32'hFFFF_FFFE``  count + 1, address taken   count + 1, address kept
-error while the count is ``32'hFFFF_FFFF``       count kept, address taken  count kept, address kept
-error and write at the same edge                 count 0, address taken     count 0, address kept
-===============================================  =========================  ========================
+===============================================  =========  =======
+case                                             count      address
+===============================================  =========  =======
+error while the count is 0                       1          taken
+error while the count is 1 to ``32'hFFFF_FFFE``  count + 1  kept
+error while the count is ``32'hFFFF_FFFF``       kept       kept
+error and write at the same edge                 0          kept
+===============================================  =========  =======
 
 An error logged at the same edge as a write to ``PARITY_COUNT`` is treated as
-if it came before the write. It is not counted, and from release 1.1 it does
-not set the address, so the count and the address always describe the same
-errors. The count saturates at all ones.
+if it came before the write. It is neither counted nor sets the address, so
+the count and the address always describe the same errors. The count
+saturates at all ones.
 
 ``idle`` is 1 when no instruction is in flight anywhere in the unit and every
 bank's write queue is empty. The aborted flag is kept in the tck domain and
-copied back, so ``STATUS[4]`` rises a few tck cycles after the clk reset that
-caused it has ended.
+copied back, so ``STATUS[4]`` follows ``MBIST_STATUS[2]`` a few clk cycles
+later. After a short clk reset both read aborted within seven tck periods of
+its release. During a long one the TAP may read aborted before the release.
 
 Test access port
 ----------------
@@ -416,7 +441,7 @@ BYPASS        1111      1       others select BYPASS too
 
 Shift-DR shifts from ``tdi`` toward ``tdo``, least significant bit first. An
 update takes effect at the rising edge of ``tck`` that leaves Update-IR or
-Update-DR.
+Update-DR. A new start clears done, fail, aborted and the bank flags.
 
 MBIST
 -----
@@ -425,14 +450,17 @@ An MBIST start request crosses from tck to clk. The unit then records the
 youngest tag accepted so far on either port, keeps accepting beats up to the
 end of that instruction and of every older one (or up to a fault in one of
 them), and then lowers both readies. Beats of younger instructions that the
-input buffers already hold stay there and are accepted after MBIST.
-It waits until every queue, slot and buffer is empty and every completion has
-been given, and runs March C- (10 operations a word) on every macro: all eight
-banks in parallel, the four macros of a bank one after another. From the start
-request to done takes fewer than 11,000 clk cycles. Done, fail and the failing
-banks are then readable in ``STATUS`` and ``MBIST_STATUS``; the readies rise
-again and the next tag follows as usual. TCM contents are undefined after
-MBIST.
+input buffers already hold stay there and are accepted after MBIST, unless a
+``req_flush`` drops them. The unit waits until every queue, slot and buffer is
+empty and every completion has been given. When a fault completion is given or
+awaits ``req_flush``, the drain waits for ``req_flush``, and the restart and
+every younger instruction are accepted after done. The unit then runs March C-
+(10 operations a word) on every macro: all eight banks in parallel, the four
+macros of a bank one after another. From the start request to done takes fewer
+than 11,000 clk cycles when the core sends the remaining beats and any
+``req_flush`` without pause. Done, fail and the failing banks are then readable
+in ``STATUS`` and ``MBIST_STATUS``; the readies rise again and the next tag
+follows as usual. TCM contents are undefined after MBIST.
 
 A request while MBIST runs is ignored.
 
@@ -455,8 +483,10 @@ A clk-domain reset (``rst_n`` low) alone:
 
 A TAP reset (``trst_n`` low, or five ``tms`` highs) alone returns the TAP to
 Test-Logic-Reset with IDCODE selected and leaves the clk domain running. A
-running MBIST completes, and its status can be read afterwards. A start
-request that the clk domain has not yet taken is withdrawn.
+running MBIST completes, and its status can be read afterwards. ``trst_n``
+also withdraws a start request that the clk domain has not yet taken and clears
+aborted (``MBIST_STATUS[2]`` and ``STATUS[4]``). Five ``tms`` highs leave both
+as they are.
 
 In test mode (``test_mode`` 1) ``rst_n`` reaches the clk-domain flops directly.
 

@@ -31,8 +31,9 @@ port           dir  width  use in test
 =============  ===  =====  ================================================
 
 All scan and TAP ports are on the west edge. In shift and capture each
-non-TAP port has a budget of 5 ns against the 100 MHz clock, and the TAP pins
-have half of the 20 ns ``tck`` period.
+non-TAP port other than ``test_mode`` and ``scan_en`` has a budget of 5 ns
+against the 100 MHz clock, and the TAP pins have half of the 20 ns ``tck``
+period. The two test controls are timed as described under Scan enable.
 
 Test settings
 -------------
@@ -45,7 +46,9 @@ pin            shift       capture     notes
 =============  ==========  ==========  ============================================
 ``test_mode``  1           1           passes ``rst_n`` through the reset
                                        synchronizer's clear and set
-``scan_en``    1           0           0 selects the functional data at every flop
+``scan_en``    1           0           0 selects the functional data at every
+                                       flop, and its switches are timed (see
+                                       Scan enable)
 ``rst_n``      1           held        reaches every flop's synchronous reset
                                        directly, so it must be stable through the
                                        capture pulse (1 captures functional
@@ -187,13 +190,24 @@ corner. The eight bank ``scan_en`` pins are leaves of the same tree.
 Inside a bank the enable drives the bank's own tree and the test enable of the
 four SRAM clock gates, so the macro clocks run during shift.
 
+Sign-off times ``scan_en`` in the capture mode at the slow and fast corners,
+in the bank and at the top, in both grades. That mode sets no case analysis on
+``scan_en``. Its input delay is at most 5 ns (half of the 100 MHz test period)
+and at least 0 ns, counted from the mean clock arrival at the registers like
+the other ports' budgets. Setup and hold are checked on its paths through the
+buffer tree to every scan flop's SE pin, the banks' ``scan_en`` pins and the
+test enables of the macro clock gates. The shift mode holds ``scan_en`` at 1,
+and the functional, MBIST and TAP modes hold it at 0. ``test_mode`` is held
+at 1 in both scan modes and at 0 in the others. The capture-mode SDC files of
+the hand-off, at both levels, carry the same constraints.
+
 Not scanned
 -----------
 
 ==========================  =====  ============================================
 logic                       flops  reason
 ==========================  =====  ============================================
-``u_tap``                   66     reset asynchronously on ``trst_n`` and
+``u_tap``                   68     reset asynchronously on ``trst_n`` and
                                    tested through the TAP's instructions
 ``u_reset_sync``            2      clear asynchronously, and with
                                    ``test_mode`` 1 they follow ``rst_n``
@@ -203,7 +217,7 @@ logic                       flops  reason
 SRAM macros                 none   tested by MBIST (March C-)
 ==========================  =====  ============================================
 
-These 68 flops keep their plain, asynchronously reset cells. No other flop is
+These 70 flops keep their plain, asynchronously reset cells. No other flop is
 left out, so a netlist change that adds a flop without a scan twin stops the
 floorplan stage.
 
@@ -272,7 +286,8 @@ bits   name       value
 11:4   banks      bit 4 + b is 1 when a macro of bank b failed
 =====  =========  ===================================================
 
-The status gives the bank, not the macro. Expected reads:
+A new start clears done, fail, aborted and the bank flags. The status gives
+the bank, not the macro. Expected reads:
 
 ============================================  ==============  ==================
 case                                          MBIST_STATUS    source

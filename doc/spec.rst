@@ -515,8 +515,8 @@ Each write to a macro, from a store or a drain, writes even parity for each
 halfword. Each read checks both halfwords. A load whose word fails the check
 returns the data as read with ``rsp_error`` set, and the top sets
 ``cpl_error`` on the load's completion and logs the error in ``PARITY_COUNT``
-and ``PARITY_ADDR`` (from release 1.1 the address of the first error since
-the count was cleared). A read-modify-write that finds a bad halfword writes the
+and ``PARITY_ADDR`` (the address of the first error since the count was
+cleared). A read-modify-write that finds a bad halfword writes the
 merged word with that halfword's parity inverted. While ``CONTROL[0]`` is set,
 both parity bits of each word written from a store are inverted, which is how
 the testbench injects errors. The outcomes are those of *Rockslide-VLSU
@@ -528,12 +528,17 @@ MBIST
 The TAP's MBIST_CTRL register requests a start, which crosses to the clk domain
 as a request and acknowledge. The MBIST controller then records the youngest
 tag accepted on either port, keeps accepting beats up to the end of that
-instruction and every older one, and lowers both readies. Beats of younger
+instruction and every older one, and lowers both readies. A faulting
+instruction counts as ended at its faulting beat or group, and a fault in any
+of the recorded instructions ends acceptance there. Beats of younger
 instructions that are waiting in an input buffer stay there until MBIST is
-done. A faulting instruction counts as ended at its faulting beat or group.
-When all queues, slots and the return buffer are empty, all credits have
-returned and all completions have been given, the controller sets ``mbist_run``
-in all banks and the wrappers switch the macros to the engines.
+done, unless ``req_flush`` drops them. When all queues, slots and the return
+buffer are empty, all credits have returned, all completions have been given
+and a fault completion has been answered by ``req_flush``, the controller sets
+``mbist_run`` in all banks and the wrappers switch the macros to the engines.
+Both readies are low by then and stay low until done, so the run never starts
+while a port can still take a beat. The restart of a faulting instruction and
+every younger instruction are accepted after done.
 
 Each bank's engine runs March C- (10 operations a word) on its four macros one
 after another, all eight banks in parallel. It issues one operation a cycle
@@ -542,12 +547,12 @@ the parity columns are tested like the data. The run takes
 10 x 256 x 4 = 10,240 cycles. The start crossing, the handover and the finish
 add about ten cycles. A start in an idle unit takes about 10,250 cycles, and a
 start in mid-traffic adds the drain. By estimate the drain takes at most
-about 300 cycles when the core sends the remaining beats without pause (eight
-instructions of at most 16 beats, 20 store beats that may all go to one bank,
-and 32 write-queue entries of two macro accesses each), which keeps it under
-the 11,000-cycle limit. When all banks report done, the controller lowers
-``mbist_run``, loads the status for ``STATUS`` and the TAP, and raises the
-readies again.
+about 300 cycles when the core sends the remaining beats and any ``req_flush``
+without pause (eight instructions of at most 16 beats, 20 store beats that may
+all go to one bank, and 32 write-queue entries of two macro accesses each),
+which keeps it under the 11,000-cycle limit. When all banks report done, the
+controller lowers ``mbist_run``, loads the status for ``STATUS`` and the TAP,
+and raises the readies again.
 
 With one macro per bank at a time, MBIST makes eight macro accesses a cycle,
 the same number as the sustained workload, with no logic traffic beside it.
@@ -602,7 +607,8 @@ get 10%. Setup and hold are closed at SS (0.63 V, 100 C) and FF in all modes.
    * - ``capture``
      - 10 ns
      - 20 ns
-     - ``test_mode`` 1, ``scan_en`` 0
+     - ``test_mode`` 1, ``scan_en`` timed (*Rockslide-VLSU scan and TAP*,
+       Scan enable)
 
 Resets
 ~~~~~~
@@ -612,23 +618,26 @@ synchronizer. Because ASAP7 has no scan flop with an asynchronous reset, the
 clk-domain flops reset synchronously from the synchronizer's output, which
 clears asynchronously. That output also gates each ready and ``csr_ack`` after
 its register, so that no transfer is accepted in the cycle in which ``rst_n``
-asserts. The reset reaches the banks through one register in each strip and the
-bank's own input register. A bank therefore leaves reset two cycles after the
-top. A beat taken at the first possible edge after the release reaches the
-bank's slots four edges after the release, one edge after the bank's first
-working edge. The wrapper gates the macro's chip enable with the bank's reset,
-and no access starts while the bank is in reset.
+asserts. Every bank takes the synchronizer's output as its ``rst_n``, so the
+banks enter and leave reset at the same edges as the top. The first edge after
+the release is the first working edge of both, and the first edge at which a
+beat can be taken. That beat reaches the bank's slots two edges later. The
+macro wrapper has no reset term, so a drain write that the bank has set up
+before ``rst_n`` asserts still reaches the macro at the first edge of the
+reset, as *Rockslide-VLSU interface* (Resets) allows.
 
 A reset of the clk domain alone clears the pipeline, the queues, the bank state
-and the registers, aborts MBIST and expects tag 0 next. ``rst_n`` is also
-synchronized into the tck domain, where it clears a pending start request and
-sets the aborted status of a run. A bank keeps working for the two cycles
-before its reset arrives, so a drain may still finish a macro write after
-``rst_n`` asserts. A reset of the tck domain alone (``trst_n`` or five ``tms``
-highs) returns the TAP to Test-Logic-Reset and leaves the clk domain running,
-and a running MBIST completes. The TAP's flops reset asynchronously on
-``trst_n``, since they are not scanned. The port-level outcome of each reset is
-specified in *Rockslide-VLSU interface* (Resets).
+and the registers, aborts MBIST and expects tag 0 next. ``rst_n`` is not
+synchronized into the tck domain. The TAP learns of a clk reset from the reset
+marker of the status messages (see Crossings), and sets aborted when a test was
+requested or running. A start request pending at the reset is
+acknowledged without being acted on, because the clk side's start synchronizer
+and acknowledge reset to 1, so a new request is needed. A reset of the tck
+domain alone (``trst_n`` or five ``tms`` highs) returns the TAP to
+Test-Logic-Reset and leaves the clk domain running, and a running MBIST
+completes. The TAP's flops reset asynchronously on ``trst_n``, since they are
+not scanned. The port-level outcome of each reset is specified in
+*Rockslide-VLSU interface* (Resets).
 
 No port accepts a transfer while the logic behind it is in reset. The readies
 and ``csr_ack`` are low from the assertion until the cycle after the
@@ -656,21 +665,47 @@ Crossings
      - tck to clk
      - Request level through a two-flop synchronizer, acknowledged back
        through another. The tck side holds the request until the acknowledge.
-   * - MBIST status (12 bits)
+   * - MBIST status message
      - clk to tck
-     - Holding register and a toggle. The toggle crosses through a
-       synchronizer, and the tck side captures the bus, which is then stable,
-       and acknowledges. The clk side does not change the holding register
-       until the acknowledge returns.
+     - Holding register with done, running, the bank flags and a reset
+       marker, sent by a two-phase handshake: a request toggle through a
+       two-flop synchronizer and an acknowledge toggle back through another.
+   * - MBIST aborted flag
+     - tck to clk
+     - Level through a two-flop synchronizer, read as ``STATUS[4]``.
    * - ``rst_n``
-     - to clk and to tck
-     - Asynchronous assertion, synchronized release in each domain.
+     - to clk
+     - Asynchronous assertion, release through the two-flop synchronizer.
    * - ``trst_n``
      - to tck
      - Asynchronous reset of the TAP flops.
 
 All synchronizers sit behind wrapper modules. The crossing paths and the
 asynchronous inputs are bounded to one clk period.
+
+The status handshake carries one message at a time. The clk side loads the
+holding register and toggles the request in the same cycle, and only when its
+synchronized acknowledge equals the request, which means that the TAP has
+taken the message it holds. The TAP takes the register at the tck edge where
+its synchronized request differs from its acknowledge, and copies the request
+to the acknowledge. The register is then stable for at least two tck periods
+before each capture. A new message follows every three tck edges, as long as
+three clk periods are shorter than one tck period.
+
+The request, the acknowledge synchronizer and the holding register have no
+reset, so a clk reset can neither drop a message that the TAP is about to take
+nor make an old acknowledge look like a new one. Messages go on during the
+reset with the reset's status. The reset sets the marker, and every message
+carries it until the TAP has taken one that was loaded after the reset ended.
+One tck edge after a take, a message with the marker sets aborted when a start
+was requested since the last such message or the previous message showed
+running, and a message with running set clears it. For three tck edges after
+``trst_n`` the TAP copies the request to the acknowledge without taking, so it
+never captures a register that was not loaded since power-up. Once a short clk
+reset is released, ``MBIST_STATUS`` reads aborted within seven tck periods
+and six clk periods. A start requested just after a reset, before the TAP has
+taken the marker, reads aborted until the first message that shows the test
+running.
 
 Floorplan
 ---------
@@ -1094,6 +1129,29 @@ seconds together.
      - The same with another seed.
      -
 
+Three benches of their own follow the same rules and run beside it in
+sign-off at each grade's top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bench and runs
+     - what it checks
+   * - ``mbist_flush_tb``, ``+test=store`` and ``+test=load``
+     - An MBIST start while a fault completion awaits ``req_flush``. Both
+       readies stay low from the hold until done, the restart is taken after
+       done, and a younger load reads the restarted store's bytes (or the
+       restarted load returns what a later load of the same bytes returns).
+   * - ``status_reset_tb``, ``+test=sweep`` at 938.1 and 1071.8 ps
+     - 86 clk resets of 1 to 20 cycles, released over the whole tck period
+       and every 0.5 ns in the 6 ns before a rising tck edge, from six points
+       of the status handshake. Each must leave ``MBIST_STATUS`` at
+       ``12'h004`` and ``STATUS`` at ``0x11``.
+   * - ``seg_fault_tb``, ``+test=seg_store``
+     - Seg2 and seg4 stores of each element width that fault at beats 2 to
+       15 report element ``4*j + l`` at ``base + 16*j + 4*l``.
+
 Each counterexample of the Murphi models becomes a case in one of these runs.
 Sign-off runs the testbench on the RTL and on the synthesized and routed
 netlists, measures coverage and runs mutants. A mutant that survives gets a
@@ -1125,12 +1183,18 @@ The project's own scripts cover what sign-off does not measure.
      - ``rst_n`` clears the two synchronizer flops, sets them through one
        gate with ``test_mode``, and meets nothing else in the top's final
        netlist.
+   * - ``scan_en`` timing
+     - In the capture mode every sink of the scan-enable tree (the SE pins
+       of the scan flops and clock gates, and the banks' ``scan_en`` pins)
+       is timed for setup and hold, at both levels.
 
-``make flat-timing``, ``make gatesim``, ``make targets`` and ``make
-reset-tree`` run these scripts on the final layouts, and the four-state reset
-simulation runs in CI. Each has a companion target (``flat-timing-selftest``,
-``gatesim-faults``, ``targets-selftest``, ``reset-tree-selftest``) that feeds
-it bad inputs and must see it fail.
+``make flat-timing``, ``make gatesim``, ``make targets``, ``make
+reset-tree`` and ``make scan-en`` run these scripts on the final layouts, and
+the four-state reset simulation runs in CI. Each has a companion target
+(``flat-timing-selftest``, ``gatesim-faults``, ``targets-selftest``,
+``reset-tree-selftest``, ``scan-en-selftest``) that feeds it bad inputs and
+must see it fail. ``make repair-benches-selftest`` runs the three benches
+above on the RTL as it was before their repairs, where every run must fail.
 
 RTL freeze
 ----------
@@ -1146,17 +1210,18 @@ synchronizer lost its test-mode output mux (see Resets), because sign-off's
 crossing check traced ``rst_n`` through the mux's consensus term to every
 reset register of the clk domain.
 
-Release 1.1 changes the RTL once more, as functional ECO 1 on the released
-layout: ``PARITY_ADDR`` keeps the first parity error since ``PARITY_COUNT``
-was cleared (*Rockslide-VLSU interface*, Parity log). The change is a patch in
-``eco/eco1`` that make applies to a copy of ``rtl/``, so ``rtl/`` itself stays
-as release 1.0 froze it.
+Functional ECO 1 made ``PARITY_ADDR`` keep the first parity error since
+``PARITY_COUNT`` was cleared (*Rockslide-VLSU interface*, Parity log). It is a
+patch in ``eco/eco1`` that make applies, with the bench's own patch, to a copy
+of ``rtl/`` and ``tb/``, and both grades build from such a copy.
 
-The 1066 MHz grade of release 1.2 builds release 1.1's RTL, that is
-release 1.0's with ECO 1's patch, from a copy as ECO 1 does. Its layouts
-closed without a change to the logic, so it has no patch of its own (make
-would apply ``grade/1066/*.patch``, and there is none) and keeps every cycle
-count and the 7-cycle load latency.
+Three repairs followed at commit 642989c, in ``rtl/`` itself. An MBIST drain
+waits for ``req_flush`` when a fault is held and starts only once neither port
+can take a beat. The status crossing keeps its handshake through a clk reset
+(see Crossings). Index beats and seg stores report element ``4*j + l`` with
+all four beat bits. Every cycle count of the bench and the 7-cycle load latency
+are unchanged. An MBIST start in an idle unit begins its run three cycles
+later than before.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1170,9 +1235,16 @@ count and the 7-cycle load latency.
    * - ``PARITY_ADDR`` keeps the first parity error
      - functional ECO 1, release 1.1
      - ``eco/eco1/rtl.patch``
-   * - none for the 1066 MHz grade
-     - its layouts closed on release 1.1's RTL
-     -
+   * - MBIST drain waits for a held fault's ``req_flush`` and for both ports
+       to close
+     - a restart was taken, and a restarted store lost, as March C- started
+     - ``rtl/``, commit 642989c
+   * - status crossing kept through a clk reset
+     - a short clk reset could leave ``MBIST_STATUS`` without aborted
+     - ``rtl/``, commit 642989c
+   * - element of index beats and seg stores with four beat bits
+     - a seg store that faulted at beat 4 or later reported its element cut
+     - ``rtl/``, commit 642989c
 
 Speed grades
 ------------
@@ -1190,7 +1262,7 @@ grade's views for the other's. Every target of the 933 MHz grade holds for it.
      - 933 MHz grade
      - 1066 MHz grade
    * - sign-off levels
-     - ``vlsu_bank``, ``vlsu_eco1``
+     - ``vlsu_bank``, ``vlsu``
      - ``vlsu_bank_1066``, ``vlsu_1066``
    * - clk in func, mbist and tap
      - 1,071.8 ps
