@@ -91,6 +91,82 @@ if {[info exists eco_swap_capture_flops] && $eco_swap_capture_flops} {
   puts "Capture flops swapped to SLVT: $swapped of [llength $endpoints] endpoints within the margin"
 }
 
+# Clock delay for the last capture registers
+# A register still short of setup after the repairs may take its clock a little later,
+# where the paths that it launches and its hold can spare that time. A level that sets
+# eco_clock_delay_cell gives each such register that cell on its own clock pin, beside
+# the pin. The cell stays only where the register's setup rises, its launched paths keep
+# the setup margin, its hold keeps the hold margin, and its clock stays within
+# eco_clock_delay_mean ps of the mean register arrival that the port budgets count from.
+proc clock_mean_offset {clock_pin} {
+  set offset 0
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set mean [::clock_arrival::mean $pins]
+    dict for {sink time} $pins {
+      if {[get_full_name $sink] eq [get_full_name $clock_pin]} {
+        set offset [expr {max($offset, abs($time - $mean))}]
+      }
+    }
+  }
+  return $offset
+}
+
+proc launched_slack {cell} {
+  set slack 1e9
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $output slack_max])}]
+  }
+  return $slack
+}
+
+if {[info exists eco_clock_delay_cell]} {
+  set delayed 0
+  set dbu [$block getDbUnitsPerMicron]
+  set registers_all [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers_all [get_full_name $cell] 1
+  }
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![dict exists $registers_all [get_full_name $cell]]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set clock_pin [lindex [get_pins -of_objects $cell -filter "is_clock"] 0]
+    set before [list [get_property $pin slack_max] [launched_slack $cell] [get_property $pin slack_min] \
+      [clock_mean_offset $clock_pin]]
+
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_iterm [$inst findITerm [get_property $clock_pin lib_pin_name]]
+    set clock_net [$clock_iterm getNet]
+    lassign [$clock_iterm getAvgXY] found x y
+    set buffer_name eco_clock_delay_$delayed
+    insert_buffer -load_pins $clock_pin -buffer_cell $eco_clock_delay_cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name $buffer_name
+    set after [list [get_property $pin slack_max] [launched_slack $cell] [get_property $pin slack_min] \
+      [clock_mean_offset $clock_pin]]
+    lassign $after setup launched hold offset
+    set figures [format "setup %.1f -> %.1f, launched %.1f -> %.1f, hold %.1f -> %.1f, from the mean %.1f -> %.1f ps" \
+      {*}[concat {*}[lmap first $before second $after {list $first $second}]]]
+    if {$setup > [lindex $before 0] && $launched >= $eco_setup_margin && $hold >= $eco_hold_margin
+        && $offset <= $eco_clock_delay_mean} {
+      puts "Clock delay kept on $name: $figures"
+      incr delayed
+    } else {
+      puts "Clock delay taken back on $name: $figures"
+      set buffer_net [$clock_iterm getNet]
+      set buffer [[lindex [lmap iterm [$buffer_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      $clock_iterm disconnect
+      $clock_iterm connect $clock_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+    }
+  }
+  puts "Registers given a later clock: $delayed"
+}
+
 repair_hold -hold_margin $eco_hold_margin -setup_margin 0
 foreach inst $locked {
   $inst setPlacementStatus LOCKED

@@ -31,6 +31,24 @@ set eco_size_port_buffers 1
 # setup time (run top1066-8). The ECO may give such capture flops their SLVT twin.
 set eco_swap_capture_flops 1
 
+# Repairs
+# The accept pointer's path from the store input buffer runs 250 um from the west region
+# into the south strip. With the tool's own balance of area against period, placement
+# repairs stopped at -31.8 ps on it and the ECO at -27.0 ps, with 72% of the core used.
+# Every repair may spend up to 20% of area for 1% of the period.
+set repair_area_per_period 20
+
+# Clock delay
+# After the ECO's repairs sign-off still read the accept pointer's registers 1.2 to 2.6 ps
+# short, on the path from the store input buffer's read slot. Launch and capture clocks
+# split 107 ps from the port, and the 5% derate on the rest of the 475 ps tree costs
+# such a path about 45 ps. These registers launch paths with 63 ps or more to spare and
+# have 44 ps of hold or more. The ECO may give such a register its own clock buffer,
+# about 30 ps later, where its clock then stays within 44 ps of the mean arrival
+# (sign-off allows 5% of the period, 46.9 ps, at registers on port paths).
+set eco_clock_delay_cell BUFx4_ASAP7_75t_L
+set eco_clock_delay_mean 44
+
 # Spare cells
 # About 1% of the cells, in clusters, with one within 30 um of every cell of the strips
 # and regions. The specification derives the distance from the strips' widths.
