@@ -861,3 +861,43 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - 16 chains; MBIST 403; targets and spare rules met; top pins equal release 1.1's
      - `release 1.3 <release-1.3.rst>`__
+   * - top1066-10
+     - vlsu_1066
+     - timing ECO, repaired RTL
+     - -27.0 (flow)
+     - -0.33
+     - +12.1
+     -
+     - 0
+     - accept pointer's path at -31.8 after placement, -26.8 after the tree
+     - `repairs 1.4 <repairs-1.4.rst>`__
+   * - top1066-11
+     - vlsu_1066
+     - timing ECO, repairs at 20% area a period's percent
+     - -3.2 (flow), -2.6 (sign-off)
+     - -0.013
+     - +17.7
+     -
+     - 0
+     - sign-off slack and electrical only: four accept pointer registers short
+     - `repairs 1.4 <repairs-1.4.rst>`__
+   * - top1066-12
+     - vlsu_1066
+     - timing ECO, with 30 ps setup margin at placement
+     - -34.6 (flow)
+     - -0.25
+     - +11.7
+     -
+     - 0
+     - dropped
+     - `repairs 1.4 <repairs-1.4.rst>`__
+   * - top1066-13
+     - vlsu_1066
+     - final, with the ECO's clock delay
+     - -3.2 (flow); sign-off slack 120 of 120
+     - -0.003
+     - +17.7
+     -
+     - 0
+     - four clock delay buffers on the accept pointer
+     - `repairs 1.4 <repairs-1.4.rst>`__
