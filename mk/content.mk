@@ -8,7 +8,9 @@
 #   build/vlsu_bank/3_place.odb: build/vlsu_bank/3_place.odb.sum
 #
 # The stamp itself depends on the inputs, so they are built first, and it is
-# rewritten only when their checksum differs from the one it holds.
+# rewritten only when their checksum differs from the one it holds. Each make
+# writes its checksum to a file of its own first, since CI's steps run make
+# side by side on the same stamps.
 
 .PHONY: content-force
 content-force:
@@ -16,6 +18,6 @@ content-force:
 define content_stamp
 $(1).sum: $(2) content-force
 	@mkdir -p $$(dir $$@)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; md5sum $(2) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
