@@ -7,13 +7,11 @@ GDS. The core connects to it through the ports of *Rockslide-VLSU interface*.
 This page gives what chip integration needs beyond that page: the outline,
 power, clocks, budgets, resets, test and the views.
 
-Release 1.2 comes in two speed grades with the same function, ports, outline
-and pin positions, so either grade's views fit the same slot. The 933 MHz
-grade is release 1.1: the layout of release 1.0 with functional ECO 1
-(``PARITY_ADDR`` keeps the first parity error). The 1066 MHz grade is a new
-layout of release 1.1's RTL for parts whose LPDDR4X interface runs at
-4,266 MT/s. Where the grades differ, this page says so. What stays open is
-listed under Open items.
+The block comes in two speed grades with the same function, ports, outline
+and pin positions, so either grade's views fit the same slot. Both are
+layouts of the same RTL, the 1066 MHz grade for parts whose LPDDR4X
+interface runs at 4,266 MT/s. Where the grades differ, this page says so.
+What stays open is listed under Open items.
 
 Outline and pins
 ----------------
@@ -26,11 +24,11 @@ level          outline (DEF DIEAREA)   pins
 ``vlsu_bank``  107.136 x 77.220 um     290 on the south edge, on M5
 =============  ======================  =====================================
 
-The figures are those of the final layouts of release 1.0 (top-route-15 and
-bank-route-6), which ECO 1 keeps: it changes no port, pin, outline or bank.
-The 1066 MHz grade has the same outlines, and its top's LEF pins equal
-release 1.1's in name, direction, layer and shape (``make top-pins``). Its
-banks' own pins also stand where release 1.1's do.
+Both grades have these outlines, and their pins are placed by the pin
+settings of release 1.1, which have not changed since. ``make top-pins``
+holds the 1066 MHz top's LEF pins equal to the 933 MHz top's in name,
+direction, layer and shape, and the banks' own pins stand where release
+1.1's do.
 The views describe the block unrotated (R0), with the core's request side to the
 west and the vector register file to the east.
 
@@ -77,10 +75,10 @@ net        VDD where k + j is even, VSS where it is odd
 Sign-off's IR-drop check feeds the grid at these sites (``[power]`` of the
 top's sign-off configuration). The static drop limit at the sustained load
 and store run is 2.4% per rail, shared as 1.9% for the top and 0.5% inside a
-bank. In the 933 MHz grade the top reads 0.83% (eco1-signoff-4) at 88.3 mW
-and a bank 0.149% (bank-signoff-7); in the 1066 MHz grade the top reads
-0.945% (top1066-signoff-1) at 102.2 mW and a bank 0.327%
-(bank1066-signoff-1). These figures rest on the SRAM macros' abstract power
+bank. In the 933 MHz grade the top reads 0.826% (top-signoff-4) at 88.0 mW
+and a bank 0.149% (bank-signoff-10); in the 1066 MHz grade the top reads
+0.955% (top1066-signoff-5) at 102.1 mW and a bank 0.279%
+(bank1066-signoff-5). These figures rest on the SRAM macros' abstract power
 and are estimates. A chip grid with another bump pattern must be checked again.
 
 Clocks
@@ -98,25 +96,25 @@ tck     20 ns     TAP clock, asynchronous to clk; ``tdo`` changes on its
 ======  ========  ======================================================
 
 Insertion delay from the pin to the registers, from the flat timing of both
-levels' final netlists with their parasitics (checks-5), rising edge:
+levels' final netlists with their parasitics (checks-8 and checks1066-4),
+rising edge:
 
 ==============================  ==================  ==================
-sinks                           SS                  FF
+sinks                           933 MHz, SS and FF  1066 MHz, SS and FF
 ==============================  ==================  ==================
-clk, all registers              496.7 to 640.3 ps   309.6 to 400.5 ps
-clk, mean at the top's flops    564.6 ps            348.1 ps
-clk, mean at the banks' flops   568.7 ps            354.1 ps
-clk, bank clock pins            436.6 to 474.2 ps   271.8 to 295.6 ps
-tck, TAP flops                  178.8 to 209.1 ps   111.9 to 130.2 ps
+clk, mean at the top's flops    598.6, 351.3 ps     466.7, 301.3 ps
+clk, mean at the banks' flops   590.4, 354.5 ps     468.7, 302.4 ps
+clk, bank clock pins            442.6 to 487.5 ps,  328.2 to 354.4 ps,
+                                255.1 to 295.4 ps   209.5 to 236.6 ps
 ==============================  ==================  ==================
 
-These figures are the 933 MHz grade's. Its top's tree keeps its cells at
-most 60 um apart, which costs insertion delay but keeps the west region's
-input registers with the rest of the tree at both corners. The 1066 MHz
-grade's tree has no such bound and is shallower: in its flat timing
-(checks1066-1) the mean insertion is 467.4 ps at the top's flops and 467.2 ps
-at the banks' flops at SS (302.7 and 306.0 ps at FF), and the bank clock pins
-see 329.6 to 352.0 ps at SS (see *runs: The 1066 MHz grade*).
+The 933 MHz grade's top tree keeps its cells at most 60 um apart, which
+costs insertion delay but keeps the west region's input registers with the
+rest of the tree at both corners. The 1066 MHz grade's tree has no such bound
+and is shallower. In that grade the four registers of the accept pointer
+(``u_core.u_order.accept_pointer``) take their clock through a buffer of
+their own, about 30 ps after their leaf, which puts them 41.8 ps after the
+mean arrival at SS (sign-off allows registers on port paths 46.9 ps).
 
 The Liberty views are written from the routed layout, so their arcs from
 ``clk`` and ``tck`` include the block's own insertion delay.
@@ -171,7 +169,7 @@ Outside the scan modes the scan inputs carry no data, so their setup is not
 timed. *Rockslide-VLSU scan and TAP* (Scan enable) gives the timing of
 ``scan_en`` in capture. The crossings between clk and tck, and ``rst_n``
 outside test mode, are bounded to one clk period. Each bank's own pins have
-550 ps (933 MHz) or 580 ps (1066 MHz, 600 ps in release 1.2) for inputs and
+550 ps (933 MHz) or 580 ps (1066 MHz) for inputs and
 700 ps for outputs in the functional and MBIST modes and 5 ns in the scan
 modes, which matters only to a chip that reuses the bank alone.
 
@@ -247,7 +245,7 @@ bank, with their vias) and moves, adds, removes or resizes no cell, so the base 
 the outline, the pins and the timing views of the other level are kept. A
 fix inside a bank changes its GDS and views, which the top then takes as a
 whole. A used spare flop keeps its place on the tree, whose arrival at it
-the sign-off of release 1.3 has already measured.
+the grade's sign-off has already measured.
 
 Views
 -----
@@ -355,24 +353,20 @@ reference register, no unmatched object and no unconstrained endpoint.
 Open items
 ----------
 
-Both grades of release 1.2 are signed off at the bank and at the top that
-ships (*runs: Release 1.2*). What stays open is listed here and in the
-README.
+Both grades of release 1.4 are signed off at the bank and at the top
+(*runs: Release 1.4*). What stays open is listed here and in the README.
 
-- The 933 MHz grade's flat timing reads +6.6 ps setup at SS, against an aim
-  of +10 ps. The binding path lies inside each bank (``load_index`` to
-  ``wq_count``), which the bank alone times at +17.6 ps.
-- The 1066 MHz grade closes with little margin: +4.4 ps of setup in flat
-  timing at SS, and +2.5 ps in the bank and +4.3 ps at the top by sign-off.
-  Its binding paths are the request ports into the input buffer entries,
-  whose registers clock ahead of the budgets' reference register near the
-  clock port.
+- The 933 MHz grade's flat timing reads +4.7 ps setup at SS, against an aim
+  of +10 ps.
+- The 1066 MHz grade closes with little margin: +4.3 ps of setup at the
+  top by sign-off, on the load input buffer's ready from ``st_req_valid``,
+  and +2.9 ps in flat timing at SS.
 - The 1066 MHz grade's top and views are extracted by OpenROAD's extractor,
   as sign-off extracts them. Its bank and the 933 MHz grade's levels use the
   layout tool's own, which reads the top's clock trunks up to 32 ps early.
 - Every gate-level simulation runs at zero delay, and capture is timed by
   sign-off but not simulated (see *Rockslide-VLSU scan and TAP*, Not
   checked).
-- The top holds 42,350 (933 MHz) and 42,736 (1066 MHz) synthesized cells
+- The top holds 41,665 (933 MHz) and 42,549 (1066 MHz) synthesized cells
   against an estimate of 17,000 (see the specification, Top size after
   synthesis).

@@ -268,7 +268,7 @@ starting and ending in Run-Test/Idle:
    a few clk cycles later.
 #. Wait. March C- takes 10 x 256 x 4 = 10,240 clk cycles, and the whole run
    from the update to done took 10,274 clk cycles on the routed netlists
-   (checks-2) and 10,273 in the RTL bench. The limit is 11,000 clk cycles,
+   (checks-8) and 10,273 in the RTL bench at the 933 MHz grade's period. The limit is 11,000 clk cycles,
    which is 11.8 us or 590 ``tck`` cycles.
 #. Shift ``4'b1001`` (MBIST_STATUS) into the instruction register, then scan
    12 bits of data and read them. While the run goes on, bit 3 (running) is
@@ -329,9 +329,10 @@ segment and over the whole chain, and these must match both levels' chain
 reports, with no unknown value at ``scan_out`` after the flush. All 16
 chains pass on the final layout. ``make gatesim-faults`` shows that a swapped
 pair of scan connections and a wrong expected length both fail. Flat timing
-across the hierarchy (``make flat-timing``) passes shift and capture at SS and
-FF on the release's layouts (run checks-2), shift with +492.2 ps of setup at
-SS. The zero-delay simulation itself checks no timing.
+across the hierarchy (``make flat-timing``) passes shift and capture, with
+``scan_en`` timed in capture, at SS and FF on the release's layouts (runs
+checks-8 and checks1066-4): +775.5 ps of setup at SS and +12.5 ps of hold at
+FF in the 933 MHz grade. The zero-delay simulation itself checks no timing.
 
 The MBIST simulation (``make gatesim-mbist``) runs the same netlists at zero
 delay and follows the sequence above through the TAP. Its first pass must

@@ -192,3 +192,44 @@ which the crossing's rule forbids. In the traced case the bus changed 6 ns
 before the TAP's capture edge. Closer to the edge, a marker captured as 0
 would lose the abort. The RTL and bench are locked for this release, so the
 case is listed here and in the README as open.
+
+Release 1.4 (release-8)
+-----------------------
+
+The weakness above is repaired in release 1.4, with ``tb/status_reset_tb.sv``
+as its test (``runs/repairs-1.4.rst``). Sign-off's mutant checks now run the
+main bench with four extra benches at both tops: the TAP status bench and
+the three repair benches. Survivors of run release-8:
+
+::
+
+  vlsu_bank, vlsu_bank_1066 (the same draw):
+    3 (all): rtl/vlsu_clock_gate.sv:9: g_macro[0].u_sram.u_clock_gate.test_enable stuck at 1 at pin SE of g_macro[2].u_sram.u_clock_gate.u_icg
+    4 (all): rtl/vlsu_bank.sv:350: '~macro_wanted[wq_index[e][1:0]]' stuck at 0, in the logic of preferred
+    9 (all): rtl/vlsu_bank.sv:129: load_store_same[12] stuck at 1 in 'load_valid[i] & load_store_same[i][0]', in the logic of head_blocked
+    94 (control): rtl/vlsu_bank.sv:164: drain_yield stuck at 0 as the condition of 'drain_yield <= ~grant_any;', in the logic of drain_yield
+  vlsu:
+    17 (all): rtl/vlsu_sync.sv:27: u_bank0.u_mbist.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_mbist.u_aborted_sync.sync_q
+    26 (all): rtl/vlsu_bank.sv:157: bit 3 of 'load_valid & ~store_wait & ~macro_busy & macro_reserved' stuck at 0 ..., in the logic of u_bank2.load_deferred
+    29 (all): rtl/vlsu_bank.sv:369: bit 2 of 'wq_be[e]' stuck at 0 in '&wq_be[e]', in the logic of u_bank1.pick_full
+    92 (control): rtl/vlsu_bank.sv:345: 'load_index[i][1:0] == 2'(m)' stuck at 1, in the logic of u_bank1.macro_wanted
+    109 (control): rtl/vlsu_bank.sv:158: u_bank7.drain_yield stuck at 1 in '~drain_yield', in the logic of u_bank7.drain_reserve
+  vlsu_1066:
+    26 (all): rtl/vlsu_bank.sv:157: bit 3 of 'load_valid & ~store_wait & ~macro_busy & macro_reserved' stuck at 0 ..., in the logic of u_bank2.load_deferred
+    29 (all): rtl/vlsu_bank.sv:369: bit 2 of 'wq_be[e]' stuck at 0 in '&wq_be[e]', in the logic of u_bank1.pick_full
+    30 (all): rtl/vlsu_bank.sv:350: bit 1 of 'wq_index[e]' inverted as the condition of 'macro_wanted[wq_index[e][1:0]]', in the logic of u_bank1.preferred
+    92 (control): rtl/vlsu_bank.sv:345: 'load_index[i][1:0] == 2'(m)' stuck at 1, in the logic of u_bank1.macro_wanted
+    109 (control): rtl/vlsu_bank.sv:158: u_bank7.drain_yield stuck at 1 in '~drain_yield', in the logic of u_bank7.drain_reserve
+
+The banks' survivors are the drain-order and clock-gate kinds recorded
+above, and so are the 933 MHz top's but one. Survivor 17 is new. It takes
+the reset off the synchronizer that brings the TAP's aborted flag into clk,
+so that the synchronizer follows the flag through a clk reset instead of
+reading 0 during it and for two cycles after it. The register port cannot
+be read during the reset, and the interface lets ``STATUS[4]`` follow
+``MBIST_STATUS[2]`` a few clk cycles late, so a test that keeps to the
+interface cannot tell the two apart; it would have to read ``STATUS`` within
+two cycles of the release and expect a 0 that the interface does not
+promise. This is reasoning, not a proof: sign-off's equivalence analysis
+did not finish at the top. It stays a survivor, and no test was written for
+it.

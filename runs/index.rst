@@ -901,3 +901,63 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - four clock delay buffers on the accept pointer
      - `repairs 1.4 <repairs-1.4.rst>`__
+   * - bank-signoff-10
+     - vlsu_bank
+     - whole sign-off, release 1.4 (PASS)
+     - +17.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     -
+     - 0
+     - 28 checks pass; IR 0.149%; mutants 27 of 30, 19 of 20
+     - `release 1.4 <release-1.4.rst>`__
+   * - top-signoff-4
+     - vlsu
+     - whole sign-off, release 1.4 (PASS)
+     - +14.6 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     -
+     - 0
+     - 29 checks pass; IR 0.826%; mutants 27 of 30, 18 of 20
+     - `release 1.4 <release-1.4.rst>`__
+   * - checks-8
+     - both
+     - project checks, 933 MHz grade, release 1.4
+     - +4.7 (flat, SS)
+     -
+     - +12.5 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 403; targets met; scan_en timed at every sink
+     - `release 1.4 <release-1.4.rst>`__
+   * - bank1066-signoff-5
+     - vlsu_bank_1066
+     - whole sign-off, release 1.4 (PASS)
+     - +12.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 28 checks pass; IR 0.279%; mutants 27 of 30, 19 of 20
+     - `release 1.4 <release-1.4.rst>`__
+   * - top1066-signoff-5
+     - vlsu_1066
+     - whole sign-off, release 1.4 (PASS)
+     - +4.3 (sign-off)
+     - 0
+     - +17.7 (sign-off)
+     -
+     - 0
+     - 29 checks pass; IR 0.955%; mutants 27 of 30, 18 of 20
+     - `release 1.4 <release-1.4.rst>`__
+   * - checks1066-4
+     - both
+     - project checks, 1066 MHz grade, release 1.4
+     - +2.9 (flat, SS)
+     -
+     - +9.7 (flat, FF)
+     -
+     -
+     - 16 chains; MBIST 403; top pins equal; spare distance 33.5 um against 30 (miss)
+     - `release 1.4 <release-1.4.rst>`__
