@@ -418,8 +418,9 @@ saturates at all ones.
 ``idle`` is 1 when no instruction is in flight anywhere in the unit and every
 bank's write queue is empty. The aborted flag is kept in the tck domain and
 copied back, so ``STATUS[4]`` follows ``MBIST_STATUS[2]`` a few clk cycles
-later. After a short clk reset both read aborted within seven tck periods of
-its release. During a long one the TAP may read aborted before the release.
+later. After a short clk reset that ends a requested or running test, both
+read aborted within seven tck periods of its release. During a long one the
+TAP may read aborted before the release.
 
 Test access port
 ----------------

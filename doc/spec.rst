@@ -628,11 +628,11 @@ reset, as *Rockslide-VLSU interface* (Resets) allows.
 
 A reset of the clk domain alone clears the pipeline, the queues, the bank state
 and the registers, aborts MBIST and expects tag 0 next. ``rst_n`` is not
-synchronized into the tck domain. The TAP learns of a clk reset from the reset
-marker of the status messages (see Crossings), and sets aborted when a test was
-requested or running. A start request pending at the reset is
-acknowledged without being acted on, because the clk side's start synchronizer
-and acknowledge reset to 1, so a new request is needed. A reset of the tck
+synchronized into the tck domain. The clk side records at the reset whether it
+ended a test, and the TAP learns of the reset and of that record from the
+status messages (see Crossings). A start request that reaches the clk side
+during the reset is acknowledged without being acted on and counts as a test
+that the reset ended, so a new request is needed. A reset of the tck
 domain alone (``trst_n`` or five ``tms`` highs) returns the TAP to
 Test-Logic-Reset and leaves the clk domain running, and a running MBIST
 completes. The TAP's flops reset asynchronously on ``trst_n``, since they are
@@ -667,9 +667,10 @@ Crossings
        through another. The tck side holds the request until the acknowledge.
    * - MBIST status message
      - clk to tck
-     - Holding register with done, running, the bank flags and a reset
-       marker, sent by a two-phase handshake: a request toggle through a
-       two-flop synchronizer and an acknowledge toggle back through another.
+     - Holding register with done, running, the bank flags, a reset marker
+       and an ended-test bit, sent by a two-phase handshake: a request toggle
+       through a two-flop synchronizer and an acknowledge toggle back through
+       another.
    * - MBIST aborted flag
      - tck to clk
      - Level through a two-flop synchronizer, read as ``STATUS[4]``.
@@ -697,15 +698,32 @@ reset, so a clk reset can neither drop a message that the TAP is about to take
 nor make an old acknowledge look like a new one. Messages go on during the
 reset with the reset's status. The reset sets the marker, and every message
 carries it until the TAP has taken one that was loaded after the reset ended.
-One tck edge after a take, a message with the marker sets aborted when a start
-was requested since the last such message or the previous message showed
-running, and a message with running set clears it. For three tck edges after
-``trst_n`` the TAP copies the request to the acknowledge without taking, so it
-never captures a register that was not loaded since power-up. Once a short clk
-reset is released, ``MBIST_STATUS`` reads aborted within seven tck periods
-and six clk periods. A start requested just after a reset, before the TAP has
-taken the marker, reads aborted until the first message that shows the test
-running.
+
+Whether a reset ended a test is decided in the clk domain, where the order of
+the start and the reset is known. Neither the start synchronizer nor its
+acknowledge has a reset, so each rise of the synchronized request is judged
+exactly once, at the edge after it reaches the synchronizer's output. Out of
+reset the rise starts a test, or is dropped while one runs. At a reset edge it
+is a requested test that the reset ended. At every reset edge the clk side
+ORs into its ended-test bit whether a test was running (``mbist_hold``) or a
+request rose, and the messages carry the bit with the marker until the marker
+is taken, when both clear. For example, a start requested 20 ns after a short
+reset was released rises in the clk domain after the reset, so the marker
+messages carry the bit at 0 and the test runs without aborted. A reset after a
+finished test also leaves the bit at 0, even with tck stopped until after the
+reset.
+
+One tck edge after a take, a message with the marker and the ended-test bit
+sets aborted, and a message with running set clears it. After power-up the bit
+holds whatever the first reset edges found until the marker is first taken,
+so the TAP heeds it only once, since ``trst_n``, a start was requested or a
+message without the marker or with running was taken. A start requested after
+power-up before the first marker message is taken can therefore still read
+aborted from that state. For three tck edges after ``trst_n`` the TAP copies
+the request to the acknowledge without taking, so it never captures a register
+that was not loaded since power-up. Once a short clk reset that ends a test is
+released, ``MBIST_STATUS`` reads aborted within seven tck periods and six clk
+periods.
 
 Floorplan
 ---------

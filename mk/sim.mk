@@ -43,35 +43,45 @@ $(PARITY_UNIT)/pass.log: $(PARITY_UNIT)/pass.log.sum
 .PHONY: parity-unit-bench
 parity-unit-bench: $(PARITY_UNIT)/pass.log
 
-# Benches of the repairs in release 1.4
-# Each run passes on the grade's copy of the sources and must fail on release 1.3's
-# RTL, which tests/cases/repairs/release_1_3.patch gives back from the checkout's
-# (written by git diff HEAD dc48168 -- rtl/ at the repairs' commit). A run is
-# top:plusargs, with commas for spaces.
+# Benches of the repairs
+# Each run passes on the grade's copy of the sources and must fail on the RTL of the
+# release before its repair: release 1.4's repairs on release 1.3's RTL, and release
+# 1.5's on release 1.4's. tests/cases/repairs/release_1_3.patch and release_1_4.patch give
+# that RTL back from the checkout's (written by git diff HEAD dc48168 -- rtl/ and
+# git diff HEAD 50638c3 -- rtl/ at release 1.5's repair). A run is top:plusargs, with
+# commas for spaces.
 REPAIR_DIR := $(TOP)/repair_benches
-REPAIR_RUNS := mbist_flush_tb:+test=store mbist_flush_tb:+test=load \
+REPAIR_RUNS_1_4 := mbist_flush_tb:+test=store mbist_flush_tb:+test=load \
   status_reset_tb:+test=sweep,+clk_ps=938.1 status_reset_tb:+test=sweep,+clk_ps=1071.8 \
   seg_fault_tb:+test=seg_store
-REPAIR_BENCH_FILES := tb/mbist_flush_tb.sv tb/status_reset_tb.sv tb/seg_fault_tb.sv
+REPAIR_RUNS_1_5 := $(foreach case,A B C,$(foreach clk_ps,938.1 1071.8,tap_aborted_tb:+test=$(case),+clk_ps=$(clk_ps)))
+REPAIR_RUNS := $(REPAIR_RUNS_1_4) $(REPAIR_RUNS_1_5)
+REPAIR_BENCH_FILES := tb/mbist_flush_tb.sv tb/status_reset_tb.sv tb/seg_fault_tb.sv tb/tap_aborted_tb.sv
 
-# $(call repair_runs,RTL folder,log folder,verdict wanted): one line a run, and a
+# $(call repair_runs,runs,RTL folder,log folder,verdict wanted): one line a run, and a
 # status that says whether every run gave the verdict wanted
-repair_runs = mkdir -p $(2); failed=0; \
-  for entry in $(REPAIR_RUNS); do \
+repair_runs = mkdir -p $(3); failed=0; \
+  for entry in $(1); do \
     top=$${entry%%:*}; args=$$(echo $${entry\#*:} | tr ',' ' '); name=$$top.$$(echo $${entry\#*:} | tr -d '+' | tr ',=' '__'); \
-    printf '%s\n' $(KIT_MODELS) $(addprefix $(1)/,$(RTL_FILES)) $(MACRO_MODELS) tb/$$top.sv > $(2)/$$name.f; \
-    $(call SIM_RUN,$$top,$(2)/$$name.f,1) $$args +period_ns=$(GRADE_PERIOD_NS) > $(2)/$$name.log 2>&1 < /dev/null; status=$$?; \
-    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/$$name.log)" = "BENCH PASS" ]; then verdict=pass; else verdict=fail; fi; \
-    echo "$$verdict $$name"; [ $$verdict = $(3) ] || failed=1; \
+    printf '%s\n' $(KIT_MODELS) $(addprefix $(2)/,$(RTL_FILES)) $(MACRO_MODELS) tb/$$top.sv > $(3)/$$name.f; \
+    $(call SIM_RUN,$$top,$(3)/$$name.f,1) $$args +period_ns=$(GRADE_PERIOD_NS) > $(3)/$$name.log 2>&1 < /dev/null; status=$$?; \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3)/$$name.log)" = "BENCH PASS" ]; then verdict=pass; else verdict=fail; fi; \
+    echo "$$verdict $$name"; [ $$verdict = $(4) ] || failed=1; \
   done; [ $$failed -eq 0 ]
 
 .PHONY: repair-benches repair-benches-selftest
 repair-benches: $(GRADE_SRC)/patched.txt $(REPAIR_BENCH_FILES)
-	@$(call repair_runs,$(GRADE_SRC),$(REPAIR_DIR)/repaired,pass)
+	@$(call repair_runs,$(REPAIR_RUNS),$(GRADE_SRC),$(REPAIR_DIR)/repaired,pass)
 
-repair-benches-selftest: $(REPAIR_BENCH_FILES) tests/cases/repairs/release_1_3.patch
-	@rm -rf $(REPAIR_DIR)/release_1_3 && mkdir -p $(REPAIR_DIR)/release_1_3
-	cp -r rtl $(REPAIR_DIR)/release_1_3/
-	patch -d $(REPAIR_DIR)/release_1_3 -p1 --no-backup-if-mismatch < tests/cases/repairs/release_1_3.patch
-	@$(call repair_runs,$(REPAIR_DIR)/release_1_3,$(REPAIR_DIR)/release_1_3/logs,fail) \
-	  && echo "every repair bench run fails on release 1.3's RTL"
+# $(call repair_selftest,release,runs): the runs on that release's RTL, each to fail
+define repair_selftest
+@rm -rf $(REPAIR_DIR)/release_$(1) && mkdir -p $(REPAIR_DIR)/release_$(1)
+cp -r rtl $(REPAIR_DIR)/release_$(1)/
+patch -d $(REPAIR_DIR)/release_$(1) -p1 --no-backup-if-mismatch < tests/cases/repairs/release_$(1).patch
+@$(call repair_runs,$(2),$(REPAIR_DIR)/release_$(1),$(REPAIR_DIR)/release_$(1)/logs,fail) \
+  && echo "every run of the next release's repair benches fails on release $(subst _,.,$(1))'s RTL"
+endef
+
+repair-benches-selftest: $(REPAIR_BENCH_FILES) tests/cases/repairs/release_1_3.patch tests/cases/repairs/release_1_4.patch
+	$(call repair_selftest,1_3,$(REPAIR_RUNS_1_4))
+	$(call repair_selftest,1_4,$(REPAIR_RUNS_1_5))

@@ -120,6 +120,7 @@ module vlsu #(
   logic         status_running;
   logic [7:0]   status_fail_bank;
   logic         status_marker;
+  logic         status_abort;
   logic         tap_aborted;
 
   // Reset
@@ -477,6 +478,7 @@ module vlsu #(
     .status_running   (status_running),
     .status_fail_bank (status_fail_bank),
     .status_marker    (status_marker),
+    .status_abort     (status_abort),
     .aborted          (tap_aborted),
     .mbist_hold       (mbist_hold),
     .mbist_run        (mbist_run),
@@ -504,6 +506,7 @@ module vlsu #(
     .status_running   (status_running),
     .status_fail_bank (status_fail_bank),
     .status_marker    (status_marker),
+    .status_abort     (status_abort),
     .aborted          (tap_aborted)
   );
 

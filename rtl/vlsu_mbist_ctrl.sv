@@ -2,8 +2,8 @@
 // while we are out of reset, raises mbist_hold; once the core reports drained we
 // raise mbist_run, wait for every bank's mbist_done, keep the fail flags and drop
 // both. The status is mirrored to tck continuously by a toggle handshake that a
-// clk reset leaves alone, and the messages after a reset carry a marker bit
-// until the TAP has taken one of them.
+// clk reset leaves alone. The messages after a reset carry a marker bit until
+// the TAP has taken one of them, and with it whether the reset ended a test.
 module vlsu_mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -19,6 +19,7 @@ module vlsu_mbist_ctrl (
   output logic       status_running,
   output logic [7:0] status_fail_bank,
   output logic       status_marker,
+  output logic       status_abort,
   input  logic       aborted,
 
   // Core and banks
@@ -37,6 +38,7 @@ module vlsu_mbist_ctrl (
 
   logic       start_request_sync;
   logic       start_ack_q;
+  logic       start_rise;
   logic       start;
   logic       hold_q;
   logic       run_q;
@@ -50,32 +52,31 @@ module vlsu_mbist_ctrl (
   logic       message_running_q;
   logic [7:0] message_fail_bank_q;
   logic       message_marker_q;
+  logic       message_abort_q;
+  logic       abort_q;
+  logic       abort_next;
   logic       message_loaded_q;
   logic       marker_taken;
   logic       marker_next;
 
   // Start request
-  // The synchronizer and the acknowledge reset to 1, so a request still high
-  // from before a reset is acknowledged without being taken for a new rise.
-  // A request while a test runs is acknowledged and dropped.
-  vlsu_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_start_sync (
+  // Each rise of the synchronized request is judged once, at the edge after it
+  // reaches start_ack_q: out of reset it starts a test, or is dropped while one
+  // runs, and in reset it is a requested test that the reset ended. So neither
+  // flop has a reset, and the acknowledge goes on through a clk reset.
+  vlsu_sync u_start_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (start_request),
     .q     (start_request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_ack_q <= 1'b1;
-    end else begin
-      start_ack_q <= start_request_sync;
-    end
+    start_ack_q <= start_request_sync;
   end
 
-  assign start = start_request_sync && !start_ack_q && !hold_q;
+  assign start_rise = start_request_sync && !start_ack_q;
+  assign start = start_rise && !hold_q;
   assign start_ack = start_ack_q;
 
   // Hold, drain and run
@@ -145,19 +146,25 @@ module vlsu_mbist_ctrl (
     status_request_q <= !status_ack_sync;
   end
 
-  // Reset marker
+  // Reset marker and ended test
   // The marker stays on until the TAP has taken a message that carries it and
   // was loaded after the reset ended. A message loaded during the reset may be
-  // taken before a start request that the reset also cancels.
+  // taken before a start request that the reset also cancels. abort_q records
+  // at every reset edge whether a test was running or a request rose, and is
+  // cleared with the marker. After power-up it holds no meaning until then,
+  // which the TAP allows for.
   assign marker_taken = message_loaded_q && message_marker_q;
   assign marker_next = marker_q && !marker_taken;
+  assign abort_next = abort_q && !marker_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_q <= 1'b1;
+      abort_q <= abort_q || hold_q || start_rise;
       message_loaded_q <= 1'b0;
     end else if (status_launch) begin
       marker_q <= marker_next;
+      abort_q <= abort_next;
       message_loaded_q <= 1'b1;
     end
   end
@@ -169,6 +176,7 @@ module vlsu_mbist_ctrl (
       message_running_q <= hold_q;
       message_fail_bank_q <= fail_bank_q;
       message_marker_q <= marker_next;
+      message_abort_q <= abort_next;
     end
   end
 
@@ -177,6 +185,7 @@ module vlsu_mbist_ctrl (
   assign status_running = message_running_q;
   assign status_fail_bank = message_fail_bank_q;
   assign status_marker = message_marker_q;
+  assign status_abort = message_abort_q;
 
   // Aborted flag back from tck
   vlsu_sync u_aborted_sync (

@@ -20,6 +20,7 @@ module vlsu_tap (
   input  logic       status_running,
   input  logic [7:0] status_fail_bank,
   input  logic       status_marker,
+  input  logic       status_abort,
   output logic       aborted
 );
 
@@ -66,10 +67,10 @@ module vlsu_tap (
   logic        running_q;
   logic [7:0]  fail_bank_q;
   logic        marker_q;
-  logic        was_active_q;
+  logic        abort_q;
   logic        message_new_q;
   logic        aborted_q;
-  logic        expect_q;
+  logic        armed_q;
   logic [11:0] mbist_status;
 
   // Controller
@@ -181,9 +182,8 @@ module vlsu_tap (
   assign tdo = tdo_q;
 
   // Start request
-  // A request raised while the acknowledge is still high, from a clk reset or
-  // the end of the previous handshake, lasts only one tck cycle. The clk side
-  // is then in reset or already running a test, and ignores it anyway.
+  // A request raised while the acknowledge of the previous one is still high
+  // lasts only one tck cycle, which the clk side sees as a rise of its own.
   assign update_start = state_q == UPDATE_DR && select_ctrl && dr_q[0];
 
   vlsu_sync #(
@@ -249,13 +249,13 @@ module vlsu_tap (
       running_q <= 1'b0;
       fail_bank_q <= '0;
       marker_q <= 1'b0;
-      was_active_q <= 1'b0;
+      abort_q <= 1'b0;
     end else if (status_take) begin
       done_q <= status_done;
       running_q <= status_running;
       fail_bank_q <= status_fail_bank;
       marker_q <= status_marker;
-      was_active_q <= expect_q || running_q;
+      abort_q <= status_abort;
     end
   end
 
@@ -268,17 +268,16 @@ module vlsu_tap (
   end
 
   // Aborted test
-  // The clk side forgets a test when it is reset, so we decide it here, one
-  // cycle after the message is taken. A message with the reset marker while a
-  // test was running or requested means that the test was aborted. A start
-  // requested at the edge of a take is judged on the next message.
+  // The clk side says with the reset marker whether the reset ended a test,
+  // and we set aborted one cycle after such a message is taken. Until the
+  // clk side has cleared its first marker after power-up, that bit holds no
+  // meaning, so we heed it only once a start was requested or a message
+  // without the marker or with running was taken since trst_n.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      expect_q <= 1'b0;
-    end else if (update_start) begin
-      expect_q <= 1'b1;
-    end else if (message_new_q && was_active_q && (running_q || marker_q)) begin
-      expect_q <= 1'b0;
+      armed_q <= 1'b0;
+    end else if (update_start || (status_take && (status_running || !status_marker))) begin
+      armed_q <= 1'b1;
     end
   end
 
@@ -287,7 +286,7 @@ module vlsu_tap (
       aborted_q <= 1'b0;
     end else if (message_new_q && running_q) begin
       aborted_q <= 1'b0;
-    end else if (message_new_q && marker_q && was_active_q) begin
+    end else if (message_new_q && marker_q && abort_q && armed_q) begin
       aborted_q <= 1'b1;
     end
   end

@@ -61,6 +61,14 @@ files = ["tb/status_reset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=sweep +clk_ps=938.1", "+test=sweep +clk_ps=1071.8"]
 
+# MBIST aborted flag around clk resets that end no test, at both grades' clk periods. The
+# short sweep keeps sign-off's many runs of it brief; CI runs the full sweep.
+[[extra_bench]]
+top = "tap_aborted_tb"
+files = ["tb/tap_aborted_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=all +sweep=short +clk_ps=938.1", "+test=all +sweep=short +clk_ps=1071.8"]
+
 # Fault element and address of seg stores that fault at any beat
 [[extra_bench]]
 top = "seg_fault_tb"

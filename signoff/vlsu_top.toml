@@ -566,5 +566,5 @@ reason = "aborted flag, tck to clk, a level"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.message_done_q*", "u_mbist.message_running_q*", "u_mbist.message_fail_bank_q*", "u_mbist.message_marker_q*"]
+from = ["u_mbist.message_done_q*", "u_mbist.message_running_q*", "u_mbist.message_fail_bank_q*", "u_mbist.message_marker_q*", "u_mbist.message_abort_q*"]
 reason = "MBIST status message, held from the status request until its acknowledge and taken in tck behind the synchronized request"
