@@ -526,7 +526,9 @@ release 1.3. Runs named here are recorded in ``runs/release-1.3.rst``.
        ``tb/tap_status_tb.sv``, starts MBIST at six offsets over one status
        handshake, waits for the running bit, resets clk, and checks
        MBIST_STATUS and STATUS against the interface description. It passes
-       on the RTL and fails on the mutant at offsets 1 to 4.
+       on the RTL and fails on the mutant at offsets 1 to 4. Since release 1.5 the
+       clk side records whether a reset ended a test, and ``expect_q`` is
+       gone, so this mutant no longer exists.
      - ``[[extra_bench]]`` of ``vlsu_1066`` (sign-off's bench and mutants
        checks); the mutant run by hand with the simulator and with
        Verilator

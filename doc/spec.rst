@@ -1241,6 +1241,11 @@ all four beat bits. Every cycle count of the bench and the 7-cycle load latency
 are unchanged. An MBIST start in an idle unit begins its run three cycles
 later than before.
 
+A fourth, at commit 69d1261, moved the decision whether a clk reset ended a
+test from the TAP to the clk side (see Crossings). The TAP had judged the
+reset marker against its own record of a start, so a start requested just
+after a reset could read aborted. Cycle counts are unchanged.
+
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
 
@@ -1263,6 +1268,10 @@ later than before.
    * - element of index beats and seg stores with four beat bits
      - a seg store that faulted at beat 4 or later reported its element cut
      - ``rtl/``, commit 642989c
+   * - aborted decided by the clk side at the reset
+     - a start just after a short clk reset read aborted, and so did a run
+       that ended with tck stopped, at done or at a later clk reset
+     - ``rtl/``, commit 69d1261
 
 Speed grades
 ------------

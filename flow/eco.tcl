@@ -49,6 +49,26 @@ if {[info exists eco_size_port_buffers] && $eco_size_port_buffers} {
   puts "Port buffers open to sizing: [llength $port_buffers]"
 }
 
+# Input budgets for the repairs
+# This session counts the port budgets from one register for both corners, among the
+# top's own. Sign-off picks the register nearest the mean at each corner alone, and flat
+# timing takes the banks' registers into that mean, so an input path can read worse there.
+# A level that sets eco_input_setup_margin or eco_input_hold_margin repairs the functional
+# inputs as if their budgets were that much tighter, and the SDC's budgets come back after
+# the repairs.
+proc set_input_budgets {setup_margin hold_margin} {
+  foreach {ports delay} [list $::request_in $::request_delay $::csr_in $::csr_delay] {
+    set_input_delay {*}$::at_clk -max [expr {$delay + $setup_margin}] $ports
+    set_input_delay {*}$::at_clk -min [expr {-$hold_margin}] $ports
+  }
+}
+foreach name {eco_input_setup_margin eco_input_hold_margin} {
+  if {![info exists $name]} {
+    set $name 0
+  }
+}
+set_input_budgets $eco_input_setup_margin $eco_input_hold_margin
+
 # Slews are repaired first, on extracted wires: detailed routing took three top nets
 # from within the global-route margin to 7% over the 320 ps limit.
 global_route -start_incremental
@@ -168,6 +188,7 @@ if {[info exists eco_clock_delay_cell]} {
 }
 
 repair_hold -hold_margin $eco_hold_margin -setup_margin 0
+set_input_budgets 0 0
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }

@@ -127,6 +127,7 @@ while {1} {
   lappend centres [lrange $worst 0 1]
   set centres [settle_centres $points $centres 4]
 }
+
 puts [format "Spare clusters: %d for %d cells, farthest bin %.1f um from a cluster" \
   [llength $centres] $cell_count [lindex $worst 2]]
 
@@ -200,15 +201,25 @@ proc find_span {centre_x centre_y width rows row_height} {
     if {$row_cost >= $best_cost || $x_high - $x_low < $width} {
       continue
     }
+    # The start is the site nearest the centre within the row, so a candidate's distance
+    # grows with the step on either side.
     set start [expr {$x_low + round(($centre_x - $width / 2.0 - $x_low) / $site) * $site}]
     set start [expr {min(max($start, $x_low), $x_high - $width)}]
-    for {set step 0} {$step * $site < $x_high - $x_low} {incr step} {
-      if {$row_cost + $step * $site >= $best_cost} {
+    for {set step 0} {1} {incr step} {
+      set candidates {}
+      foreach candidate [lsort -unique [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]]] {
+        if {$candidate >= $x_low && $candidate + $width <= $x_high} {
+          lappend candidates [list $candidate [expr {$row_cost + abs($candidate + $width / 2.0 - $centre_x)}]]
+        }
+      }
+      set candidates [lsort -real -index 1 $candidates]
+      if {[llength $candidates] == 0 || [lindex $candidates 0 1] >= $best_cost} {
         break
       }
       set found 0
-      foreach candidate [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
-        if {$candidate < $x_low || $candidate + $width > $x_high} {
+      foreach entry $candidates {
+        lassign $entry candidate cost
+        if {$cost >= $best_cost} {
           continue
         }
         set clear 1
@@ -220,7 +231,7 @@ proc find_span {centre_x centre_y width rows row_height} {
         }
         if {$clear} {
           set best [list $row $candidate]
-          set best_cost [expr {$row_cost + abs($candidate + $width / 2.0 - $centre_x)}]
+          set best_cost $cost
           set found 1
           break
         }
@@ -233,13 +244,11 @@ proc find_span {centre_x centre_y width rows row_height} {
   return $best
 }
 
-# Clusters, west to east and south to north
-set centres [lsort -real -index 1 [lsort -real -index 0 $centres]]
-set clock_net [[$block findBTerm clk] getNet]
-set cluster_index 0
-set spare_count 0
-foreach centre $centres {
-  lassign $centre centre_x centre_y
+# One cluster at the nearest free span to a centre, its inputs tied
+proc place_cluster {centre_x centre_y} {
+  upvar #0 block block dbu dbu rows rows row_height row_height cluster_width cluster_width \
+    spare_cluster spare_cluster masters masters clock_net clock_net cluster_index cluster_index \
+    spare_count spare_count
   set span [find_span [expr {$centre_x * $dbu}] [expr {$centre_y * $dbu}] $cluster_width $rows $row_height]
   if {$span eq ""} {
     error [format "no free row span for a spare cluster near %.1f %.1f um" $centre_x $centre_y]
@@ -288,6 +297,47 @@ foreach centre $centres {
   take_box [lindex $span 1] $y [expr {[lindex $span 1] + $cluster_width}] [expr {$y + $row_height}]
   incr cluster_index
 }
+
+# Clusters, west to east and south to north
+set centres [lsort -real -index 1 [lsort -real -index 0 $centres]]
+set clock_net [[$block findBTerm clk] getNet]
+set cluster_index 0
+set spare_count 0
+foreach centre $centres {
+  place_cluster {*}$centre
+}
+
+# Clock ports
+# The tree builder puts each clock's root buffer at its port, after the spares. A port
+# whose nearest spare ends up beyond spare_distance less one bin gets a cluster of its own.
+set spare_points {}
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend spare_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set distance [lindex [nearest_centre $port_x $port_y $spare_points] 1]
+      if {$distance > $spare_distance - $bin_size} {
+        puts [format "Clock port %s is %.1f um from a spare, a cluster is added there" \
+          [$bterm getName] $distance]
+        place_cluster $port_x $port_y
+      }
+    }
+  }
+}
+
 # Every input of a spare on a net
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {

@@ -65,3 +65,14 @@ set scan_enable_fanout 16
 
 # Placement
 set place_density 0.55
+
+# Timing ECO
+# Flat timing of release 1.4's top, on this flow's extraction, read +4.7 ps at SS on the
+# slot read of the load input buffer into dispatch, whose launch clock arrives 90 ps after
+# its capture clock, against +14.6 ps in the top's own sign-off. The ECO repairs to 12 ps
+# of setup so that the block keeps the 10 ps aim in flat timing. On the next layout flat
+# timing counted the input budgets from a bank register 14 ps after the one this flow
+# uses, and the request inputs into the load input buffer read -2.3 ps there against
+# +11.4 ps here (run top-route-16), so the ECO also repairs the inputs 15 ps tighter.
+set eco_setup_margin 12
+set eco_input_setup_margin 15

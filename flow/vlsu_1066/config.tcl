@@ -21,6 +21,14 @@ set open_extraction 1
 set eco_setup_margin 20
 set eco_hold_margin 15
 
+# Sign-off reads input hold at FF from the register nearest the fast corner's mean, which
+# lay 22 ps before the one that this flow picks for both corners, and two inputs into the
+# load input buffer missed hold by 2.5 ps in the capture mode (run top1066-14). The ECO
+# repairs the inputs' hold 10 ps tighter. Its inputs' setup keeps the SDC's budgets, since
+# flat timing read the grade's worst path inside the top (+2.8 ps) with the inputs above it.
+set eco_input_hold_margin 10
+set eco_input_setup_margin 0
+
 # The input buffers of the request ports, BUFx2 held at their pins, take 29 ps of the
 # 420 ps paths into the input buffer entries, which missed by 9.2 ps after the timing
 # ECO (run top1066-4). The ECO may size them where they stand.
