@@ -961,3 +961,53 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - 16 chains; MBIST 403; top pins equal; spare distance 33.5 um against 30 (miss)
      - `release 1.4 <release-1.4.rst>`__
+   * - top-route-16
+     - vlsu
+     - final, repaired RTL, ECO to 12 ps of setup
+     - +11.4 (flow); sign-off +15.8
+     - 0
+     - +13.5 (flow); sign-off +12.5
+     - 391 tracks
+     - 0
+     - flat timing -2.3 ps at SS on the request inputs into the load input buffer
+     - `release 1.5 <release-1.5.rst>`__
+   * - top1066-14
+     - vlsu_1066
+     - final, repaired RTL
+     - +2.7 (flow); sign-off +3.0
+     - 0
+     - +13.8 (flow); sign-off -2.5 (capture, FF)
+     - 50 tracks
+     - 0
+     - two inputs into the load input buffer short of hold in capture mode
+     - `release 1.5 <release-1.5.rst>`__
+   * - top-route-17
+     - vlsu
+     - final, ECO with the inputs 15 ps tighter
+     - +22.6 (flow)
+     - 0
+     - +13.0 (flow)
+     - 391 tracks
+     - 0
+     - flat timing +6.6 ps at SS, in the banks' load_index path
+     - `release 1.5 <release-1.5.rst>`__
+   * - top1066-15
+     - vlsu_1066
+     - final, ECO with the inputs' hold 10 ps tighter
+     - +2.0 (flow); sign-off slack +3.2
+     - 0
+     - +17.4 (flow); sign-off slack +10.0
+     - 50 tracks
+     - 0
+     - spares within 27.0 um of every cell; flat +3.0 SS, +2.4 FF hold
+     - `release 1.5 <release-1.5.rst>`__
+   * - release-10
+     - all four
+     - whole sign-off of both grades from a clean checkout, release 1.5
+     - +17.6, +28.0, +12.5, +3.2 (sign-off)
+     - 0
+     - +10.4, +9.8, +9.7, +10.0 (sign-off)
+     -
+     - 0
+     - PASS at three levels; vlsu_1066 FAIL, its mutants check stopped with no verdict
+     - `release 1.5 <release-1.5.rst>`__

@@ -153,3 +153,24 @@ No gate-level simulation with delays and no capture simulation was run.
 CI is not part of the release run: a dry run of ``.ci/run`` from a fresh
 clone at b00c744, with an empty HOME and no environment but PATH, passed all
 13 steps in 909 s, ECO 1's step in 522 s of it.
+
+Open at release 1.1
+-------------------
+
+These items stood open when release 1.1 shipped, as its README listed them.
+
+- Flat timing reads +6.6 ps at SS where the aim was +10 ps, in a path inside
+  each bank, as in release 1.0.
+- The hand-off SDC named one reference register for the port budgets, found
+  with both corners loaded, where sign-off finds one per corner. Worst slacks
+  agreed within 1 ps, single port slacks by up to 29 ps. Release 1.2 closes
+  this (G3).
+- Sign-off's mutant check runs only the top bench, which cannot reach a
+  saturated parity count. That case is covered by ECO 1's unit bench alone.
+- 72 hold cells that the setup repairs add are not in the hold records, so
+  the hold-share target leaves them out (about 6 um2 against a share of
+  0.68%).
+- The gate-level simulations run at zero delay, and no capture is simulated.
+- The top is 2.5 times its first estimate of 17,000 instances.
+- The SRAM macros have only typical timing and abstract power, so the
+  figures that rest on them are estimates.

@@ -126,3 +126,31 @@ the 1066 MHz top, 214 ports. The functional mode's reference registers are
 ``u_core.u_store_input.entry[0][68]`` at FF in the 933 MHz grade, and
 ``u_core.u_return.meta[4][69]`` and ``u_core.u_return.data[6][1][5]`` in the
 1066 MHz grade.
+
+Open at release 1.2
+-------------------
+
+These items stood open when release 1.2 shipped, as its README listed them.
+
+- The 1066 MHz grade closes with little margin: +2.5 ps in the bank and
+  +4.3 ps at the top by sign-off, +4.4 ps in flat timing. Its binding paths
+  are the request ports into the input buffer entries.
+- The 1066 MHz bank and both levels of the 933 MHz grade are extracted by the
+  layout tool in the flow, which differs from sign-off's extraction on long
+  clock wires; sign-off itself extracts every level the same way.
+- The 1066 MHz top's mutant check left one survivor that release 1.1's draw
+  did not have (``u_tap.marker_q`` inverted, ``runs/bench.rst``). The bench
+  is locked for the grade, so it gets no new test in this release.
+- In run release-4 the mutant check of ECO 1's top could not try its
+  survivors for equivalence, because the prover ran out of memory beside
+  other runs; the check passed on its counts.
+- Flat timing of the 933 MHz grade reads +6.6 ps at SS where the aim was
+  +10 ps, in a path inside each bank.
+- Sign-off's mutant check runs only the top bench, which cannot reach a
+  saturated parity count; ECO 1's unit bench covers that case alone.
+- 72 hold cells that the 933 MHz top's setup repairs add are not in its hold
+  records (about 6 um2).
+- The gate-level simulations run at zero delay, and no capture is simulated.
+- The top is 2.5 times its first estimate of 17,000 instances.
+- The SRAM macros have only typical timing and abstract power, so the
+  figures that rest on them are estimates.

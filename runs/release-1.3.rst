@@ -128,3 +128,36 @@ layout, a dry run of CI at the release commit and a rebuild of release
 1.2's 933 MHz layouts for a byte-for-byte comparison were not completed
 for this record. The figures of ``runs/spares-1066.rst`` (Endpoints of
 ECO 2) come from the development runs on the same files.
+
+Open at release 1.3
+-------------------
+
+These items stood open when release 1.3 shipped, as its README listed them.
+
+- The TAP's status crossing can change its holding register after a short
+  clk reset while the TAP is still taking a message sampled before it,
+  against the crossing's own rule (found while writing the TAP bench,
+  ``runs/bench.rst``). The RTL and bench are locked in this release, so no
+  test or fix covers it.
+- Sign-off counts the TAP bench for mutants but not at a release
+  (``--release``); the locked bench alone catches 26 of 30 at the top.
+- Global routing of the 1066 MHz top still leaves 80 tracks of overflow
+  against its reserve, in two gcell columns of the south strip, which
+  detailed routing clears. Its placement cause, the return crossbar all in
+  the south strip, is not taken on.
+- ECO 2's gating registers of the completion logic settle in the south
+  strip, not in the west region as the plan has them (+111.5 ps and a
+  cluster within 8 um, ``runs/spares-1066.rst``).
+- The 933 MHz grade's levels are extracted by the layout tool in the flow,
+  which differs from sign-off's extraction on long clock wires; the 1066 MHz
+  grade's levels and sign-off use OpenROAD's extractor.
+- Flat timing of the 933 MHz grade reads +6.6 ps at SS where the aim was
+  +10 ps, in a path inside each bank.
+- Sign-off's mutant check runs only the top bench, which cannot reach a
+  saturated parity count; ECO 1's unit bench covers that case alone.
+- 72 hold cells that the 933 MHz top's setup repairs add are not in its hold
+  records (about 6 um2).
+- The gate-level simulations run at zero delay, and no capture is simulated.
+- The top is 2.5 times its first estimate of 17,000 instances.
+- The SRAM macros have only typical timing and abstract power, so the
+  figures that rest on them are estimates.

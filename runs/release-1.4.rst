@@ -147,3 +147,51 @@ Not run
 
 ``make GRADE=1066 eco2-endpoints`` was not run on this layout, so the
 endpoints of ECO 2 in ``runs/spares-1066.rst`` describe release 1.3's top.
+
+Open at release 1.4
+-------------------
+
+These items stood open when release 1.4 shipped, as its README listed them.
+
+- The 1066 MHz top's spares miss their distance target at one cell: the tck
+  tree's root buffer, which the tree builder places in the die's south-west
+  corner after the spares are placed, is 33.5 um from the nearest spare
+  against 30 um. The spare placement covers the cells that exist at
+  placement, and that buffer does not exist then. Release 1.3's top met the
+  target (26.0 um); why this layout has no cluster nearer that corner was not
+  traced. ``make checks`` fails on it, so the release run exited with status
+  2.
+- The 1066 MHz top closes with little margin (+4.3 ps of setup by
+  sign-off, on the load input buffer's ready from ``st_req_valid``), and the
+  accept pointer's delayed registers clock 41.8 ps after the mean arrival
+  against sign-off's 46.9 ps for registers on port paths.
+- Flat timing of the 933 MHz grade reads +4.7 ps at SS where the aim was
+  +10 ps.
+- The flow's timer reads the 1066 MHz top's load input ready at -3.2 ps where
+  sign-off reads +4.3 ps, since the two count the port budgets from
+  different reference registers.
+- The first global route leaves 36 tracks of overflow on the 1066 MHz top
+  and 648 on the 933 MHz top, against the routing reserves, with no gcell
+  edge short of tracks. Detailed routing clears them, and sign-off's routing
+  check finds no violation.
+- The 933 MHz grade's levels are extracted by the layout tool in the flow,
+  which differs from sign-off's extraction on long clock wires.
+- Sign-off counts the extra benches for mutants and coverage but not at a
+  release (``--release``), and its bench check runs the main bench alone.
+  The repair benches run in CI and in ``make repair-benches``.
+- The wider sweeps of the drain and the crossing ran on scratch benches that
+  watch internal signals and are not in the repository; the committed
+  benches check the ports only.
+- A start requested just after a short clk reset, before the TAP has taken
+  the reset marker, reads aborted until the first message that shows the
+  test running (*Rockslide-VLSU specification*, Crossings). This comes from
+  reasoning and was not simulated.
+- ``make GRADE=1066 eco2-endpoints`` was not run on the new 1066 MHz top, so
+  the ECO 2 endpoints in ``runs/spares-1066.rst`` describe release 1.3's.
+- Sign-off's mutant check runs only the top bench, which cannot reach a
+  saturated parity count; the parity log's unit bench covers that case
+  alone.
+- The gate-level simulations run at zero delay, and no capture is simulated.
+- The top is 2.5 times its first estimate of 17,000 instances.
+- The SRAM macros have only typical timing and abstract power, so the
+  figures that rest on them are estimates.
