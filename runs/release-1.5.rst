@@ -125,7 +125,10 @@ of a cleaning pass, at the same place as in an earlier release run
 (release-9, stopped), where the kernel's log shows Yosys killed for memory at
 11 GB while CI's dry run and a timing check ran beside it. Release-10 ran
 alone, but with ``-j2`` the 933 MHz grade's checks ran beside it. The check
-is open in ``signoff/pending``.
+is open in ``signoff/pending``. Run alone afterwards on the same build
+(``signoff run signoff/vlsu_1066.toml --only mutants``, run mutants1066-solo,
+822 s), the check passed with 26 of 30 and 18 of 20 caught; the survivors
+include the same ``u_tap.start_request_q`` mutant as at the 933 MHz top.
 
 ================================  =============  =============  ==============  ==============
 figure                            vlsu_bank      vlsu           vlsu_bank_1066  vlsu_1066
