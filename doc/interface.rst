@@ -416,11 +416,19 @@ the count and the address always describe the same errors. The count
 saturates at all ones.
 
 ``idle`` is 1 when no instruction is in flight anywhere in the unit and every
-bank's write queue is empty. The aborted flag is kept in the tck domain and
-copied back, so ``STATUS[4]`` follows ``MBIST_STATUS[2]`` a few clk cycles
-later. After a short clk reset that ends a requested or running test, both
-read aborted within seven tck periods of its release. During a long one the
-TAP may read aborted before the release.
+bank's write queue is empty.
+
+The aborted flag is kept in the tck domain and copied back, so ``STATUS[4]``
+follows ``MBIST_STATUS[2]`` a few clk cycles later. It is set when a clk reset
+ends a requested or running test, and cleared only by the next start request
+(Update-DR of MBIST_CTRL with 1) and by ``trst_n``. A clk reset that ends no
+test, a test that finishes, and tck stopped during a test leave it as it is.
+After a short clk reset that ends a test, both read aborted within seven tck
+periods of its release, and during a long one the TAP may read aborted before
+the release. One limit remains after ``trst_n``: a clk reset that ends a test
+started before ``trst_n`` leaves aborted at 0 if its status messages are the
+first that the TAP takes after ``trst_n``. The TAP takes none before the
+fourth rising edge of tck after ``trst_n`` rises.
 
 Test access port
 ----------------
@@ -433,8 +441,8 @@ instruction   code      length  data register
 ============  ========  ======  ==============================================
 IDCODE        0001      32      ``32'h0A57_C0DB``
 MBIST_CTRL    1000      1       Update-DR with 1 requests an MBIST start;
-                                Capture-DR loads 1 while a request has been
-                                raised and not yet acknowledged by clk
+                                Capture-DR loads 1 while the start waits for
+                                the clk side's acknowledge
 MBIST_STATUS  1001      12      [0] done, [1] fail, [2] aborted, [3] running,
                                 [11:4] fail flag of banks 0 to 7; read only
 BYPASS        1111      1       others select BYPASS too

@@ -663,14 +663,15 @@ Crossings
      - method
    * - MBIST start request
      - tck to clk
-     - Request level through a two-flop synchronizer, acknowledged back
-       through another. The tck side holds the request until the acknowledge.
+     - Request level through a two-flop synchronizer. Its acknowledge comes
+       back in the status messages, and the tck side holds the request until
+       a message carries it.
    * - MBIST status message
      - clk to tck
-     - Holding register with done, running, the bank flags, a reset marker
-       and an ended-test bit, sent by a two-phase handshake: a request toggle
-       through a two-flop synchronizer and an acknowledge toggle back through
-       another.
+     - Holding register with done, running, the bank flags, the start
+       acknowledge, a reset marker and an ended-test bit, sent by a two-phase
+       handshake: a request toggle through a two-flop synchronizer and an
+       acknowledge toggle back through another.
    * - MBIST aborted flag
      - tck to clk
      - Level through a two-flop synchronizer, read as ``STATUS[4]``.
@@ -699,6 +700,19 @@ nor make an old acknowledge look like a new one. Messages go on during the
 reset with the reset's status. The reset sets the marker, and every message
 carries it until the TAP has taken one that was loaded after the reset ended.
 
+A message can be in flight for several tck periods, longer still with tck
+stopped, so the TAP must know whether a message was loaded before or after the
+clk side acted on its latest start request. The clk side copies its start
+acknowledge into every message. The TAP raises a request only after a message
+has shown that acknowledge low, so no message loaded for an earlier request
+can carry it. An update that comes sooner stays pending until then. The
+request then stays high until the TAP takes a message with the acknowledge.
+That message, and every later one, was loaded after the clk side judged the
+request, while the messages taken in between are older than the start and are
+skipped. The update itself clears done, fail, aborted and the bank flags, so
+nothing from an earlier test is read after it. In an idle unit the request
+rises at the update as before, and the cycle counts are unchanged.
+
 Whether a reset ended a test is decided in the clk domain, where the order of
 the start and the reset is known. Neither the start synchronizer nor its
 acknowledge has a reset, so each rise of the synchronized request is judged
@@ -707,23 +721,22 @@ reset the rise starts a test, or is dropped while one runs. At a reset edge it
 is a requested test that the reset ended. At every reset edge the clk side
 ORs into its ended-test bit whether a test was running (``mbist_hold``) or a
 request rose, and the messages carry the bit with the marker until the marker
-is taken, when both clear. For example, a start requested 20 ns after a short
-reset was released rises in the clk domain after the reset, so the marker
-messages carry the bit at 0 and the test runs without aborted. A reset after a
-finished test also leaves the bit at 0, even with tck stopped until after the
-reset.
+is taken, when both clear. A new start clears the bit too, because the
+messages after the start must not report the test that the reset ended. For
+example, a start requested 20 ns after a short reset that ended a test is
+taken after the reset, so the messages loaded after the start carry the bit at
+0 and the new test runs without aborted, while the older marker messages are
+skipped.
 
-One tck edge after a take, a message with the marker and the ended-test bit
-sets aborted, and a message with running set clears it. After power-up the bit
-holds whatever the first reset edges found until the marker is first taken,
-so the TAP heeds it only once, since ``trst_n``, a start was requested or a
-message without the marker or with running was taken. A start requested after
-power-up before the first marker message is taken can therefore still read
-aborted from that state. For three tck edges after ``trst_n`` the TAP copies
-the request to the acknowledge without taking, so it never captures a register
-that was not loaded since power-up. Once a short clk reset that ends a test is
-released, ``MBIST_STATUS`` reads aborted within seven tck periods and six clk
-periods.
+One tck edge after the TAP takes a message that is not skipped, the marker
+with the ended-test bit sets aborted, and the update clears it (*Rockslide-VLSU
+interface*, Registers, gives the rule and its limit after ``trst_n``).
+After power-up the bit holds whatever the first reset edges found until the
+marker is first taken, so the TAP heeds it only once, since ``trst_n``, a
+start was requested or a message without the marker or with running was
+taken. For three tck edges after ``trst_n`` the TAP copies the request to the
+acknowledge without taking, so it never captures a register that was not
+loaded since power-up.
 
 Floorplan
 ---------
@@ -1242,9 +1255,10 @@ are unchanged. An MBIST start in an idle unit begins its run three cycles
 later than before.
 
 A fourth, at commit 69d1261, moved the decision whether a clk reset ended a
-test from the TAP to the clk side (see Crossings). The TAP had judged the
-reset marker against its own record of a start, so a start requested just
-after a reset could read aborted. Cycle counts are unchanged.
+test from the TAP to the clk side (see Crossings). A fifth carries the start
+acknowledge in the status messages, so that the TAP skips the messages loaded
+before the clk side took its request (see Crossings). Cycle counts are
+unchanged.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1272,6 +1286,10 @@ after a reset could read aborted. Cycle counts are unchanged.
      - a start just after a short clk reset read aborted, and so did a run
        that ended with tck stopped, at done or at a later clk reset
      - ``rtl/``, commit 69d1261
+   * - start acknowledge in the status messages, aborted cleared by a start
+     - a new start after a test that a clk reset ended kept or regained
+       aborted from messages loaded before the start
+     - ``rtl/``
 
 Speed grades
 ------------

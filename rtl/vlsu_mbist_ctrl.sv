@@ -2,13 +2,14 @@
 // while we are out of reset, raises mbist_hold; once the core reports drained we
 // raise mbist_run, wait for every bank's mbist_done, keep the fail flags and drop
 // both. The status is mirrored to tck continuously by a toggle handshake that a
-// clk reset leaves alone. The messages after a reset carry a marker bit until
-// the TAP has taken one of them, and with it whether the reset ended a test.
+// clk reset leaves alone. Each message carries the start acknowledge, so the TAP
+// can tell messages loaded after we took its request from older ones, and after a
+// reset a marker bit with whether the reset ended a test.
 module vlsu_mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
 
-  // Start handshake with tck
+  // Start request from tck, acknowledged in the status messages
   input  logic       start_request,
   output logic       start_ack,
 
@@ -53,6 +54,7 @@ module vlsu_mbist_ctrl (
   logic [7:0] message_fail_bank_q;
   logic       message_marker_q;
   logic       message_abort_q;
+  logic       message_start_ack_q;
   logic       abort_q;
   logic       abort_next;
   logic       message_loaded_q;
@@ -60,10 +62,11 @@ module vlsu_mbist_ctrl (
   logic       marker_next;
 
   // Start request
-  // Each rise of the synchronized request is judged once, at the edge after it
+  // Each rise of the synchronized request is judged once, at the edge where it
   // reaches start_ack_q: out of reset it starts a test, or is dropped while one
   // runs, and in reset it is a requested test that the reset ended. So neither
-  // flop has a reset, and the acknowledge goes on through a clk reset.
+  // flop has a reset, and the acknowledge goes on through a clk reset. The TAP
+  // sees the acknowledge only in the status messages.
   vlsu_sync u_start_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -77,7 +80,6 @@ module vlsu_mbist_ctrl (
 
   assign start_rise = start_request_sync && !start_ack_q;
   assign start = start_rise && !hold_q;
-  assign start_ack = start_ack_q;
 
   // Hold, drain and run
   always_ff @(posedge clk) begin
@@ -151,8 +153,9 @@ module vlsu_mbist_ctrl (
   // was loaded after the reset ended. A message loaded during the reset may be
   // taken before a start request that the reset also cancels. abort_q records
   // at every reset edge whether a test was running or a request rose, and is
-  // cleared with the marker. After power-up it holds no meaning until then,
-  // which the TAP allows for.
+  // cleared with the marker or by a new start, whose messages must not report
+  // the test that the reset ended. After power-up it holds no meaning until
+  // then, which the TAP allows for.
   assign marker_taken = message_loaded_q && message_marker_q;
   assign marker_next = marker_q && !marker_taken;
   assign abort_next = abort_q && !marker_taken;
@@ -160,12 +163,20 @@ module vlsu_mbist_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_q <= 1'b1;
-      abort_q <= abort_q || hold_q || start_rise;
       message_loaded_q <= 1'b0;
     end else if (status_launch) begin
       marker_q <= marker_next;
-      abort_q <= abort_next;
       message_loaded_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_q <= abort_q || hold_q || start_rise;
+    end else if (start) begin
+      abort_q <= 1'b0;
+    end else if (status_launch) begin
+      abort_q <= abort_next;
     end
   end
 
@@ -177,6 +188,7 @@ module vlsu_mbist_ctrl (
       message_fail_bank_q <= fail_bank_q;
       message_marker_q <= marker_next;
       message_abort_q <= abort_next;
+      message_start_ack_q <= start_ack_q;
     end
   end
 
@@ -186,6 +198,7 @@ module vlsu_mbist_ctrl (
   assign status_fail_bank = message_fail_bank_q;
   assign status_marker = message_marker_q;
   assign status_abort = message_abort_q;
+  assign start_ack = message_start_ack_q;
 
   // Aborted flag back from tck
   vlsu_sync u_aborted_sync (

@@ -1,7 +1,9 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Every flop
 // resets on trst_n and none is scanned. The tck side of both MBIST crossings
-// lives here: the start request is held until the clk side acknowledges it,
-// and each status message is taken when its synchronized request toggles.
+// lives here: each status message is taken when its synchronized request
+// toggles, and the start request is held until a message carries its
+// acknowledge. Messages loaded before that are older than the start and are
+// skipped.
 module vlsu_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -9,7 +11,7 @@ module vlsu_tap (
   input  logic       tdi,
   output logic       tdo,
 
-  // Start handshake with clk
+  // Start request to clk, acknowledged in the status messages
   output logic       start_request,
   input  logic       start_ack,
 
@@ -57,8 +59,13 @@ module vlsu_tap (
   logic [31:0] dr_capture;
   logic        tdo_q;
   logic        update_start;
-  logic        start_ack_sync;
   logic        start_request_q;
+  logic        start_pending_q;
+  logic        start_clear_q;
+  logic        start_raise;
+  logic        start_waiting_q;
+  logic        start_taken;
+  logic        message_current;
   logic        status_request_sync;
   logic        status_ack_q;
   logic        status_take;
@@ -137,7 +144,7 @@ module vlsu_tap (
     if (select_idcode) begin
       dr_capture = IDCODE_VALUE;
     end else if (select_ctrl) begin
-      dr_capture = {31'd0, start_request_q};
+      dr_capture = {31'd0, start_request_q || start_pending_q};
     end else if (select_status) begin
       dr_capture = {20'd0, mbist_status};
     end else begin
@@ -182,27 +189,47 @@ module vlsu_tap (
   assign tdo = tdo_q;
 
   // Start request
-  // A request raised while the acknowledge of the previous one is still high
-  // lasts only one tck cycle, which the clk side sees as a rise of its own.
+  // We raise the request only once a message has shown the clk side's
+  // acknowledge low, so that no message loaded for an earlier request can carry
+  // it. Until then an update leaves the start pending. The request then stays
+  // high until we take a message with the acknowledge. That message and every
+  // later one were loaded after the clk side judged the request, and the ones
+  // before it are skipped.
   assign update_start = state_q == UPDATE_DR && select_ctrl && dr_q[0];
-
-  vlsu_sync #(
-    .RESET_VALUE (1'b1),
-    .ASYNC_RESET (1'b1)
-  ) u_start_ack_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (start_ack),
-    .q     (start_ack_sync)
-  );
+  assign start_raise = (update_start || start_pending_q) && !start_request_q && start_clear_q;
+  assign start_taken = status_take && !update_start && start_request_q && start_ack;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_request_q <= 1'b0;
-    end else if (update_start) begin
+      start_pending_q <= 1'b0;
+    end else if (start_raise) begin
       start_request_q <= 1'b1;
-    end else if (start_ack_sync) begin
+      start_pending_q <= 1'b0;
+    end else if (update_start) begin
+      start_pending_q <= !start_request_q;
+    end else if (start_taken) begin
       start_request_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_clear_q <= 1'b0;
+    end else if (start_raise) begin
+      start_clear_q <= 1'b0;
+    end else if (status_take && !start_request_q && !start_ack) begin
+      start_clear_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_waiting_q <= 1'b0;
+    end else if (update_start) begin
+      start_waiting_q <= 1'b1;
+    end else if (start_taken) begin
+      start_waiting_q <= 1'b0;
     end
   end
 
@@ -232,6 +259,7 @@ module vlsu_tap (
   end
 
   assign status_take = status_request_sync != status_ack_q && settle_q == 2'd0;
+  assign message_current = status_take && !update_start && (!start_waiting_q || start_taken);
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -243,6 +271,7 @@ module vlsu_tap (
 
   assign status_ack = status_ack_q;
 
+  // A new start clears the results at once, and older messages are skipped.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_q <= 1'b0;
@@ -250,7 +279,10 @@ module vlsu_tap (
       fail_bank_q <= '0;
       marker_q <= 1'b0;
       abort_q <= 1'b0;
-    end else if (status_take) begin
+    end else if (update_start) begin
+      done_q <= 1'b0;
+      fail_bank_q <= '0;
+    end else if (message_current) begin
       done_q <= status_done;
       running_q <= status_running;
       fail_bank_q <= status_fail_bank;
@@ -263,20 +295,20 @@ module vlsu_tap (
     if (!trst_n) begin
       message_new_q <= 1'b0;
     end else begin
-      message_new_q <= status_take;
+      message_new_q <= message_current;
     end
   end
 
   // Aborted test
   // The clk side says with the reset marker whether the reset ended a test,
-  // and we set aborted one cycle after such a message is taken. Until the
-  // clk side has cleared its first marker after power-up, that bit holds no
-  // meaning, so we heed it only once a start was requested or a message
-  // without the marker or with running was taken since trst_n.
+  // and we set aborted one cycle after such a message is taken. A new start
+  // clears it. Until the clk side has cleared its first marker after power-up,
+  // that bit holds no meaning, so we heed it only once a start was requested or
+  // a message without the marker or with running was taken since trst_n.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       armed_q <= 1'b0;
-    end else if (update_start || (status_take && (status_running || !status_marker))) begin
+    end else if (update_start || (message_current && (status_running || !status_marker))) begin
       armed_q <= 1'b1;
     end
   end
@@ -284,7 +316,7 @@ module vlsu_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       aborted_q <= 1'b0;
-    end else if (message_new_q && running_q) begin
+    end else if (update_start) begin
       aborted_q <= 1'b0;
     end else if (message_new_q && marker_q && abort_q && armed_q) begin
       aborted_q <= 1'b1;

@@ -542,12 +542,7 @@ reason = "the IEEE 1149.1 TAP reset clears the TAP's own flops asynchronously; i
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.start_request_q*"]
-reason = "MBIST start request, tck to clk, held until acknowledged"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.start_ack_q*"]
-reason = "MBIST start acknowledge, clk to tck"
+reason = "MBIST start request, tck to clk, held until a status message carries its acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -566,5 +561,5 @@ reason = "aborted flag, tck to clk, a level"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.message_done_q*", "u_mbist.message_running_q*", "u_mbist.message_fail_bank_q*", "u_mbist.message_marker_q*", "u_mbist.message_abort_q*"]
+from = ["u_mbist.message_done_q*", "u_mbist.message_running_q*", "u_mbist.message_fail_bank_q*", "u_mbist.message_marker_q*", "u_mbist.message_abort_q*", "u_mbist.message_start_ack_q*"]
 reason = "MBIST status message, held from the status request until its acknowledge and taken in tck behind the synchronized request"
