@@ -77,8 +77,8 @@ ci-design: grade-src
 ci-bench: grade-src
 	$(call ci_signoff,$(SIGNOFF_TOP),$(CI_SIGNOFF)/vlsu.bench,--only $(CI_BENCH_GROUPS))
 
-# The repairs' benches in the simulator, and each of their runs failing on release 1.3's
-# RTL
+# The repairs' benches in the simulator, and each of their runs failing on the RTL of
+# the release before its repair
 ci-repairs: repair-benches repair-benches-selftest
 
 # The unit bench that takes the parity count to saturation

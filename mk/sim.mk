@@ -45,17 +45,19 @@ parity-unit-bench: $(PARITY_UNIT)/pass.log
 
 # Benches of the repairs
 # Each run passes on the grade's copy of the sources and must fail on the RTL of the
-# release before its repair: release 1.4's repairs on release 1.3's RTL, and release
-# 1.5's on release 1.4's. tests/cases/repairs/release_1_3.patch and release_1_4.patch give
-# that RTL back from the checkout's (written by git diff HEAD dc48168 -- rtl/ and
-# git diff HEAD 50638c3 -- rtl/ at release 1.5's repair). A run is top:plusargs, with
+# release before its repair: release 1.4's repairs on release 1.3's RTL, release 1.5's
+# on release 1.4's and release 1.6's on release 1.5's. tests/cases/repairs/release_1_3.patch,
+# release_1_4.patch and release_1_5.patch give that RTL back from the checkout's (written
+# by git diff HEAD dc48168 -- rtl/, git diff HEAD 50638c3 -- rtl/ and
+# git diff HEAD d65cb3f -- rtl/ at release 1.6's repair). A run is top:plusargs, with
 # commas for spaces.
 REPAIR_DIR := $(TOP)/repair_benches
 REPAIR_RUNS_1_4 := mbist_flush_tb:+test=store mbist_flush_tb:+test=load \
   status_reset_tb:+test=sweep,+clk_ps=938.1 status_reset_tb:+test=sweep,+clk_ps=1071.8 \
   seg_fault_tb:+test=seg_store
 REPAIR_RUNS_1_5 := $(foreach case,A B C,$(foreach clk_ps,938.1 1071.8,tap_aborted_tb:+test=$(case),+clk_ps=$(clk_ps)))
-REPAIR_RUNS := $(REPAIR_RUNS_1_4) $(REPAIR_RUNS_1_5)
+REPAIR_RUNS_1_6 := $(foreach case,D E F,$(foreach clk_ps,938.1 1071.8,tap_aborted_tb:+test=$(case),+clk_ps=$(clk_ps)))
+REPAIR_RUNS := $(REPAIR_RUNS_1_4) $(REPAIR_RUNS_1_5) $(REPAIR_RUNS_1_6)
 REPAIR_BENCH_FILES := tb/mbist_flush_tb.sv tb/status_reset_tb.sv tb/seg_fault_tb.sv tb/tap_aborted_tb.sv
 
 # $(call repair_runs,runs,RTL folder,log folder,verdict wanted): one line a run, and a
@@ -82,6 +84,7 @@ patch -d $(REPAIR_DIR)/release_$(1) -p1 --no-backup-if-mismatch < tests/cases/re
   && echo "every run of the next release's repair benches fails on release $(subst _,.,$(1))'s RTL"
 endef
 
-repair-benches-selftest: $(REPAIR_BENCH_FILES) tests/cases/repairs/release_1_3.patch tests/cases/repairs/release_1_4.patch
+repair-benches-selftest: $(REPAIR_BENCH_FILES) $(foreach release,1_3 1_4 1_5,tests/cases/repairs/release_$(release).patch)
 	$(call repair_selftest,1_3,$(REPAIR_RUNS_1_4))
 	$(call repair_selftest,1_4,$(REPAIR_RUNS_1_5))
+	$(call repair_selftest,1_5,$(REPAIR_RUNS_1_6))

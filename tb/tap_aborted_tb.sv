@@ -1,4 +1,4 @@
-// Testbench of the MBIST aborted flag around clk resets that end no test
+// Testbench of the MBIST aborted flag around clk resets
 `timescale 1ns/1ps
 
 module tap_aborted_tb;
@@ -10,8 +10,11 @@ module tap_aborted_tb;
   localparam logic [7:0] CSR_STATUS = 8'h04;
   localparam logic [11:0] MBIST_STATUS_NONE = 12'h000;
   localparam logic [11:0] MBIST_STATUS_PASS = 12'h001;
+  localparam logic [11:0] MBIST_STATUS_ABORTED = 12'h004;
   localparam logic [31:0] STATUS_IDLE = 32'h01;
+  localparam logic [31:0] STATUS_RUNNING = 32'h03;
   localparam logic [31:0] STATUS_DONE_IDLE = 32'h05;
+  localparam logic [31:0] STATUS_ABORTED = 32'h11;
   localparam longint TCK_PERIOD_PS = 20000;
   localparam longint TCK_HALF_PS = 10000;
   localparam longint TCK_FIRST_PS = 3700;
@@ -42,6 +45,35 @@ module tap_aborted_tb;
   localparam int IDLE_BEFORE_RESET_C = 1000;
   localparam int AFTER_RESET_C = 400;
   localparam int READS_AFTER_RESUME = 4;
+
+  // Cases D to F
+  // A clk reset of 2 to 6 periods ends the first test 300 to 5,000 clk cycles after
+  // its start edge, then a new start follows.
+  localparam int RESET_DELAY_FIRST = 300;
+  localparam int RESET_DELAY_SPAN = 4701;
+  localparam int RUNNING_CHECK_CYCLES = 40;
+  localparam int AFTER_RESET_D = 400;
+  // D: trial j falls 300 + 247 j clk cycles after the first start, and one low phase
+  // of tck before the new start is stretched by (7 j mod 20) ns + 37 (j + 1) ps. The
+  // short sweep takes 1,173 cycles and 8 ns as steps.
+  localparam int TRIALS_D = 20;
+  localparam int DELAY_STEP_D = 247;
+  localparam longint PHASE_STEP_D_PS = 7000;
+  localparam int TRIALS_D_SHORT = 5;
+  localparam int DELAY_STEP_D_SHORT = 1173;
+  localparam longint PHASE_STEP_D_SHORT_PS = 8000;
+  // E and F: new start edge 6 to 130 ns after the release, in steps of 0.775 ns (161
+  // trials). Trial k resets for 2 + (k mod 5) periods, 300 + (2311 k mod 4701) clk
+  // cycles into the first test.
+  localparam longint STEP_EF_PS = 775;
+  localparam int DELAY_STEP_EF = 2311;
+  localparam int TRIALS_EF_SHORT = 5;
+  localparam longint OFFSETS_EF_SHORT_PS [TRIALS_EF_SHORT] = '{6000, 33900, 55600, 80400, 130000};
+  // STATUS[4] copies the TAP's aborted flag through a two-flop synchronizer and the
+  // register read, so it can still show a flag that the new start has just cleared, or
+  // one that the TAP set a few clk cycles before the start edge. Reads issued within
+  // this many clk cycles of the start edge are therefore not checked for aborted.
+  localparam int ABORT_CLEAR_CYCLES = 10;
 
   // Ports
   logic clk;
@@ -218,18 +250,24 @@ module tap_aborted_tb;
   string trial_name;
   string sweep_name;
   bit short_sweep;
-  int trials_a, trials_b, trials_c;
+  int trials_a, trials_b, trials_c, trials_d, trials_e, trials_f;
+  int trials_failed;
+  int trial_errors;
+  int max_errors;
   int tap_reads, csr_reads;
 
   function automatic void summary();
-    $display("tap_aborted_tb summary: %s sweep, clk %0d ps, tck 20 ns: case A %0d trials, case B %0d trials, case C %0d trials, %0d MBIST_STATUS reads, %0d STATUS reads",
-             sweep_name, clk_period_ps, trials_a, trials_b, trials_c, tap_reads, csr_reads);
+    $display("tap_aborted_tb summary: %s sweep, clk %0d ps, tck 20 ns: case A %0d trials, case B %0d trials, case C %0d trials, case D %0d trials, case E %0d trials, case F %0d trials, %0d failed, %0d MBIST_STATUS reads, %0d STATUS reads",
+             sweep_name, clk_period_ps, trials_a, trials_b, trials_c, trials_d, trials_e, trials_f, trials_failed,
+             tap_reads, csr_reads);
   endfunction
 
   function automatic void fail(string message);
     errors++;
+    if (trial_errors == 0) trials_failed++;
+    trial_errors++;
     $display("BENCH ERROR at %0.3f ns: %s: %s", $realtime, trial_name, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       summary();
       $error("tap_aborted_tb failed");
       $display("BENCH FAIL (stopped after %0d errors)", errors);
@@ -262,24 +300,42 @@ module tap_aborted_tb;
   // STATUS poller: while poll_on is 1 it reads STATUS back to back (about every five
   // clk cycles) and checks that STATUS[4] (aborted) is 0. It is stopped around every
   // clk reset, since the register port does not answer during one.
+  // With poll_start_ps set (cases D to F, the new start edge) the check skips reads
+  // issued within ABORT_CLEAR_CYCLES of that edge.
   logic poll_on;
   logic poll_busy;
   bit poll_reported;
   bit poll_done_seen;
+  longint poll_start_ps;
+  longint poll_done_ps;
 
   initial begin
     logic [31:0] value;
+    longint read_ps, cycles;
     poll_on = 1'b0;
     poll_busy = 1'b0;
     forever begin
       wait (poll_on);
       poll_busy = 1'b1;
+      read_ps = now_ps();
       csr_read(CSR_STATUS, value);
-      if (value[4] !== 1'b0 && !poll_reported) begin
-        poll_reported = 1'b1;
-        fail($sformatf("STATUS reads %h with [4] aborted set, expected aborted 0 at every read", value));
+      if (poll_start_ps == 0) begin
+        if (value[4] !== 1'b0 && !poll_reported) begin
+          poll_reported = 1'b1;
+          fail($sformatf("STATUS reads %h with [4] aborted set, expected aborted 0 at every read", value));
+        end
+      end else begin
+        cycles = (read_ps - poll_start_ps) / clk_period_ps;
+        if (value[4] !== 1'b0 && cycles >= ABORT_CLEAR_CYCLES && !poll_reported) begin
+          poll_reported = 1'b1;
+          fail($sformatf("STATUS reads %h with [4] aborted set in a read issued %0d clk cycles after the start edge, expected aborted 0 from %0d clk cycles on",
+                         value, cycles, ABORT_CLEAR_CYCLES));
+        end
       end
-      if (value[2] === 1'b1) poll_done_seen = 1'b1;
+      if (value[2] === 1'b1 && !poll_done_seen) begin
+        poll_done_seen = 1'b1;
+        poll_done_ps = now_ps();
+      end
       poll_busy = 1'b0;
     end
   end
@@ -369,8 +425,11 @@ module tap_aborted_tb;
     logic [11:0] status;
     poll_stop();
     trial_name = name;
+    trial_errors = 0;
     poll_reported = 1'b0;
     poll_done_seen = 1'b0;
+    poll_start_ps = 0;
+    poll_done_ps = 0;
     tap_reported = 1'b0;
     // Move the tck grid against clk by a different fraction of a clk period each trial.
     tck_stretch_ps = 1 + (trial * 389) % clk_period_ps;
@@ -574,17 +633,159 @@ module tap_aborted_tb;
     trials_c++;
   endtask
 
+  // Shared by D to F
+  // First start with tck running, then STATUS must show it running. Returns at a
+  // rising tck edge with MBIST_CTRL still selected.
+  task automatic first_start(output longint start_ps);
+    logic [31:0] value;
+    start_ps = start_edge_ps();
+    request_start(start_ps, 1'b0);
+    repeat (RUNNING_CHECK_CYCLES) @(posedge clk);
+    csr_read(CSR_STATUS, value);
+    if (value !== STATUS_RUNNING)
+      fail($sformatf("%0d clk cycles after the first start STATUS reads %h, expected %h (MBIST running)",
+                     RUNNING_CHECK_CYCLES, value, STATUS_RUNNING));
+    tap_idle(1);
+  endtask
+
+  // Poll STATUS from the new start edge on, with the aborted allowance of the poller.
+  task automatic poll_from_start(longint start_ps);
+    poll_done_seen = 1'b0;
+    poll_start_ps = start_ps;
+    poll_on = 1'b1;
+  endtask
+
+  // tck stays stopped until a STATUS read shows done, or for MBIST_LIMIT_CYCLES.
+  task automatic wait_done_stopped(longint start_ps);
+    while (!poll_done_seen && now_ps() - start_ps < MBIST_LIMIT_CYCLES * clk_period_ps)
+      @(posedge clk);
+  endtask
+
+  // Run length: from the start edge to the end of the first STATUS read showing done.
+  function automatic void check_run_length(longint start_ps);
+    if (!poll_done_seen)
+      fail($sformatf("no STATUS read showed done within %0d clk cycles of the new start", MBIST_LIMIT_CYCLES));
+    else if (poll_done_ps - start_ps >= MBIST_LIMIT_CYCLES * clk_period_ps)
+      fail($sformatf("done read %0d clk cycles after the new start, expected fewer than %0d",
+                     (poll_done_ps - start_ps) / clk_period_ps, MBIST_LIMIT_CYCLES));
+  endfunction
+
+  // E and F: first start, then a wait on tck until the new start edge, 8 tck periods
+  // on, lies offset_ps after the planned release. The clk reset is forked so that it
+  // ends offset_ps before that edge.
+  task automatic reset_then_start(int delay_cycles, int reset_cycles, longint offset_ps, logic to_select,
+                                  output longint start_ps);
+    longint first_ps, release_ps;
+    first_start(first_ps);
+    while (start_edge_ps() < first_ps + (delay_cycles + reset_cycles) * clk_period_ps + offset_ps)
+      tap_idle(1);
+    start_ps = start_edge_ps();
+    release_ps = start_ps - offset_ps;
+    fork
+      clk_reset(release_ps - reset_cycles * clk_period_ps, release_ps);
+    join_none
+    request_start(start_ps, to_select);
+  endtask
+
+  // Case D: the clk reset ends the first test, and 400 clk cycles after its release
+  // MBIST_STATUS must read 12'h004 and STATUS 0x11. Then a new start with tck stopped
+  // from its start edge until done.
+  task automatic run_d(int trial, int index, int delay_cycles, int reset_cycles, longint phase_ps);
+    logic [31:0] value;
+    logic [11:0] status;
+    longint first_ps, start_ps, release_ps, check_ps;
+    trial_start($sformatf("case D, trial %0d, clk %0d ps, clk reset of %0d periods %0d clk cycles after the first start, tck stretched %0.3f ns before the new start",
+                          index, clk_period_ps, reset_cycles, delay_cycles, real'(phase_ps) / 1000.0), trial);
+    first_start(first_ps);
+    release_ps = first_ps + (delay_cycles + reset_cycles) * clk_period_ps;
+    clk_reset(release_ps - reset_cycles * clk_period_ps, release_ps);
+
+    // Aborted after the reset
+    tap_instruction(IR_MBIST_STATUS);
+    check_ps = off_clk_edge(release_ps) + AFTER_RESET_D * clk_period_ps;
+    wait_until_ps(check_ps);
+    tap_read_status(status);
+    csr_read(CSR_STATUS, value);
+    if (status !== MBIST_STATUS_ABORTED || value !== STATUS_ABORTED)
+      fail($sformatf("400 clk cycles after the clk reset MBIST_STATUS reads %h and STATUS %h, expected %h and %h (aborted)",
+                     status, value, MBIST_STATUS_ABORTED, STATUS_ABORTED));
+
+    // New start
+    tck_stretch_ps = phase_ps;
+    tap_instruction(IR_MBIST_CTRL);
+    start_ps = start_edge_ps();
+    request_start(start_ps, 1'b0);
+    tck_run = 1'b0;
+    poll_from_start(start_ps);
+    wait_done_stopped(start_ps);
+    tck_run = 1'b1;
+    check_run_length(start_ps);
+    read_after_resume(start_ps);
+    trials_d++;
+  endtask
+
+  // Case E: new start edge offset_ps after the clk reset release, tck stopped from
+  // that edge until done.
+  task automatic run_e(int trial, int index, int delay_cycles, int reset_cycles, longint offset_ps);
+    longint start_ps;
+    trial_start($sformatf("case E, trial %0d, clk %0d ps, new start %0.3f ns after the release of a clk reset of %0d periods about %0d clk cycles into the first test, tck stopped to done",
+                          index, clk_period_ps, real'(offset_ps) / 1000.0, reset_cycles, delay_cycles), trial);
+    reset_then_start(delay_cycles, reset_cycles, offset_ps, 1'b0, start_ps);
+    tck_run = 1'b0;
+    poll_from_start(start_ps);
+    wait_done_stopped(start_ps);
+    tck_run = 1'b1;
+    check_run_length(start_ps);
+    read_after_resume(start_ps);
+    trials_e++;
+  endtask
+
+  // Case F: as E with tck running. MBIST_STATUS is read back to back from the new
+  // start until done, and STATUS all the time.
+  task automatic run_f(int trial, int index, int delay_cycles, int reset_cycles, longint offset_ps);
+    logic [31:0] value;
+    logic [11:0] status;
+    longint start_ps, deadline_ps;
+    logic in_select;
+    trial_start($sformatf("case F, trial %0d, clk %0d ps, new start %0.3f ns after the release of a clk reset of %0d periods about %0d clk cycles into the first test, tck running",
+                          index, clk_period_ps, real'(offset_ps) / 1000.0, reset_cycles, delay_cycles), trial);
+    reset_then_start(delay_cycles, reset_cycles, offset_ps, 1'b1, start_ps);
+    poll_from_start(start_ps);
+    tap_instruction(IR_MBIST_STATUS, 1'b1, 1'b1);
+    in_select = 1'b1;
+    deadline_ps = start_ps + (MBIST_LIMIT_CYCLES + 200) * clk_period_ps;
+    do begin
+      tap_read_status(status, in_select);
+      in_select = 1'b0;
+      check_not_aborted(status, start_ps, "while the new test runs");
+    end while (status[0] !== 1'b1 && now_ps() < deadline_ps);
+    poll_stop();
+
+    csr_read(CSR_STATUS, value);
+    if (!poll_done_seen && value[2] === 1'b1) begin
+      poll_done_seen = 1'b1;
+      poll_done_ps = now_ps();
+    end
+    check_run_length(start_ps);
+    if (status !== MBIST_STATUS_PASS || value !== STATUS_DONE_IDLE)
+      fail($sformatf("at the end MBIST_STATUS reads %h and STATUS %h, expected %h and %h (done, aborted 0)",
+                     status, value, MBIST_STATUS_PASS, STATUS_DONE_IDLE));
+    trials_f++;
+  endtask
+
   // Run
   longint watchdog_ns;
 
   initial begin
     logic [31:0] value;
     string test_name;
-    bit do_a, do_b, do_c;
+    bit do_a, do_b, do_c, do_d, do_e, do_f;
     int trial;
-    int n_a, n_b, n_c;
+    int n_a, n_b, n_c, n_d, n_e, n_f;
     int trials_c_planned;
     longint step_a_ps, phase_step_c_ps;
+    int delay_step_d;
+    longint phase_step_d_ps;
 
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -620,19 +821,28 @@ module tap_aborted_tb;
     trials_a = 0;
     trials_b = 0;
     trials_c = 0;
+    trials_d = 0;
+    trials_e = 0;
+    trials_f = 0;
+    trials_failed = 0;
+    trial_errors = 0;
     tap_reads = 0;
     csr_reads = 0;
     trial_name = "power-up";
     rst_n = 1'b0;
     trst_n = 1'b0;
 
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = MAX_ERRORS;
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
     do_a = test_name == "A" || test_name == "all";
     do_b = test_name == "B" || test_name == "all";
     do_c = test_name == "C" || test_name == "all";
-    if (!(do_a || do_b || do_c)) begin
+    do_d = test_name == "D" || test_name == "all";
+    do_e = test_name == "E" || test_name == "all";
+    do_f = test_name == "F" || test_name == "all";
+    if (!(do_a || do_b || do_c || do_d || do_e || do_f)) begin
       $error("unknown test");
-      $display("BENCH FAIL: unknown test %s (use A, B, C or all)", test_name);
+      $display("BENCH FAIL: unknown test %s (use A to F or all)", test_name);
       $finish;
     end
 
@@ -647,12 +857,17 @@ module tap_aborted_tb;
     step_a_ps = short_sweep ? STEP_A_SHORT_PS : STEP_A_PS;
     trials_c_planned = short_sweep ? TRIALS_C_SHORT : TRIALS_C;
     phase_step_c_ps = short_sweep ? PHASE_STEP_C_SHORT_PS : PHASE_STEP_C_PS;
+    delay_step_d = short_sweep ? DELAY_STEP_D_SHORT : DELAY_STEP_D;
+    phase_step_d_ps = short_sweep ? PHASE_STEP_D_SHORT_PS : PHASE_STEP_D_PS;
 
     n_a = do_a ? int'((OFFSET_LAST_PS - OFFSET_FIRST_PS) / step_a_ps) + 1 : 0;
     n_b = !do_b ? 0 : short_sweep ? TRIALS_B_SHORT : int'((OFFSET_LAST_PS - OFFSET_FIRST_PS) / STEP_B_PS) + 1;
     n_c = do_c ? trials_c_planned : 0;
-    // About 12 to 16 us of simulated time a trial; the watchdog allows 30 us.
-    watchdog_ns = 30000 * (n_a + n_b + n_c) + 20000;
+    n_d = !do_d ? 0 : short_sweep ? TRIALS_D_SHORT : TRIALS_D;
+    n_e = !do_e ? 0 : short_sweep ? TRIALS_EF_SHORT : int'((OFFSET_LAST_PS - OFFSET_FIRST_PS) / STEP_EF_PS) + 1;
+    n_f = !do_f ? 0 : short_sweep ? TRIALS_EF_SHORT : int'((OFFSET_LAST_PS - OFFSET_FIRST_PS) / STEP_EF_PS) + 1;
+    // About 12 to 19 us of simulated time a trial; the watchdog allows 30 us.
+    watchdog_ns = 30000 * (n_a + n_b + n_c + n_d + n_e + n_f) + 20000;
 
     // Both resets, then the IDCODE as a check of the hookup
     #1;
@@ -674,6 +889,18 @@ module tap_aborted_tb;
     if (do_c)
       for (int j = 0; j < trials_c_planned; j++)
         run_c(trial++, 2 + j % 5, longint'(j) * phase_step_c_ps % TCK_PERIOD_PS + 37 * (j + 1));
+    if (do_d)
+      for (int j = 0; j < n_d; j++)
+        run_d(trial++, j, RESET_DELAY_FIRST + j * delay_step_d, 2 + j % 5,
+              longint'(j) * phase_step_d_ps % TCK_PERIOD_PS + 37 * (j + 1));
+    if (do_e)
+      for (int k = 0; k < n_e; k++)
+        run_e(trial++, k, RESET_DELAY_FIRST + k * DELAY_STEP_EF % RESET_DELAY_SPAN, 2 + k % 5,
+              short_sweep ? OFFSETS_EF_SHORT_PS[k] : OFFSET_FIRST_PS + k * STEP_EF_PS);
+    if (do_f)
+      for (int k = 0; k < n_f; k++)
+        run_f(trial++, k, RESET_DELAY_FIRST + k * DELAY_STEP_EF % RESET_DELAY_SPAN, 2 + k % 5,
+              short_sweep ? OFFSETS_EF_SHORT_PS[k] : OFFSET_FIRST_PS + k * STEP_EF_PS);
 
     summary();
     if (errors == 0) begin
