@@ -146,8 +146,10 @@ module vlsu_reset_x_tb;
     known("event_store_beat", dut.event_store_beat);
     known("event_stall", dut.event_stall);
     known("event_parity", dut.event_parity);
+    // The start acknowledge travels in the status message, which stays unknown
+    // until the TAP has taken the first one after power-up, as done and the bank
+    // flags do.
     known("start_request", dut.start_request);
-    known("start_ack", dut.start_ack);
     known("status_request", dut.status_request);
     known("status_ack", dut.status_ack);
     known("tap_aborted", dut.tap_aborted);
