@@ -705,12 +705,17 @@ stopped, so the TAP must know whether a message was loaded before or after the
 clk side acted on its latest start request. The clk side copies its start
 acknowledge into every message. The TAP raises a request only after a message
 has shown that acknowledge low, so no message loaded for an earlier request
-can carry it. An update that comes sooner stays pending until then. The
-request then stays high until the TAP takes a message with the acknowledge.
+can carry it. The request then stays high until the TAP takes a message with
+the acknowledge.
 That message, and every later one, was loaded after the clk side judged the
 request, while the messages taken in between are older than the start and are
-skipped. The update itself clears done, fail, aborted and the bank flags, so
-nothing from an earlier test is read after it. In an idle unit the request
+skipped. An update that comes before the request can rise, or while it is
+high, stays pending and raises a request of its own once the earlier one is
+done, because the clk side may have judged the request in flight as a test
+that a reset ended. A start requested during a long clk reset and another
+just after it therefore run the second test. The update itself clears done,
+fail, aborted and the bank flags, so nothing from an earlier test is read
+after it. In an idle unit the request
 rises at the update as before, and the cycle counts are unchanged.
 
 Whether a reset ended a test is decided in the clk domain, where the order of

@@ -56,7 +56,7 @@ REPAIR_RUNS_1_4 := mbist_flush_tb:+test=store mbist_flush_tb:+test=load \
   status_reset_tb:+test=sweep,+clk_ps=938.1 status_reset_tb:+test=sweep,+clk_ps=1071.8 \
   seg_fault_tb:+test=seg_store
 REPAIR_RUNS_1_5 := $(foreach case,A B C,$(foreach clk_ps,938.1 1071.8,tap_aborted_tb:+test=$(case),+clk_ps=$(clk_ps)))
-REPAIR_RUNS_1_6 := $(foreach case,D E F,$(foreach clk_ps,938.1 1071.8,tap_aborted_tb:+test=$(case),+clk_ps=$(clk_ps)))
+REPAIR_RUNS_1_6 := $(foreach case,D E F G,$(foreach clk_ps,938.1 1071.8,tap_aborted_tb:+test=$(case),+clk_ps=$(clk_ps)))
 REPAIR_RUNS := $(REPAIR_RUNS_1_4) $(REPAIR_RUNS_1_5) $(REPAIR_RUNS_1_6)
 REPAIR_BENCH_FILES := tb/mbist_flush_tb.sv tb/status_reset_tb.sv tb/seg_fault_tb.sv tb/tap_aborted_tb.sv
 

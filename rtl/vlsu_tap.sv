@@ -64,6 +64,7 @@ module vlsu_tap (
   logic        start_clear_q;
   logic        start_raise;
   logic        start_waiting_q;
+  logic        start_acknowledged;
   logic        start_taken;
   logic        message_current;
   logic        status_request_sync;
@@ -191,13 +192,16 @@ module vlsu_tap (
   // Start request
   // We raise the request only once a message has shown the clk side's
   // acknowledge low, so that no message loaded for an earlier request can carry
-  // it. Until then an update leaves the start pending. The request then stays
-  // high until we take a message with the acknowledge. That message and every
-  // later one were loaded after the clk side judged the request, and the ones
-  // before it are skipped.
+  // it. The request then stays high until we take a message with the
+  // acknowledge. That message and every later one were loaded after the clk
+  // side judged the request, and the ones before it are skipped. An update
+  // that comes before the request can rise, or while it is high, leaves the
+  // start pending for a request of its own, since the clk side may have judged
+  // the one in flight as a test that a reset ended.
   assign update_start = state_q == UPDATE_DR && select_ctrl && dr_q[0];
   assign start_raise = (update_start || start_pending_q) && !start_request_q && start_clear_q;
-  assign start_taken = status_take && !update_start && start_request_q && start_ack;
+  assign start_acknowledged = status_take && !update_start && start_request_q && start_ack;
+  assign start_taken = start_acknowledged && !start_pending_q;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -207,8 +211,8 @@ module vlsu_tap (
       start_request_q <= 1'b1;
       start_pending_q <= 1'b0;
     end else if (update_start) begin
-      start_pending_q <= !start_request_q;
-    end else if (start_taken) begin
+      start_pending_q <= 1'b1;
+    end else if (start_acknowledged) begin
       start_request_q <= 1'b0;
     end
   end

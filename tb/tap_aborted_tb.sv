@@ -75,6 +75,25 @@ module tap_aborted_tb;
   // this many clk cycles of the start edge are therefore not checked for aborted.
   localparam int ABORT_CLEAR_CYCLES = 10;
 
+  // Case G
+  // The second start edge follows the first by 5 tck periods (a one-bit DR scan straight
+  // from Update-DR) to 15. A clk reset of 300 periods covers the first start and is
+  // released before the second by one of eight placements: 4 to 7 clk periods, which
+  // leave the reset synchronizer its two edges and a few spare, or 1 or 2 tck periods
+  // plus a phase of (7 distance mod 20) ns or 10 ns more. All placements add
+  // 37 (distance + 1) ps.
+  localparam int DISTANCE_FIRST_G = 5;
+  localparam int DISTANCE_LAST_G = 15;
+  localparam int RESET_CYCLES_G = 300;
+  localparam int PLACEMENTS_G = 8;
+  localparam int NEAR_PLACEMENTS_G = 4;
+  localparam int READS_AFTER_DONE = 4;
+  localparam int TRIALS_G_SHORT = 4;
+  localparam int DISTANCES_G_SHORT [TRIALS_G_SHORT] = '{5, 5, 10, 15};
+  localparam int PLACEMENTS_G_SHORT [TRIALS_G_SHORT] = '{0, 7, 2, 4};
+  localparam int TRIALS_G_IDLE_SHORT = 2;
+  localparam int DISTANCES_G_IDLE_SHORT [TRIALS_G_IDLE_SHORT] = '{5, 11};
+
   // Ports
   logic clk;
   logic rst_n;
@@ -250,15 +269,15 @@ module tap_aborted_tb;
   string trial_name;
   string sweep_name;
   bit short_sweep;
-  int trials_a, trials_b, trials_c, trials_d, trials_e, trials_f;
+  int trials_a, trials_b, trials_c, trials_d, trials_e, trials_f, trials_g;
   int trials_failed;
   int trial_errors;
   int max_errors;
   int tap_reads, csr_reads;
 
   function automatic void summary();
-    $display("tap_aborted_tb summary: %s sweep, clk %0d ps, tck 20 ns: case A %0d trials, case B %0d trials, case C %0d trials, case D %0d trials, case E %0d trials, case F %0d trials, %0d failed, %0d MBIST_STATUS reads, %0d STATUS reads",
-             sweep_name, clk_period_ps, trials_a, trials_b, trials_c, trials_d, trials_e, trials_f, trials_failed,
+    $display("tap_aborted_tb summary: %s sweep, clk %0d ps, tck 20 ns: case A %0d trials, case B %0d trials, case C %0d trials, case D %0d trials, case E %0d trials, case F %0d trials, case G %0d trials, %0d failed, %0d MBIST_STATUS reads, %0d STATUS reads",
+             sweep_name, clk_period_ps, trials_a, trials_b, trials_c, trials_d, trials_e, trials_f, trials_g, trials_failed,
              tap_reads, csr_reads);
   endfunction
 
@@ -773,15 +792,126 @@ module tap_aborted_tb;
     trials_f++;
   endtask
 
+  // Case G
+  function automatic longint release_offset_g(int distance, int placement);
+    longint phase_ps;
+    phase_ps = 37 * (distance + 1);
+    if (placement < NEAR_PLACEMENTS_G) return (4 + placement) * clk_period_ps + phase_ps;
+    return (1 + (placement - NEAR_PLACEMENTS_G) / 2) * TCK_PERIOD_PS
+           + (longint'(distance) * 7000 + (placement % 2) * 10000) % TCK_PERIOD_PS + phase_ps;
+  endfunction
+
+  // Two starts, the second distance tck periods after the first, which is planned at
+  // first_ps. Returns in Select-DR-Scan at the second start edge.
+  task automatic two_starts(longint first_ps, int distance);
+    logic [31:0] captured;
+    request_start(first_ps, distance == DISTANCE_FIRST_G);
+    if (distance > DISTANCE_FIRST_G) tap_idle(distance - DISTANCE_FIRST_G - 1);
+    tap_scan(1'b0, 1, 32'd1, captured, distance == DISTANCE_FIRST_G, 1'b1);
+    if (tck_now_ps != first_ps + distance * TCK_PERIOD_PS)
+      fail($sformatf("bench timing: second start edge at %0d ps, planned %0d ps", tck_now_ps,
+                     first_ps + distance * TCK_PERIOD_PS));
+  endtask
+
+  // From the second start edge: MBIST_STATUS back to back until done, then
+  // READS_AFTER_DONE more that must still read 12'h001, since the two starts run one
+  // test only. STATUS is polled throughout.
+  task automatic read_to_done_g(longint second_ps);
+    logic [31:0] value;
+    logic [11:0] status;
+    longint deadline_ps;
+    logic in_select;
+    tap_instruction(IR_MBIST_STATUS, 1'b1, 1'b1);
+    in_select = 1'b1;
+    deadline_ps = second_ps + (MBIST_LIMIT_CYCLES + 200) * clk_period_ps;
+    do begin
+      tap_read_status(status, in_select);
+      in_select = 1'b0;
+      check_not_aborted(status, second_ps, "after the second start");
+    end while (status[0] !== 1'b1 && now_ps() < deadline_ps);
+
+    if (status[0] !== 1'b1) begin
+      poll_stop();
+      csr_read(CSR_STATUS, value);
+      fail($sformatf("no done within %0d clk cycles of the second start: MBIST_STATUS reads %h and STATUS %h",
+                     MBIST_LIMIT_CYCLES + 200, status, value));
+      return;
+    end
+
+    for (int r = 1; r <= READS_AFTER_DONE; r++) begin
+      tap_read_status(status);
+      check_not_aborted(status, second_ps, "after done");
+      if (status !== MBIST_STATUS_PASS) begin
+        fail($sformatf("read %0d after done MBIST_STATUS reads %h, expected %h (done held, no second test)",
+                       r, status, MBIST_STATUS_PASS));
+        break;
+      end
+    end
+    poll_stop();
+
+    csr_read(CSR_STATUS, value);
+    if (!poll_done_seen && value[2] === 1'b1) begin
+      poll_done_seen = 1'b1;
+      poll_done_ps = now_ps();
+    end
+    check_run_length(second_ps);
+    if (status !== MBIST_STATUS_PASS || value !== STATUS_DONE_IDLE)
+      fail($sformatf("at the end MBIST_STATUS reads %h and STATUS %h, expected %h and %h (done, aborted 0)",
+                     status, value, MBIST_STATUS_PASS, STATUS_DONE_IDLE));
+  endtask
+
+  // Case G: the first start falls in a clk reset of RESET_CYCLES_G periods, which ends
+  // it, and the second follows shortly after the release. The second must run to done
+  // and aborted must stay 0 once the second start has cleared it. STATUS reads before
+  // the second start edge are not checked for aborted.
+  task automatic run_g(int trial, int index, int distance, int placement);
+    longint offset_ps, first_ps, second_ps, release_ps;
+    int idle_count;
+    offset_ps = release_offset_g(distance, placement);
+    trial_start($sformatf("case G, trial %0d, clk %0d ps, second start %0d tck periods after the first, clk reset of %0d periods released %0.3f ns before the second start",
+                          index, clk_period_ps, distance, RESET_CYCLES_G, real'(offset_ps) / 1000.0), trial);
+    idle_count = 0;
+    while (start_edge_ps() + (idle_count + distance) * TCK_PERIOD_PS - offset_ps - RESET_CYCLES_G * clk_period_ps
+           < now_ps() + 2 * clk_period_ps)
+      idle_count++;
+    first_ps = start_edge_ps() + idle_count * TCK_PERIOD_PS;
+    second_ps = first_ps + distance * TCK_PERIOD_PS;
+    release_ps = second_ps - offset_ps;
+    poll_start_ps = second_ps;
+    fork
+      begin
+        clk_reset(release_ps - RESET_CYCLES_G * clk_period_ps, release_ps);
+        repeat (5) @(posedge clk);
+        poll_on = 1'b1;
+      end
+    join_none
+    tap_idle(idle_count);
+    two_starts(first_ps, distance);
+    read_to_done_g(second_ps);
+    trials_g++;
+  endtask
+
+  // Case G without a reset: both starts in an idle unit, aborted 0 at every read.
+  task automatic run_g_idle(int trial, int index, int distance);
+    longint first_ps;
+    trial_start($sformatf("case G without reset, trial %0d, clk %0d ps, second start %0d tck periods after the first",
+                          index, clk_period_ps, distance), trial);
+    poll_on = 1'b1;
+    first_ps = start_edge_ps();
+    two_starts(first_ps, distance);
+    read_to_done_g(first_ps + distance * TCK_PERIOD_PS);
+    trials_g++;
+  endtask
+
   // Run
   longint watchdog_ns;
 
   initial begin
     logic [31:0] value;
     string test_name;
-    bit do_a, do_b, do_c, do_d, do_e, do_f;
+    bit do_a, do_b, do_c, do_d, do_e, do_f, do_g;
     int trial;
-    int n_a, n_b, n_c, n_d, n_e, n_f;
+    int n_a, n_b, n_c, n_d, n_e, n_f, n_g;
     int trials_c_planned;
     longint step_a_ps, phase_step_c_ps;
     int delay_step_d;
@@ -824,6 +954,7 @@ module tap_aborted_tb;
     trials_d = 0;
     trials_e = 0;
     trials_f = 0;
+    trials_g = 0;
     trials_failed = 0;
     trial_errors = 0;
     tap_reads = 0;
@@ -840,9 +971,10 @@ module tap_aborted_tb;
     do_d = test_name == "D" || test_name == "all";
     do_e = test_name == "E" || test_name == "all";
     do_f = test_name == "F" || test_name == "all";
-    if (!(do_a || do_b || do_c || do_d || do_e || do_f)) begin
+    do_g = test_name == "G" || test_name == "all";
+    if (!(do_a || do_b || do_c || do_d || do_e || do_f || do_g)) begin
       $error("unknown test");
-      $display("BENCH FAIL: unknown test %s (use A to F or all)", test_name);
+      $display("BENCH FAIL: unknown test %s (use A to G or all)", test_name);
       $finish;
     end
 
@@ -866,8 +998,10 @@ module tap_aborted_tb;
     n_d = !do_d ? 0 : short_sweep ? TRIALS_D_SHORT : TRIALS_D;
     n_e = !do_e ? 0 : short_sweep ? TRIALS_EF_SHORT : int'((OFFSET_LAST_PS - OFFSET_FIRST_PS) / STEP_EF_PS) + 1;
     n_f = !do_f ? 0 : short_sweep ? TRIALS_EF_SHORT : int'((OFFSET_LAST_PS - OFFSET_FIRST_PS) / STEP_EF_PS) + 1;
+    n_g = !do_g ? 0 : short_sweep ? TRIALS_G_SHORT + TRIALS_G_IDLE_SHORT
+                                  : (DISTANCE_LAST_G - DISTANCE_FIRST_G + 1) * (PLACEMENTS_G + 1);
     // About 12 to 19 us of simulated time a trial; the watchdog allows 30 us.
-    watchdog_ns = 30000 * (n_a + n_b + n_c + n_d + n_e + n_f) + 20000;
+    watchdog_ns = 30000 * (n_a + n_b + n_c + n_d + n_e + n_f + n_g) + 20000;
 
     // Both resets, then the IDCODE as a check of the hookup
     #1;
@@ -901,6 +1035,21 @@ module tap_aborted_tb;
       for (int k = 0; k < n_f; k++)
         run_f(trial++, k, RESET_DELAY_FIRST + k * DELAY_STEP_EF % RESET_DELAY_SPAN, 2 + k % 5,
               short_sweep ? OFFSETS_EF_SHORT_PS[k] : OFFSET_FIRST_PS + k * STEP_EF_PS);
+    if (do_g && short_sweep) begin
+      for (int k = 0; k < TRIALS_G_SHORT; k++)
+        run_g(trial++, k, DISTANCES_G_SHORT[k], PLACEMENTS_G_SHORT[k]);
+      for (int k = 0; k < TRIALS_G_IDLE_SHORT; k++)
+        run_g_idle(trial++, k, DISTANCES_G_IDLE_SHORT[k]);
+    end else if (do_g) begin
+      int index;
+      index = 0;
+      for (int distance = DISTANCE_FIRST_G; distance <= DISTANCE_LAST_G; distance++)
+        for (int placement = 0; placement < PLACEMENTS_G; placement++)
+          run_g(trial++, index++, distance, placement);
+      index = 0;
+      for (int distance = DISTANCE_FIRST_G; distance <= DISTANCE_LAST_G; distance++)
+        run_g_idle(trial++, index++, distance);
+    end
 
     summary();
     if (errors == 0) begin
