@@ -73,6 +73,77 @@ set_input_budgets $eco_input_setup_margin $eco_input_hold_margin
 # from within the global-route margin to 7% over the 320 ps limit.
 global_route -start_incremental
 repair_design -slew_margin 5
+
+# Hold buffers on setup paths
+# Hold buffers of earlier stages and of the ECO's own hold repair can sit on a path that
+# misses setup while every path through them keeps its hold without them, and the setup
+# repair keeps them. A level that sets eco_remove_spare_hold_buffers takes, before the
+# setup repair and again after the hold repair, each hold buffer on a path short of the
+# setup margin whose hold slack less its own delay at the fast corner still meets the
+# hold margin. Where hold still needs it, the buffer takes the LVT or SLVT twin that
+# keeps the hold margin and raises setup.
+proc remove_spare_hold_buffers {setup_margin hold_margin} {
+  upvar locked locked
+  set block [ord::get_db_block]
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [string match hold* [get_full_name $cell]]
+          && [string match BUF* [get_property $cell ref_name]]} {
+        dict set candidates [get_full_name $cell] 1
+      }
+    }
+  }
+  set removed 0
+  set swapped 0
+  foreach name [dict keys $candidates] {
+    set output [get_pins -quiet $name/Y]
+    if {$output eq ""} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -through $output] 0]
+    set arrivals [dict create]
+    foreach point [get_property $path points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} {
+      continue
+    }
+    set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+    if {[get_property $output slack_min] - $delay >= $hold_margin} {
+      set locked [lsearch -all -inline -exact -not $locked [$block findInst $name]]
+      remove_buffers $name
+      incr removed
+      continue
+    }
+
+    # A buffer that hold still needs may take a lower threshold voltage, which costs
+    # less setup at SS for each picosecond of hold at FF.
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set setup [get_property $output slack_max]
+    foreach vt {L SL} {
+      if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_$vt twin]} {
+        break
+      }
+      replace_cell $cell $twin
+      if {[get_property $output slack_min] >= $hold_margin && [get_property $output slack_max] > $setup} {
+        incr swapped
+        break
+      }
+      replace_cell $cell $master
+    }
+  }
+  puts "Hold buffers on setup paths: $removed removed, $swapped given a lower threshold, of [dict size $candidates]"
+}
+
+set remove_hold_buffers [expr {[info exists eco_remove_spare_hold_buffers] && $eco_remove_spare_hold_buffers}]
+if {$remove_hold_buffers} {
+  remove_spare_hold_buffers $eco_setup_margin $eco_hold_margin
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Capture flops of the remaining setup misses
@@ -188,6 +259,137 @@ if {[info exists eco_clock_delay_cell]} {
 }
 
 repair_hold -hold_margin $eco_hold_margin -setup_margin 0
+if {$remove_hold_buffers} {
+  remove_spare_hold_buffers $eco_setup_margin $eco_hold_margin
+}
+
+# Hold on a side branch
+# The hold repair delays a path near its end. Where the last cells there also carry a
+# path with no setup to spare, it stops short of the margin. A level that sets
+# eco_branch_hold_cell puts that cell on the earliest pin of each path still short whose
+# setup can spare it, driving that pin alone, and keeps it only where hold rises and the
+# pin keeps the setup margin. Up to four go on a path.
+if {[info exists eco_branch_hold_cell]} {
+  set branch_setup_spare 40
+  set branch_buffers 0
+  set dbu [$block getDbUnitsPerMicron]
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin] {get_property $path endpoint}]
+  foreach endpoint $endpoints {
+    for {set round 0} {$round < 4} {incr round} {
+      set path [lindex [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1] 0]
+      set hold [get_property $path slack]
+      if {$hold >= $eco_hold_margin} {
+        break
+      }
+      set chosen ""
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input" && [string first / [get_full_name $pin]] >= 0
+            && [get_property $pin slack_max] >= $eco_setup_margin + $branch_setup_spare} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $chosen]]
+      set iterm [$inst findITerm [get_property $chosen lib_pin_name]]
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set name eco_branch_hold_$branch_buffers
+      insert_buffer -load_pins $chosen -buffer_cell $eco_branch_hold_cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name $name
+      set buffer_net [$iterm getNet]
+      set buffer [[lindex [lmap term [$buffer_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
+      set after [get_property [lindex [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1] 0] slack]
+      set setup [get_property [get_pins [$buffer getName]/A] slack_max]
+      set figures [format "hold %.1f -> %.1f ps, setup at %s %.1f ps" $hold $after [get_full_name $chosen] $setup]
+      if {$after > $hold && $setup >= $eco_setup_margin} {
+        puts "Branch hold cell kept for [get_full_name $endpoint]: $figures"
+        incr branch_buffers
+      } else {
+        puts "Branch hold cell taken back for [get_full_name $endpoint]: $figures"
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        break
+      }
+    }
+  }
+  puts "Branch hold cells: $branch_buffers"
+}
+
+# Drive strength on the last setup misses
+# The setup repair stops where its own balance of area against period says that further
+# steps do not pay, which can leave a few paths just short. A level that sets
+# eco_upsize_paths tries every larger drive of each gate along the worst paths still short
+# of the setup margin, and keeps the one that raises the path's slack most, where the
+# design's worst setup slack does not fall and the gate's hold slack keeps the margin or
+# does not fall. The gate may then move in the legalisation.
+proc worst_setup_slack {} {
+  return [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+}
+
+if {[info exists eco_upsize_paths] && $eco_upsize_paths} {
+  set upsized 0
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+      -slack_max $eco_setup_margin] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[get_property $pin direction] ne "output" || $cell eq ""
+          || [dict exists $registers [get_full_name $cell]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [get_property $cell ref_name]
+      if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"
+          || ![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master -> family vt]} {
+        continue
+      }
+      # Each corner's library holds its own copy of a cell.
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      set best $master
+      set best_slack [get_property $endpoint slack_max]
+      set worst [worst_setup_slack]
+      set hold [get_property $pin slack_min]
+      set sizes [dict create]
+      foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        dict set sizes [get_property $candidate name] [get_property $candidate area]
+      }
+      dict for {name candidate_area} $sizes {
+        if {$candidate_area <= $area} {
+          continue
+        }
+        replace_cell $cell $name
+        set slack [get_property $endpoint slack_max]
+        set hold_after [get_property $pin slack_min]
+        if {$slack > $best_slack && [worst_setup_slack] >= min($worst, $slack)
+            && ($hold_after >= $eco_hold_margin || $hold_after >= $hold)} {
+          set best $name
+          set best_slack $slack
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $master} {
+        puts "Upsized [get_full_name $cell] from $master to $best: [get_full_name $endpoint] at [format %.1f $best_slack] ps"
+        set locked [lsearch -all -inline -exact -not $locked $inst]
+        incr upsized
+      }
+    }
+  }
+  puts "Gates upsized on setup paths: $upsized"
+}
+
 set_input_budgets 0 0
 foreach inst $locked {
   $inst setPlacementStatus LOCKED

@@ -76,3 +76,9 @@ set place_density 0.55
 # +11.4 ps here (run top-route-16), so the ECO also repairs the inputs 15 ps tighter.
 set eco_setup_margin 12
 set eco_input_setup_margin 15
+
+# On the layout of release 1.6 the ECO's repair stopped 12.5 ps short of that margin on
+# the inputs into the store input buffer (run top-route-18). Their worst path carried two
+# hold buffers, 74 ps at SS, while the hold slack through them was 43 ps at FF. The ECO
+# removes such buffers before its setup repair, here and in the 1066 MHz grade.
+set eco_remove_spare_hold_buffers 1

@@ -24,10 +24,25 @@ set eco_hold_margin 15
 # Sign-off reads input hold at FF from the register nearest the fast corner's mean, which
 # lay 22 ps before the one that this flow picks for both corners, and two inputs into the
 # load input buffer missed hold by 2.5 ps in the capture mode (run top1066-14). The ECO
-# repairs the inputs' hold 10 ps tighter. Its inputs' setup keeps the SDC's budgets, since
-# flat timing read the grade's worst path inside the top (+2.8 ps) with the inputs above it.
+# repairs the inputs' hold 10 ps tighter. On release 1.6's layout sign-off's reference at SS
+# clocked 12 ps after the flow's, and the inputs into the load input buffer read -9.7 ps
+# there where the flow read +2.1 ps (run top1066-18), so the ECO repairs the inputs' setup
+# 12 ps tighter too.
 set eco_input_hold_margin 10
-set eco_input_setup_margin 0
+set eco_input_setup_margin 12
+
+# On the layout of release 1.6 an input path into the store input buffer stayed 5.8 ps
+# short of hold at FF after the ECO (run top1066-16). Its last three cells also carry a
+# path from st_req_mode with 24 ps of setup, where the hold repair put its buffers and
+# stopped, while the input's own branch into the adder had 169 ps to spare. The ECO may
+# put hold cells on such a branch.
+set eco_branch_hold_cell BUFx2_ASAP7_75t_R
+
+# With the hold buffers on setup paths removed, the ECO still left st_req_ready 1.6 ps
+# short, on a path from the reset synchronizer with 130 ps slews on its long wires,
+# where the setup repair stopped with room to spare (run top1066-18). The ECO may give
+# the gates of the last such paths a larger drive.
+set eco_upsize_paths 1
 
 # The input buffers of the request ports, BUFx2 held at their pins, take 29 ps of the
 # 420 ps paths into the input buffer entries, which missed by 9.2 ps after the timing
