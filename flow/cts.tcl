@@ -85,8 +85,13 @@ proc buffer_far_clock_pins {macros reach buffer prefix label} {
       continue
     }
     set name [get_full_name $cell]
+
+    # The buffer's name takes the register's with every character but letters, digits
+    # and underscores replaced: the tool escaped the brackets of a bus register in the
+    # instance name but not in the net's, and sign-off's parasitics then missed both.
+    regsub -all {[^A-Za-z0-9_]} $name _ buffer_name
     insert_buffer -load_pins $pin -buffer_cell $buffer -location [list $x $y] \
-      -buffer_name ${prefix}_$name -net_name ${prefix}_$name
+      -buffer_name ${prefix}_$buffer_name -net_name ${prefix}_$buffer_name
     puts [format "%s %s: clock pin %.1f um from its driver, buffer added beside it" $label $name $distance]
   }
 }
