@@ -1011,3 +1011,113 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - PASS at three levels; vlsu_1066 FAIL, its mutants check stopped with no verdict
      - `release 1.5 <release-1.5.rst>`__
+   * - top-route-18
+     - vlsu
+     - final, repaired RTL
+     - +1.7 (flow)
+     - 0
+     - +1.8 (flow)
+     - not read
+     - 0
+     - flat timing -16.5 ps at SS on st_req_base into the store input buffer, two hold buffers on the path
+     - `release 1.6 <release-1.6.rst>`__
+   * - top-route-19
+     - vlsu
+     - final, ECO with 20% of area for 1% of the period
+     - +1.8 (flow)
+     - 0
+     - +1.7 (flow)
+     - not read
+     - 0
+     - no gain; not kept
+     - `release 1.6 <release-1.6.rst>`__
+   * - top-route-20
+     - vlsu
+     - final, ECO takes hold buffers off setup paths
+     - +26.9 (flow)
+     - 0
+     - +13.0 (flow)
+     - 287 tracks
+     - 0
+     - flat timing +6.6 ps SS, +13.0 ps FF
+     - `release 1.6 <release-1.6.rst>`__
+   * - top-route-21
+     - vlsu
+     - final, also after the ECO's hold repair, LVT and SLVT twins
+     - +26.9 (flow)
+     - 0
+     - +13.0 (flow)
+     - 287 tracks
+     - 0
+     - flat timing +6.6 ps SS in the banks' load_index path, +13.0 ps FF
+     - `release 1.6 <release-1.6.rst>`__
+   * - top1066-16
+     - vlsu_1066
+     - final, repaired RTL
+     - +0.2 (flow)
+     - 0
+     - -5.8 (flow)
+     - not read
+     - 0
+     - an input into the store input buffer short of hold, buffered at the shared end of its path
+     - `release 1.6 <release-1.6.rst>`__
+   * - top1066-17
+     - vlsu_1066
+     - final, ECO takes hold buffers off setup paths
+     - -2.5 (flow)
+     - -0.019
+     - +17.5 (flow)
+     - 76 tracks
+     - 0
+     - inputs into the input buffers short of setup, five hold buffers on the worst path
+     - `release 1.6 <release-1.6.rst>`__
+   * - top1066-18
+     - vlsu_1066
+     - final, also after the ECO's hold repair
+     - -1.6 (flow); sign-off -9.7
+     - -0.002
+     - +17.4 (flow)
+     - 76 tracks
+     - 0
+     - sign-off's SS reference 12 ps after the flow's; st_req_ready short in the flow
+     - `release 1.6 <release-1.6.rst>`__
+   * - top1066-19
+     - vlsu_1066
+     - final, twins, side-branch hold, upsizing, inputs 12 ps tighter
+     - +0.9 (flow); sign-off +0.5
+     - 0
+     - +17.7 (flow); sign-off +17.7
+     - 76 tracks
+     - 0
+     - flat +0.9 ps SS, +9.7 ps FF; spares within 27.3 um
+     - `release 1.6 <release-1.6.rst>`__
+   * - top1066-20
+     - vlsu_1066
+     - final, inputs 20 ps tighter, 100 paths upsized
+     - -6.4 (flow)
+     - -0.006
+     - +17.7 (flow)
+     - 76 tracks
+     - 0
+     - the accept pointer fell to -6.4 ps; not kept
+     - `release 1.6 <release-1.6.rst>`__
+   * - release-11
+     - all four
+     - whole sign-off of both grades from a clean checkout, release 1.6
+     - +17.6, +23.8, +12.5, +0.5 (sign-off)
+     - 0
+     - +10.4, +12.5, +9.7, +17.7 (sign-off)
+     -
+     - 0
+     - PASS at three levels; vlsu_1066 FAIL on parasitics, power, IR (a clock buffer's name) and mutants (no verdict)
+     - `release 1.6 <release-1.6.rst>`__
+   * - mutants1066-solo-2
+     - vlsu_1066
+     - sign-off's mutants check alone on run release-11's build
+     -
+     -
+     -
+     -
+     -
+     - PASS, 26 of 30 and 18 of 20 caught
+     - `release 1.6 <release-1.6.rst>`__

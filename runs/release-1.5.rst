@@ -158,3 +158,46 @@ release 1.3's constraints; the parity log's unit bench and the 1066 MHz top's
 At the 933 MHz top the mutants check left a new survivor,
 ``u_tap.start_request_q`` stuck at 0 where the acknowledge clears it; no
 better test was written in this release.
+
+Open at release 1.5
+-------------------
+
+The README of release 1.5 listed these items as open:
+
+- Flat timing of the 933 MHz grade reads +6.6 ps at SS where the aim is
+  +10 ps, in the banks' ``load_index`` path, which the bank's layout has
+  carried since release 1.0.
+- The 1066 MHz grade closes with little margin: +3.2 ps of setup at the top by
+  sign-off and +3.0 ps of setup and +2.4 ps of hold in flat timing.
+- After power-up the clk side's ended-test record holds what the first reset
+  edges found until the TAP first takes the marker, so a start requested in
+  those few tck periods can read aborted. After ``trst_n`` the TAP heeds the
+  record only once it has requested a start or taken a message without the
+  marker or with running, so a clk reset within those few tck periods that
+  ends a test still running from before ``trst_n`` reads no aborted. Both come
+  from reasoning and were not simulated.
+- The flow's timer counts the port budgets from one reference register for
+  both corners, where sign-off takes one per corner and flat timing counts
+  the banks' registers too. The ECO's tighter input budgets at each top are
+  set from the gaps seen in this release's first layouts (14 ps of setup,
+  22 ps of hold).
+- Sign-off runs the aborted bench's short sweep (21, 4 and 5 trials) and
+  counts the extra benches for mutants and coverage, but not at a release
+  (``--release``); its bench check runs the main bench alone.
+- The 1066 MHz top's mutants check did not run in the release run (above);
+  run alone it caught 26 of 30 and 18 of 20, as at the 933 MHz top. A new survivor there,
+  ``u_tap.start_request_q`` stuck at 0 where the acknowledge clears it, gets
+  no better test in this release.
+- The wider sweeps of release 1.4's drain and crossing repairs ran on
+  scratch benches that watch internal signals and are not in the repository.
+- The first global route leaves 391 tracks of overflow on the 933 MHz top and
+  50 on the 1066 MHz top, against the routing reserves, with no gcell edge
+  short of tracks. Detailed routing clears them.
+- The 933 MHz grade's levels are extracted by the layout tool in the flow,
+  which differs from sign-off's extraction on long clock wires.
+- Sign-off's mutant check runs only the top bench, which cannot reach a
+  saturated parity count; the parity log's unit bench covers that case alone.
+- The gate-level simulations run at zero delay, and no capture is simulated.
+- The top is 2.5 times its first estimate of 17,000 instances.
+- The SRAM macros have only typical timing and abstract power, so the
+  figures that rest on them are estimates.

@@ -9,19 +9,19 @@ vlsu,bench_scatter_stream_cycles,256
 vlsu,bench_seg4_cycles,16
 vlsu,bench_seg_store_mix_cycles,320
 vlsu,bench_stream_cycles,1024
-vlsu,cell_area_um2,8259.79
+vlsu,cell_area_um2,8140.17
 vlsu,core_area_um2,104182
 vlsu,die_area_um2,105715
-vlsu,excepted_endpoints,307
+vlsu,excepted_endpoints,337
 vlsu,exceptions,22
-vlsu,hold_slack_ns,0.009846
+vlsu,hold_slack_ns,0.01246
 vlsu,max_delays_ns,1.0718
 vlsu,period_ns,1.0718
-vlsu,power_mw,88.6586
-vlsu,setup_slack_ns,0.027975
-vlsu,synth_cells,41841
-vlsu,timed_endpoints,104694
-vlsu,wire_length_um,908383
+vlsu,power_mw,88.3017
+vlsu,setup_slack_ns,0.023788
+vlsu,synth_cells,42069
+vlsu,timed_endpoints,104715
+vlsu,wire_length_um,895671
 vlsu_1066,bench_gather_beside_stores_cycles,256
 vlsu_1066,bench_gather_stream_cycles,256
 vlsu_1066,bench_load_latency_cycles,7
@@ -32,19 +32,18 @@ vlsu_1066,bench_scatter_stream_cycles,256
 vlsu_1066,bench_seg4_cycles,16
 vlsu_1066,bench_seg_store_mix_cycles,320
 vlsu_1066,bench_stream_cycles,1024
-vlsu_1066,cell_area_um2,8591.54
+vlsu_1066,cell_area_um2,8547.2
 vlsu_1066,core_area_um2,104182
 vlsu_1066,die_area_um2,105715
-vlsu_1066,excepted_endpoints,307
+vlsu_1066,excepted_endpoints,337
 vlsu_1066,exceptions,22
-vlsu_1066,hold_slack_ns,0.010018
+vlsu_1066,hold_slack_ns,0.01767
 vlsu_1066,max_delays_ns,0.9381
 vlsu_1066,period_ns,0.9381
-vlsu_1066,power_mw,103.417
-vlsu_1066,setup_slack_ns,0.00321
-vlsu_1066,synth_cells,42644
-vlsu_1066,timed_endpoints,104694
-vlsu_1066,wire_length_um,937302
+vlsu_1066,setup_slack_ns,0.000452
+vlsu_1066,synth_cells,42709
+vlsu_1066,timed_endpoints,104715
+vlsu_1066,wire_length_um,949255
 vlsu_bank,bench_gather_beside_stores_cycles,256
 vlsu_bank,bench_gather_stream_cycles,256
 vlsu_bank,bench_load_latency_cycles,7
