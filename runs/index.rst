@@ -1121,3 +1121,13 @@ sign-off run of each level, written by ``signoff run --record``.
      -
      - PASS, 26 of 30 and 18 of 20 caught
      - `release 1.6 <release-1.6.rst>`__
+   * - fix1066-1
+     - vlsu_1066
+     - parasitics, power and IR checks alone, development build at 89c3588
+     -
+     -
+     -
+     -
+     -
+     - nothing fails but the three pending rows; IR drop 0.872%
+     - `release 1.6 <release-1.6.rst>`__

@@ -139,7 +139,10 @@ in the instance's name but replaced them in the net's, and sign-off could not
 join the two. The 933 MHz top has no such buffers. Commit
 89c3588 gives the buffers plain names; the layout is otherwise the same (the
 1066 MHz top's flow figures are unchanged at +0.9 and +17.7 ps), but no whole
-sign-off has run on it.
+sign-off has run on it. On the development build at that commit,
+``signoff run signoff/vlsu_1066.toml --only parasitics,power,ir`` (run
+fix1066-1) found nothing to fail in the three checks but their own pending
+rows, with an IR drop of 0.872%; the rows stay until a whole run passes.
 
 The mutants check stopped as it did in release 1.5's run, at the same place
 in the synthesis step's log. This time the memory log, sampled every 30 s,
